@@ -1,0 +1,553 @@
+Interface
+=========
+
+This chapter gives everything that is seen at the ports of ``fha_top`` and
+``fha_port`` and in the registers, in enough detail to verify the design from
+it. Times are in cycles of the clock named in each table. The functional
+description behind it is in the chapter Specification.
+
+Top-level ports
+---------------
+
+All inputs of one group are sampled by the clock in the group's heading. The
+fronthaul group repeats for p = 0 to 7.
+
+.. list-table:: Fronthaul port p (rx_clk<p>)
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - description
+   * - ``rx_clk<p>``
+     - in
+     - 1
+     - recovered PCS clock, 390.625 MHz
+   * - ``rx_rst_n<p>``
+     - in
+     - 1
+     - reset of the port's rx domain, active low, asynchronous
+   * - ``fh<p>_tdata``
+     - in
+     - 64
+     - AXI4-Stream data, byte 0 of the frame in bits 7:0
+   * - ``fh<p>_tkeep``
+     - in
+     - 8
+     - valid bytes, contiguous from bit 0; all ones except on the last beat
+   * - ``fh<p>_tvalid``
+     - in
+     - 1
+     - beat valid; there is no ready, and every valid beat is taken or counted as dropped
+   * - ``fh<p>_tlast``
+     - in
+     - 1
+     - last beat of an Ethernet frame (FCS removed)
+   * - ``fh<p>_tuser``
+     - in
+     - 1
+     - MAC error, meaningful on the last beat only
+
+.. list-table:: Verdict stream (core_clk)
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - description
+   * - ``core_clk``
+     - in
+     - 1
+     - core clock, 1.47456 GHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     - reset of the core domain, active low, asynchronous
+   * - ``vd_tdata``
+     - out
+     - 128
+     - eight verdicts, port p in bits 16p+15:16p
+   * - ``vd_tvalid``
+     - out
+     - 1
+     - AXI4-Stream valid
+   * - ``vd_tready``
+     - in
+     - 1
+     - AXI4-Stream ready
+   * - ``vd_tlast``
+     - out
+     - 1
+     - set on the beat of the last block of a sweep
+
+.. list-table:: Window and register port
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - description
+   * - ``win_strobe``
+     - in
+     - 1
+     - window-close strobe, one core_clk cycle high
+   * - ``win_symbol``
+     - in
+     - 24
+     - symbol that closes: frame 23:16, subframe 15:12, slot 11:6, symbol 5:0; sampled with ``win_strobe``
+   * - ``cfg_clk``
+     - in
+     - 1
+     - register clock, 100 MHz
+   * - ``cfg_rst_n``
+     - in
+     - 1
+     - reset of the register port, active low, asynchronous
+   * - ``reg_req``
+     - in
+     - 1
+     - request, four-phase handshake (cfg_clk)
+   * - ``reg_write``
+     - in
+     - 1
+     - 1 for a write, 0 for a read; stable while ``reg_req`` is high
+   * - ``reg_addr``
+     - in
+     - 12
+     - word address; stable while ``reg_req`` is high
+   * - ``reg_wdata``
+     - in
+     - 32
+     - write data; stable while ``reg_req`` is high
+   * - ``reg_ack``
+     - out
+     - 1
+     - acknowledge
+   * - ``reg_rdata``
+     - out
+     - 32
+     - read data, valid while ``reg_ack`` is high
+
+.. list-table:: Test ports
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - description
+   * - ``scan_clk``
+     - in
+     - 1
+     - shift clock, 100 MHz
+   * - ``scan_mode``
+     - in
+     - 1
+     - selects ``scan_clk`` at every clock root; 0 in functional mode
+   * - ``scan_en``
+     - in
+     - 1
+     - shift enable; 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 12
+     - chain inputs: 7:0 the rx chain of port p, 10:8 the core chains, 11 the cfg chain
+   * - ``scan_out``
+     - out
+     - 12
+     - chain outputs, numbered as ``scan_in``
+
+Fronthaul frames
+----------------
+
+A frame is an Ethernet frame without preamble and FCS: destination and
+source address, an optional 802.1Q tag (TPID 0x8100), EtherType 0xAEFE, then
+one eCPRI message. Only eCPRI revision 1 with the concatenation bit clear is
+accepted. Message type 0 (IQ data) carries the U-plane, message type 2
+(real-time control) the C-plane. ``ecpriRtcid``/``ecpriPcid`` selects the
+stream, and only the stream configured in ``PORT_CONTROL`` is measured; a
+frame of any other stream, message type, revision or EtherType is counted in
+``PORT_SKIPPED`` and discarded whole.
+
+U-plane messages carry the O-RAN application header (dataDirection,
+payloadVersion 1, filterIndex, frameId, subframeId, slotId, symbolId) and one
+or more sections, each with sectionId, rb, symInc, startPrbu, numPrbu, and
+udCompHdr with a reserved byte. numPrbu = 0 means every RB of the carrier
+(``PORT_CARRIER.num_rb``). Each PRB is an udCompParam byte (reserved 7:4,
+exponent 3:0) followed by 12 resource elements of I then Q mantissas of
+udIqWidth bits, most significant bit first (udIqWidth = 0 means 16). With
+udCompMeth = 0 there is no udCompParam byte and the mantissas are 16 bits.
+Other udCompMeth values end the frame as unsupported. symInc must be 0.
+
+C-plane messages carry the section type 1 common header (dataDirection,
+payloadVersion, filterIndex, frameId, subframeId, slotId, startSymbolid,
+numberOfSections, sectionType, udCompHdr, reserved) and sections of eight
+bytes: sectionId, rb, symInc, startPrbc, numPrbc, reMask, numSymbol, ef and
+beamId. A section with ef = 1, a section type other than 1, or a frame that
+ends inside a section ends the frame as errored.
+
+Decompression
+-------------
+
+For udCompMeth = 1 a mantissa m of w bits is read as a signed two's
+complement number, and the resource element value is m x 2^e, with e the
+PRB's exponent. Values outside -32768 to 32767 are saturated. For
+udCompMeth = 0 the 16-bit mantissa is the value.
+
+Pilot hypotheses
+----------------
+
+Each port tests ``HYPOTHESES`` (16) configured hypotheses on every resource
+element. A hypothesis has a family, an identity N_ID, a scrambling bit and an
+offset (register ``PORT_HYP``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - family
+     - pilot subcarriers sc (0 to 11 within the RB)
+     - sequence index m of the pilot
+     - pilot REs per RB
+     - c_init
+   * - 0, NR DMRS type 1
+     - sc mod 2 = offset (0 or 1)
+     - 6 b + sc div 2
+     - 6
+     - (2^17 (14 n_s + l + 1)(2 N_ID + 1) + 2 N_ID + n_SCID) mod 2^31
+   * - 1, NR DMRS type 2
+     - sc mod 6 = offset or offset + 1 (offset 0, 2 or 4)
+     - 4 b + 2 (sc div 6) + sc mod 2
+     - 4
+     - as family 0
+   * - 2, LTE CRS
+     - sc mod 6 = offset (0 to 5)
+     - 2 b + sc div 6 + 110 - num_rb
+     - 2
+     - (2^10 (7 (n_s + 1) + l + 1)(2 N_ID + 1) + 2 N_ID + N_CP) mod 2^31
+
+b is the RB number, n_s = subframeId x 2^mu + slotId and l = symbolId for
+the NR families. For LTE CRS n_s = 2 subframeId + symbolId div 7,
+l = symbolId mod 7, N_CP = 1 and the scrambling bit is ignored. The pilot is
+r(m) = (1 - 2 c(2m)) + j (1 - 2 c(2m + 1)), with c the length-31 Gold
+sequence of TS 38.211 section 5.2.1 (the same as TS 36.211 section 7.2),
+Nc = 1600.
+
+Each hypothesis accumulates over the pilot REs of one RB:
+
+* the correlation C = sum of x conj(r), with x = I + jQ;
+* the power P = sum of I^2 + Q^2.
+
+The metric of a hypothesis is computed from integers. Let
+lg(v) = 16 msb(v) + v[msb-1:msb-4] (bits below position 0 read as 0) for
+v > 0, and lg(0) = 0. With mag = max(|Re C|, |Im C|) + (min(|Re C|, |Im C|)
+div 2) and n the family's pilot REs per RB:
+
+    metric = clamp(2 lg(mag) - lg(P) - lg(2n) + 192, 0, 255)
+
+and metric = 0 where P = 0. The best hypothesis has the largest metric, the
+lowest index winning a tie, and the runner-up metric is the largest among
+the others (0 with one enabled hypothesis). Disabled hypotheses have metric
+0 and are never best unless none is enabled, in which case best = 0.
+
+Records
+-------
+
+One record is written for each RB of a U-plane section whose symbol has a
+window slot, after the RB's last resource element.
+
+.. list-table:: Record (64 bits)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 63
+     - valid
+   * - 62
+     - errored: set on a read when the port's frame of that symbol ended with an error
+   * - 61:54
+     - tag, the symbol number's bits 7:0
+   * - 53:50
+     - resource elements received for the RB (12)
+   * - 49:45
+     - best hypothesis
+   * - 44:37
+     - best metric
+   * - 36:29
+     - runner-up metric
+   * - 28:13
+     - RB power: msb(Q) in 28:23 and the ten bits below the msb in 22:13, with Q = sum over all 12 REs of I^2 + Q^2 (0 for Q = 0)
+   * - 12:0
+     - 0
+
+A later record of the same symbol and RB replaces the earlier one.
+
+Expected-allocation map
+-----------------------
+
+Every C-plane section of the measured stream, of a frame that ended without
+error, marks RBs startPrbc to startPrbc + numPrbc - 1 (numPrbc = 0: to
+num_rb - 1; RBs at or above num_rb are ignored) in each of its numSymbol
+symbols, starting at the message's symbol and counting with the successor
+rule below.
+
+.. list-table:: Map field of one port (16 bits)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 15
+     - allocated
+   * - 14
+     - allocated by more than one section
+   * - 13:12
+     - 0
+   * - 11:0
+     - OR of the sections' reMask
+
+Verdicts
+--------
+
+.. list-table:: Verdict of one port for one block (16 bits)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 15:14
+     - 0 idle (no record, not allocated), 1 match (record and allocated),
+       2 missing (allocated, no record), 3 unexpected (record, not allocated)
+   * - 13
+     - the port's frame of this symbol ended with an error
+   * - 12
+     - map field bit 14
+   * - 11:7
+     - best hypothesis of the record, 0 without a record
+   * - 6:0
+     - best metric minus runner-up metric, at most 127, 0 without a record
+
+A record counts only if it is valid and its tag equals bits 7:0 of the swept
+symbol. Every verdict of a sweep whose symbol has no window slot is 0xFFFF.
+
+Symbol numbers and the window
+-----------------------------
+
+Symbol numbers have the form of ``win_symbol``. The successor of
+{f, sf, s, y} is y + 1; after symbol 13 the next slot's symbol 0; after
+slot 2^mu - 1 the next subframe's slot 0; after subframe 9 the next frame's
+subframe 0; frame 255 is followed by frame 0. mu is ``TOP_CONFIG.mu``.
+
+The window holds three consecutive symbols, each in one slot. After a core
+reset the window is empty. A strobe for a symbol s that is the oldest in the
+window sweeps it; when that sweep ends, s leaves the window and the symbol
+after the newest enters it in the freed slot. Any other strobe (the first
+after reset, a skipped symbol, a strobe for a newer symbol) resynchronizes:
+its sweep emits 0xFFFF verdicts for every block, every slot is cleared, and
+the window is then loaded with the three successors of s. Records and
+descriptors of a symbol outside the window are counted and dropped; a
+descriptor of a symbol that will enter the window later waits for it.
+
+A symbol stops taking records and map writes when its strobe is sampled, and
+those that arrive later are counted and dropped.
+
+Strobe contract
+---------------
+
+The strobe for symbol s must come after every port's last beat of s and its
+C-plane sections have been taken in, plus 600 core_clk cycles for the
+pipeline and the expansion, and at least num_rb + 40 core_clk cycles before
+any port delivers the first beat of s + 3. Strobes must be at least
+num_rb + 40 cycles apart; one strobe that comes earlier is held and served
+after the running sweep, and a further one is counted in
+``TOP_STROBE_OVERRUN`` and ignored.
+
+Verdict timing
+--------------
+
+A sweep issues one block per cycle, from block 0 to num_rb - 1. When the
+strobe finds no sweep running and no clearing pass, and ``vd_tready`` stays
+high, the verdict beat of block k is taken exactly 11 + k cycles after the
+cycle in which ``win_strobe`` was sampled high. A low ``vd_tready`` delays
+the beats and never drops one. ``vd_tlast`` marks block num_rb - 1.
+
+Register port
+-------------
+
+A transfer is a four-phase handshake on cfg_clk: the requester sets
+``reg_write``, ``reg_addr`` and ``reg_wdata`` and raises ``reg_req``; the
+design raises ``reg_ack`` when the write has been done or ``reg_rdata`` is
+valid; the requester drops ``reg_req``; the design drops ``reg_ack``. A new
+request may start once ``reg_ack`` is low. Every access completes, and an
+unmapped address reads 0 and ignores writes. Reads of counters take a
+snapshot in the core domain.
+
+Registers
+---------
+
+Addresses are word addresses. Port p's registers lie at 0x100 (p + 1) plus
+the offsets below. Counters are 32 bits, wrap, and are cleared by the core
+reset.
+
+.. list-table:: Top registers
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - description
+   * - 0x000
+     - ``TOP_ID``
+     - RO
+     - 0x46484131
+     - identification
+   * - 0x001
+     - ``TOP_CONFIG``
+     - RW
+     - 0x00001111
+     - num_rb 8:0 (1 to 273), mu 14:12 (0 to 4)
+   * - 0x002
+     - ``TOP_STATUS``
+     - RO
+     - 0
+     - 0 clearing pass running, 1 sweep running, 4:2 window slots loaded
+   * - 0x003
+     - ``TOP_STROBES``
+     - RO
+     - 0
+     - strobes sampled
+   * - 0x004
+     - ``TOP_RESYNCS``
+     - RO
+     - 0
+     - strobes that resynchronized the window
+   * - 0x005
+     - ``TOP_STROBE_OVERRUN``
+     - RO
+     - 0
+     - strobes ignored
+   * - 0x006
+     - ``TOP_DESC_TAKEN``
+     - RO
+     - 0
+     - descriptors expanded into the map
+   * - 0x007
+     - ``TOP_DESC_DROPPED``
+     - RO
+     - 0
+     - descriptors of a symbol outside the window, or expanded only in part
+   * - 0x008
+     - ``TOP_STALL_CYCLES``
+     - RO
+     - 0
+     - cycles in which a sweep waited for ``vd_tready``
+
+.. list-table:: Port registers (offsets)
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - reset
+     - description
+   * - 0x00
+     - ``PORT_CONTROL``
+     - RW
+     - 0x00010000
+     - rtcid 15:0 (ecpriRtcid of the measured stream), enable 16
+   * - 0x01
+     - ``PORT_CARRIER``
+     - RW
+     - 0x00001111
+     - num_rb 8:0, mu 14:12; must equal ``TOP_CONFIG``
+   * - 0x10 + h
+     - ``PORT_HYP``
+     - RW
+     - 0
+     - hypothesis h: N_ID 15:0, scrambling bit 25, offset 28:26, family 30:29, enable 31
+   * - 0x40
+     - ``PORT_FRAMES``
+     - RO
+     - 0
+     - frames of the measured stream
+   * - 0x41
+     - ``PORT_ERRORED``
+     - RO
+     - 0
+     - frames that ended with an error
+   * - 0x42
+     - ``PORT_DROPPED``
+     - RO
+     - 0
+     - beats dropped by the full rule
+   * - 0x43
+     - ``PORT_SKIPPED``
+     - RO
+     - 0
+     - frames of other streams or unsupported kinds
+   * - 0x44
+     - ``PORT_REC_DROPPED``
+     - RO
+     - 0
+     - records of a symbol outside the window
+   * - 0x45
+     - ``PORT_DESC_DROPPED``
+     - RO
+     - 0
+     - descriptors lost to a full descriptor FIFO
+   * - 0x46
+     - ``PORT_DESC_CANCELLED``
+     - RO
+     - 0
+     - descriptors of errored frames
+   * - 0x47
+     - ``PORT_PEAK``
+     - RO, write clears
+     - 0
+     - highest elastic-buffer occupancy in words
+   * - 0x48
+     - ``PORT_SECTIONS``
+     - RO
+     - 0
+     - U-plane sections decompressed
+   * - 0x49
+     - ``PORT_RESET_DROPPED``
+     - RO
+     - 0
+     - beats dropped after an rx or core reset, up to the first ``tlast``
+
+A hypothesis change takes effect at the next U-plane message. Writes to
+``PORT_CARRIER`` and ``TOP_CONFIG`` take effect at once and should be made
+with traffic stopped.
+
+Resets
+------
+
+Each reset is taken in through a synchronizer of its own domain, which
+asserts and releases it on that domain's clock, so every flip-flop sees a
+timed reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - what it clears
+     - effect on the other domains
+   * - ``core_rst_n``
+     - 4 cfg_clk periods (40 ns)
+     - all core-domain logic of the top and the partitions; then a clearing
+       pass of every grid buffer and the map (300 core_clk cycles), during
+       which strobes are ignored
+     - both sides of every elastic buffer; each write side then drops beats
+       up to and including the next ``tlast``. A register request waits and
+       completes after the reset.
+   * - ``rx_rst_n<p>``
+     - 8 rx_clk<p> periods
+     - the write side of port p's elastic buffer
+     - the read side of port p's buffer; a frame in progress in the parser
+       ends as errored
+   * - ``cfg_rst_n``
+     - 4 cfg_clk periods
+     - the register port's cfg side; ``reg_ack`` low
+     - a core-side access already started completes; none is repeated
+
+While a domain is in reset its outputs hold their reset values: ``vd_tvalid``
+and ``reg_ack`` are low and fronthaul beats are dropped.
