@@ -166,7 +166,10 @@ accepted. Message type 0 (IQ data) carries the U-plane, message type 2
 (real-time control) the C-plane. ``ecpriRtcid``/``ecpriPcid`` selects the
 stream, and only the stream configured in ``PORT_CONTROL`` is measured; a
 frame of any other stream, message type, revision or EtherType is counted in
-``PORT_SKIPPED`` and discarded whole.
+``PORT_SKIPPED`` and discarded whole. The message ends after the
+ecpriPayload bytes that follow the eCPRI common header, and the bytes after
+it (Ethernet padding) are ignored. A frame that ends before its message
+ends as errored.
 
 U-plane messages carry the O-RAN application header (dataDirection,
 payloadVersion 1, filterIndex, frameId, subframeId, slotId, symbolId) and one
@@ -176,14 +179,16 @@ udCompHdr with a reserved byte. numPrbu = 0 means every RB of the carrier
 exponent 3:0) followed by 12 resource elements of I then Q mantissas of
 udIqWidth bits, most significant bit first (udIqWidth = 0 means 16). With
 udCompMeth = 0 there is no udCompParam byte and the mantissas are 16 bits.
-Other udCompMeth values end the frame as unsupported. symInc must be 0.
+Other udCompMeth values end the frame as errored. symInc must be 0, and a
+section with symInc = 1 ends the frame as errored.
 
 C-plane messages carry the section type 1 common header (dataDirection,
 payloadVersion, filterIndex, frameId, subframeId, slotId, startSymbolid,
 numberOfSections, sectionType, udCompHdr, reserved) and sections of eight
 bytes: sectionId, rb, symInc, startPrbc, numPrbc, reMask, numSymbol, ef and
-beamId. A section with ef = 1, a section type other than 1, or a frame that
-ends inside a section ends the frame as errored.
+beamId. Sections are read up to the end of the message, and
+numberOfSections is not checked. A section with ef = 1, a section type other
+than 1, or a frame that ends inside a section ends the frame as errored.
 
 Decompression
 -------------
@@ -238,8 +243,9 @@ Each hypothesis accumulates over the pilot REs of one RB:
 
 The metric of a hypothesis is computed from integers. Let
 lg(v) = 16 msb(v) + v[msb-1:msb-4] (bits below position 0 read as 0) for
-v > 0, and lg(0) = 0. With mag = max(|Re C|, |Im C|) + (min(|Re C|, |Im C|)
-div 2) and n the family's pilot REs per RB:
+v > 0, and lg(0) = 0. With
+``mag = max(|Re C|, |Im C|) + (min(|Re C|, |Im C|) div 2)`` and n the
+family's pilot REs per RB:
 
     metric = clamp(2 lg(mag) - lg(P) - lg(2n) + 192, 0, 255)
 
@@ -252,7 +258,8 @@ Records
 -------
 
 One record is written for each RB of a U-plane section whose symbol has a
-window slot, after the RB's last resource element.
+window slot, after the RB's last resource element. RBs at or above num_rb
+get no record.
 
 .. list-table:: Record (64 bits)
    :header-rows: 1
@@ -351,8 +358,10 @@ Strobe contract
 ---------------
 
 The strobe for symbol s must come after every port's last beat of s and its
-C-plane sections have been taken in, plus 600 core_clk cycles for the
-pipeline and the expansion, and at least num_rb + 40 core_clk cycles before
+C-plane sections have been taken in, plus 200 core_clk cycles for the
+pipeline and one core_clk cycle for every block that the C-plane sections of
+s mark in the map (2,184 cycles when all eight ports allocate a 273-RB
+carrier), and at least num_rb + 40 core_clk cycles before
 any port delivers the first beat of s + 3. Strobes must be at least
 num_rb + 40 cycles apart; one strobe that comes earlier is held and served
 after the running sweep, and a further one is counted in

@@ -1,0 +1,178 @@
+Design review
+=============
+
+Before design work the plan was reviewed against the requirements by working
+concrete cases through it: area and pin counts against the floorplan, timing
+budgets across boundaries and corners, the clock and power plans, and the
+design's own hazards. A second review of the amended plan followed. Every
+fault that could be shown with a failing case is listed below with its fix
+and the run that covers it.
+
+Bench runs are named by their ``+test=`` argument. Flow runs are named by
+stage and level. The model tests are those under ``model/tests``. At the
+time of writing only the model tests have been run. Every bench and flow run
+named below is still to be run.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 30 20
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - Slots taken as the symbol number modulo 3 alias: symbols 12, 13 and
+       the next slot's 0 fall into slots 0, 1 and 0, so the expansion of the
+       new symbol 0 merges into words that still hold symbol 12, and the
+       sweep of 12 clears both. A linear symbol count fails as well at the
+       frame number wrap, because the period of the numbering is never a
+       multiple of three.
+     - serious
+     - Slots are assigned in strobe order, and a three-entry table of symbol
+       tag and slot is sent to the partitions and the expander. Records and
+       descriptors of a symbol without a slot are counted and dropped.
+     - ``window``, across symbol 13 to 0 and across the frameId wrap at
+       mu = 1 with one port a symbol ahead
+   * - The Gold sequence was treated as linear in ``c_init``. The x1 term
+       does not depend on ``c_init``, and leaving it out inverts about half
+       of the pilot bits, so the right hypothesis scores no better than a
+       wrong one.
+     - serious
+     - The row vectors carry the x1 term as a 32nd bit, and ``c_init`` is
+       extended with a constant 1.
+     - model tests against a bit-serial LFSR of TS 38.211 section 5.2.1 for
+       ``c_init`` = 0 and random values, and ``pilots``
+   * - The window advanced at the strobe, so the sweep of s raced the
+       symbol s + 3 that took its slot. A pending descriptor of s + 3 was
+       expanded during the sweep and read as expected in s, and a port two
+       symbols ahead wrote s + 3 records before the sweep had read those
+       RBs. With ``vd_tready`` low the exposure had no bound, and the last
+       records of s had no time to drain before the strobe.
+     - serious
+     - The window advances when the sweep ends. The strobe contract requires
+       the strobe after every port's last beat of s has drained and at least
+       one sweep length before any beat of s + 3, which leaves two symbols
+       less about 0.2 us of absorbed skew. Early writes are counted and
+       dropped.
+     - ``window`` with pending s + 3 descriptors, a reversed-order s + 3
+       section right after the strobe and a late last section of s, and
+       ``backpressure`` with ``vd_tready`` low during a sweep and one port
+       two symbols ahead
+   * - Grid records were never cleared. After a reset, or with a 106-RB
+       carrier swept at 273, a stale word whose tag happens to match reports
+       a block as received.
+     - moderate
+     - The sweep clears every grid and map word after reading it, and a
+       clearing pass follows the core reset.
+     - ``resets`` and ``carriers``, sweeps after a reset with a partial
+       allocation on one port
+   * - Several eAxC streams on one port shared one record and one map field,
+       so the verdict depended on the order of arrival.
+     - moderate
+     - Each port measures one configured stream (``ecpriRtcid``) in both
+       planes and counts the others.
+     - ``streams``, two streams with different allocations on one port
+   * - A reset of one side of the elastic buffer corrupted the other. A
+       write pointer of 45 reset to 0 changes several Gray bits in one edge,
+       the core can capture a mixture and read more words than the buffer
+       holds, and a core reset alone replays the words it had read.
+     - serious
+     - A reset of either domain resets both sides through synchronizers in
+       both directions, and the write side then drops beats up to the first
+       ``tlast``.
+     - ``resets``, each reset alone mid-frame at line rate with an access in
+       the first cycle after it ends, and ``reset_random``
+   * - Errored and overflowing frames were committed. A bit error can turn
+       startPrbc 16 into 272, and the descriptor left before the MAC flagged
+       the FCS error. At 1-bit mantissas the buffer filled in 75 ns with no
+       full rule, and a dropped ``tlast`` merged two frames.
+     - serious
+     - The buffer drops the rest of a frame at 63 words and writes an error
+       mark. Descriptors wait for the frame's last beat and are cancelled on
+       an error. An errored U-plane frame flags its symbol for that port in
+       the verdicts.
+     - ``errors`` with ``tuser`` on last beats, and ``widths`` with 1-bit
+       mantissa sections at line rate
+   * - In shift mode every flop runs on ``scan_clk``, and the scan flop keeps
+       its D check, so the Gray crossings became same-clock hold paths. In
+       ``u_port7`` the synchronizer clocks about 300 ps after the Gray
+       register and flat hold failed by about 250 ps. Repairing it would
+       break the Gray bus delay and skew targets.
+     - moderate
+     - The shift constraints repeat the crossing exceptions for the D paths,
+       because every flop captures its scan input during shift. The flow's
+       constraints leave ``scan_en`` free.
+     - flat shift-mode timing at the fast corner, and the scan shift
+       simulation through every chain
+   * - C-plane descriptors at line rate overflowed the elastic buffer. Eight
+       ports of 1,500-byte frames of 8-byte sections give 2.12 descriptors
+       per core cycle against one store write per cycle, so each parser fell
+       behind and the buffer passed 48 words after about 90 sections.
+     - serious
+     - The descriptor stream never stalls the parser. A 32-entry descriptor
+       FIFO per port counts and drops on overflow, and the specification
+       states the longest burst carried in full.
+     - ``cplane_burst``, all ports sending back-to-back frames of 8-byte
+       sections, occupancy and drop counters read back
+   * - A 2% IR share for the top did not close. At about 1.5 W/mm2 with one
+       feed point per bump on a 50 um pitch the top alone dropped 2.7%,
+       while a partition used about 0.2%.
+     - moderate
+     - The limit is split 0.5% per partition and 2.5% for the top, and the
+       mesh is fed along the M9 straps under each pad.
+     - static IR drop of ``fha_port`` and of ``fha_top`` with the stated
+       SRAM power
+
+Checked and found to hold: grid addressing (207 of 256 words a bank), the
+record rate against the write queue, the minimum section against 12 element
+cycles and 3 of overhead, the 5-bit frame marks, the 128-bit map word,
+pointer synchronization against the 48-word target, the verdict latency
+against 13, the 300 um hops, the accumulator loops, the Gray bus bound,
+clock insertion, the floorplan arithmetic and the pin counts.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 30 20
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - The slot table had to hold tags of symbols that no strobe had named,
+       because a slot is loaded with the symbol after the newest one.
+     - serious
+     - The next symbol follows from the successor rule with
+       ``TOP_CONFIG.mu``, and a strobe that is not for the oldest symbol
+       resynchronizes the window (chapter Interface, section Symbol numbers
+       and the window).
+     - ``window``
+   * - The verdict outputs cannot meet their 300 ps output delay with 600 ps
+       of clock insertion.
+     - serious
+     - The clock tree budgets the ``vd_`` registers at about 270 ps of
+       insertion and the registers that exchange data with them within
+       120 ps of that (chapter Specification, section Clock tree).
+     - placed and routed timing of ``fha_top``
+   * - Expansion during a sweep left stale allocations for s + 3.
+     - serious
+     - A symbol is closed to records and map writes when its strobe is
+       sampled, the expander pauses during a sweep, and the strobe contract
+       includes the expansion time.
+     - ``window``
+   * - An rx reset in mid-frame joined the cut frame to the next one.
+     - moderate
+     - The elastic buffer raises ``eb_abort``, and the parser ends the frame
+       as errored.
+     - ``resets`` and ``errors``
+   * - Asynchronous reset assertion drove synchronous-reset logic without
+       timing.
+     - moderate
+     - Assertion is synchronized as well as release (``fha_reset_sync``),
+       and the chapter Interface gives the minimum reset lengths.
+     - ``reset_random``

@@ -1,0 +1,715 @@
+Specification
+=============
+
+Dado-FHA measures how each of eight O-RAN split-7.2 fronthaul ports fills its
+resource grid. Every port parses U-plane and C-plane eCPRI messages,
+decompresses the block-floating-point resource elements and correlates each
+element against a set of pilot hypotheses. The port writes one 64-bit record
+per resource block (RB) and symbol into its grid buffer. The top keeps the
+C-plane allocation of every port in an expected-allocation map. At each
+window-close strobe it sweeps the symbol one RB per cycle, compares the eight
+records with the map word and sends eight 16-bit verdicts per RB on a 128-bit
+AXI4-Stream.
+
+What is seen at the ports and in the registers is given in the chapter
+Interface. This chapter describes how the design produces it, and derives the
+sizes, rates and budgets that the implementation is held to.
+
+Levels and units
+----------------
+
+The design is implemented on the ASAP7 PDK in two levels. The port partition
+``fha_port`` is hardened once and placed eight times (``u_port0`` to
+``u_port7``). The top ``fha_top`` holds the partitions, the top logic and the
+clock roots. Each level is signed off on its own, and timing across the
+hierarchy is checked flat.
+
+.. list-table:: Units of the port partition
+   :header-rows: 1
+
+   * - unit
+     - clock
+     - function
+   * - ``fha_eb``
+     - rx_clk, core_clk
+     - elastic buffer, one 64x64 register file with 7-bit Gray pointers and a
+       64 x 5 flop array of frame marks (last beat, byte count, MAC error)
+   * - ``fha_parser``
+     - core_clk
+     - Ethernet, eCPRI, U-plane and C-plane header parsing at one word per
+       cycle
+   * - ``fha_bfp``
+     - core_clk
+     - decompression, one resource element (16-bit I and Q) per cycle
+   * - ``fha_corr``
+     - core_clk
+     - pilot regeneration, correlation and power per hypothesis, ranking
+   * - ``fha_grid``
+     - core_clk
+     - grid buffer, four 256x64 SRAMs holding three symbols of 273 RBs
+   * - ``fha_desc_fifo``
+     - core_clk
+     - 32-entry descriptor FIFO toward the top, with commit and cancel
+   * - ``fha_port_regs``
+     - core_clk
+     - hypothesis configuration, counters and peak occupancy
+
+.. list-table:: Units of the top
+   :header-rows: 1
+
+   * - unit
+     - clock
+     - function
+   * - ``fha_regif``
+     - cfg_clk, core_clk
+     - register port, four-phase handshake through synchronizers, register
+       bus to the partitions
+   * - ``fha_cstore``
+     - core_clk
+     - pending C-plane descriptors in two 256x64 SRAMs, filled by a
+       round-robin arbiter over the eight descriptor streams
+   * - ``fha_expand``
+     - core_clk
+     - expands descriptors of window symbols into the map by
+       read-modify-write of one 16-bit port field
+   * - ``fha_map``
+     - core_clk
+     - expected-allocation map, four 256x128 SRAMs, one field per port in
+       each word
+   * - ``fha_sweep``
+     - core_clk
+     - strobe queue, window table, sweep sequencer, grid and map read
+       commands, clear after read
+   * - ``fha_recon``
+     - core_clk
+     - compares records with map fields and forms the verdicts
+   * - ``fha_vout``
+     - core_clk
+     - verdict stream, output FIFO and credit to the sweep
+
+The size of a partition is set by ``HYPOTHESES`` in ``fha_pkg``. It is
+planned at 16 and accepted from 6 to 18. It is fixed after the first
+synthesis at the value that brings one partition nearest 35,000 cells. The
+top is estimated at 30,000 cells, so the design holds about 310,000 cells
+and 46 SRAM macros.
+
+Data flow
+---------
+
+The fronthaul beats of a port are written into the elastic buffer on
+``rx_clk<p>`` and read on core_clk. The parser selects the measured eAxC
+stream (``ecpriRtcid``) and skips the frames of other streams at one word
+per cycle.
+For a U-plane section it sends a section context to the decompressor and
+the payload after it, realigned to byte 0. The parser works one section
+ahead of the decompressor, so header parsing, pilot set-up and record
+write-back overlap the resource elements of the previous section.
+
+For each U-plane message the correlator computes ``c_init`` of every
+hypothesis once, with one shared multiplier used in turn. Each hypothesis
+accumulates its correlation and power over the pilot elements of the current
+RB. These accumulators are one-cycle loops and are never pipelined. At the
+end of an RB they are copied into holding registers, and a shared unit ranks
+the hypotheses within the next 12 cycles and writes the record.
+
+C-plane sections become 64-bit descriptors. They wait in the descriptor FIFO
+until the last beat of their frame and are cancelled if the frame ends with
+an error. The top pulls them in round robin into the descriptor store. A
+descriptor is expanded into the map once its symbol has a window slot. The
+expander pauses while a sweep runs, so the map words that a sweep reads and
+clears are never modified under it.
+
+At a strobe the sweep reads one RB per cycle from the eight grid buffers and
+from the map, and the reconciler turns each record and map field into a
+verdict. The sweep writes an invalid record and a zero map field one cycle
+after each read.
+
+Pilot sequence generation
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pilots use the length-31 Gold sequence of TS 38.211 section 5.2.1,
+c(n) = x1(n + 1600) + x2(n + 1600) mod 2. Both m-sequences are linear, so
+each of their bits is a fixed combination of the initial state. For
+x^k mod p = sum of a_i x^i, the sequence bit at position k is the sum of
+a_i times the initial bit i. Here p1 = x^31 + x^3 + 1 for x1 and
+p2 = x^31 + x^3 + x^2 + x + 1 for x2. The initial state of x1 is fixed
+(x1(0) = 1 and the other 30 bits 0), so only the constant term of
+x^(n + 1600) mod p1 is needed, while the initial state of x2 is ``c_init``. Each sequence bit is therefore
+
+    c(n) = parity({1, c_init} AND row(n))
+
+with a 32-bit row whose bit 31 is the constant term of x^(n + 1600) mod p1
+and whose bits 30:0 are x^(n + 1600) mod p2. The sequence is therefore
+affine in ``c_init`` and not linear. Without bit 31 about half of the pilot
+bits would be inverted.
+
+One row generator per pilot family is shared by all hypotheses of a port. It
+holds both residues (62 bits) and steps by a multiplication by x modulo each
+polynomial. It jumps to the first RB of a section by multiplication with a
+stored power of x while the previous section is still being correlated. The
+hypotheses apply their own ``{1, c_init}`` to the shared rows.
+
+Metric
+~~~~~~
+
+The metric of the chapter Interface approximates
+16 log2(abs(C)^2 / (2 n P)) + 192, with 16 steps per octave of the power
+ratio (3 dB). A noiseless match, in which every pilot element equals the
+pilot scaled by a real amplitude, scores exactly 192 when the amplitude is a
+power of two. The clamp to 0 and 255 keeps the result in eight bits.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - frequency
+     - period
+     - reaches
+     - setup / hold uncertainty
+   * - core_clk
+     - 1.47456 GHz
+     - 678 ps
+     - top and every partition
+     - 20 / 10 ps
+   * - rx_clk0 to rx_clk7
+     - 390.625 MHz
+     - 2.56 ns
+     - one partition each (its port ``rx_clk``)
+     - 60 / 10 ps
+   * - cfg_clk
+     - 100 MHz
+     - 10 ns
+     - register port of the top
+     - 300 / 10 ps
+   * - scan_clk
+     - 100 MHz
+     - 10 ns
+     - every flop, shift mode only
+     - 300 / 10 ps
+
+core_clk is twelve times the 122.88 MHz NR sample rate. The functional
+clocks are asynchronous to each other, and every rx clock is asynchronous to
+every other one.
+
+The design has two modes. In functional mode ``scan_mode`` and ``scan_en``
+are 0. In shift mode both are 1, and a clock multiplexer (``fha_clkmux``) at
+each clock root in the top selects ``scan_clk``. The multiplexers are in the
+top, so a partition receives one clock on ``core_clk`` and one on ``rx_clk``
+in both modes. The shift constraints create only ``scan_clk``, on the top's
+``scan_clk`` port and, for a partition, on both of its clock ports. During
+shift every scan flop captures its scan input, so the crossing exceptions of
+the functional mode are repeated for the D paths between former domains.
+The flow's own constraints leave ``scan_en`` free, so that shift paths get
+hold repair.
+
+Resets
+------
+
+Each domain has its own active-low reset: ``core_rst_n``, ``rx_rst_n0`` to
+``rx_rst_n7`` and ``cfg_rst_n``. Each is taken in through ``fha_reset_sync``
+on its own clock, which passes both assertion and release through two
+stages. Logic behind the synchronizer uses synchronous resets, because the
+ASAP7 scan flops have no asynchronous reset, and every flop therefore sees a
+reset edge that is timed against its own clock. The partition receives
+``core_rst_n`` already synchronized by the top, and synchronizes its
+``rx_rst_n`` itself.
+
+A reset of one domain reaches the others only where state is shared:
+
+* ``core_rst_n`` resets the read side of every elastic buffer and, through a
+  synchronizer into each rx domain, its write side. The write side then
+  drops beats up to and including the next ``tlast``, so the parser never
+  starts inside a frame. The window is emptied, and a clearing pass writes
+  every grid and map word before strobes are taken again. A register access
+  that reaches the core during the reset waits and completes after it.
+* ``rx_rst_n<p>`` resets the write side of port p's buffer and, through a
+  synchronizer into the core domain, its read side. The read side raises
+  ``eb_abort``, so a frame that the parser has started ends as errored and
+  is never joined to the next one. Other ports and the top are not touched.
+* ``cfg_rst_n`` resets the cfg side of the register port and drops
+  ``reg_ack``. A core-side access already started completes, and none is
+  repeated.
+
+Both sides of the buffer are reset together to keep the Gray pointers from
+jumping, because a pointer that changed by more than one bit in one edge
+could be sampled as any mixture of its old and new values. The minimum reset lengths of
+the chapter Interface cover the two synchronizer stages of the slowest
+domain that each reset reaches, one period of sampling uncertainty and the
+handshake that the reset must clear.
+
+Memories
+--------
+
+Macro sizes are taken from the ASAP7 fakeram LEF views. Their Liberty views
+are typical only, so every timing and power figure that rests on them is an
+estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - use
+     - macro
+     - size (um)
+     - area (um2)
+     - count
+     - power (estimate)
+   * - grid buffer
+     - fakeram_256x64
+     - 16.72 x 42.0
+     - 702.24
+     - 4 per partition
+     - 1.6 mW each
+   * - elastic buffer
+     - fakeregfile_64x64
+     - 8.36 x 28.0
+     - 234.08
+     - 1 per partition
+     - 1.0 mW each
+   * - descriptor store
+     - fakeram_256x64
+     - 16.72 x 42.0
+     - 702.24
+     - 2 in the top
+     - 1.6 mW each
+   * - map
+     - fakeram_256x128
+     - 16.72 x 84.0
+     - 1,404.48
+     - 4 in the top
+     - 2.8 mW each
+
+A partition holds 3,043 um2 of SRAM and the top 7,022 um2. Eight partitions
+of five macros and the six of the top make 46 macros, which draw about
+73.6 mW together.
+
+The grid buffer and the map are interleaved by RB: bank = RB mod 4 and
+address = slot base + RB div 4, with slot bases 0, 69 and 138. A slot of 273
+RBs takes 69 words of each bank, so 207 of the 256 words are used. A sweep
+read has absolute priority and a fixed latency. The correlator writes at
+most one record per 12 cycles, through a two-entry queue that uses the three
+free cycles in every four of each bank. The map word holds eight 16-bit
+fields, port p in bits 16p + 15:16p.
+
+The SRAM models return the old word on a write, and their read data is valid
+only in the cycle after a read with the enable high. Every read result is
+registered in that cycle.
+
+Window
+------
+
+Symbol numbers repeat with periods that are not multiples of three (a frame
+number cycle holds 35,840 x 2^mu symbols), so a window slot is never derived
+from the symbol number. The sweep unit assigns slots in strobe order and
+sends a three-entry table of symbol tag and slot to the partitions and the
+expander. The window rules themselves are given in the chapter Interface,
+section Symbol numbers and the window.
+
+A symbol is closed to records and map writes in the cycle in which its
+strobe is sampled, and its slot is freed only when its sweep has read and
+cleared every RB. The window therefore advances when a sweep ends, never
+when a strobe arrives, and symbol s + 3 cannot take the slot of s while s is
+still being read.
+
+Strobe contract and skew
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The contract is stated in the chapter Interface, section Strobe contract. It
+has two parts:
+
+* The strobe for s comes at least 600 cycles after the last beat of s and
+  the last C-plane section for s on any port, so that the port pipeline has
+  written every record and the last descriptor has been expanded.
+* The strobe comes at least num_rb + 40 cycles before the first beat of
+  s + 3 on any port, which is the length of a sweep with its pipeline.
+
+The 600 cycles cover the expansion of one full-carrier descriptor (273 map
+words) after the last section has arrived. C-plane sections normally arrive
+well ahead of their symbol and are expanded as soon as the symbol enters the
+window, so the expander is rarely busy at the strobe.
+
+Together they require 913 cycles (619 ns at num_rb = 273) between the latest
+last beat of s and the earliest first beat of s + 3. When each port sends a
+symbol within one symbol period T, the skew between ports that the window
+absorbs is 2T less 619 ns.
+
+.. list-table:: Absorbed skew at num_rb = 273
+   :header-rows: 1
+
+   * - mu
+     - symbol period T
+     - absorbed skew
+   * - 0
+     - 71.4 us
+     - 142.2 us
+   * - 1
+     - 35.7 us
+     - 70.8 us
+   * - 2
+     - 17.9 us
+     - 35.1 us
+   * - 3
+     - 8.93 us
+     - 17.2 us
+   * - 4
+     - 4.46 us
+     - 8.3 us
+
+Throughput
+----------
+
+One rx beat lasts 1474.56 MHz / 390.625 MHz = 3.775 core cycles. The correlator takes
+one resource element per cycle, so it must see no more than 3.775 elements
+per beat. At w-bit mantissas a PRB is 1 + 3w bytes for 12 elements, which
+gives 768 / (8 + 24w) elements per beat. This is 3.43 at 9 bits and 3.84 at
+8 bits, so 9 bits is the narrowest width that a port takes at full line rate
+(10% margin). Without the exponent byte the margin at 9 bits is 6%.
+
+The smallest U-plane section is one PRB at 9 bits: a 4-byte section header,
+udCompHdr and its reserved byte, and 28 bytes of PRB, 34 bytes in all. It
+lasts 34 / 8 x 3.775 = 16.0 core cycles on the line and needs 12 element
+cycles. The overhead of a section in the core domain must therefore stay at
+or below 3 cycles on average, which leaves one cycle of margin.
+
+Elastic buffer sizing
+~~~~~~~~~~~~~~~~~~~~~
+
+The buffer holds 64 words. The write side drops the rest of a frame when the
+buffer holds 63 words and writes an error mark with the last word that it
+keeps. The peak occupancy must stay at or below 48 words in the sustained run
+at line rate with minimum-size sections.
+
+.. list-table::
+   :header-rows: 1
+
+   * - share
+     - words
+     - reason
+   * - synchronization
+     - about 2
+     - words written but not yet seen by the read side, which sees the write
+       pointer about three core_clk cycles late
+   * - stalls
+     - 46
+     - a complete parser stall of N cycles adds N / 3.775 words
+   * - guard to the full rule
+     - 15
+     - the write side sees the read pointer about three rx_clk periods (three
+       words) late, and the rest is margin
+   * - full rule
+     - 1
+     - the 64th word is never written
+
+At minimum-size sections the core needs at most 15 of every 16.0 cycles, so
+the buffer drains between stalls. The 46 words of the stall share tolerate a
+complete stop of the parser for 174 core cycles, far longer than the 3-cycle
+overhead of a section or the set-up of a message.
+
+Descriptor FIFO and C-plane bursts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The descriptor stream never stalls the parser. Each partition holds a
+32-entry FIFO that counts and drops a descriptor when it is full. The FIFO
+drains by round-robin grants of the descriptor store, which give every port
+one descriptor per 8 cycles when all eight are pending. A descriptor may
+leave only after the last beat of its frame, so one frame of more than 32
+sections always loses the excess.
+
+A back-to-back C-plane frame of n 8-byte sections is 30 + 8n bytes without a
+VLAN tag. With the FCS, preamble and inter-frame gap (24 bytes) it occupies
+the line for P = (54 + 8n) x 0.472 core cycles, at one section per beat.
+During P the FIFO drains P / 8 descriptors while n new ones arrive, so it
+grows by g = n - P / 8 per frame. The FIFO holds its peak at the last beat
+of a frame, when that frame's n descriptors and the backlog are all in it.
+A burst of k frames is carried in full when (k - 1) g + n is at most 32.
+
+.. list-table:: Longest burst carried in full, all eight ports busy
+   :header-rows: 1
+
+   * - sections per frame
+     - frame period (cycles)
+     - growth per frame
+     - frames
+     - sections
+   * - 1 to 6
+     - 39.6 to 48.1
+     - none
+     - unlimited
+     - unlimited
+   * - 7
+     - 51.9
+     - 0.51
+     - 49
+     - 343
+   * - 8
+     - 55.7
+     - 1.04
+     - 24
+     - 192
+   * - 12
+     - 70.8
+     - 3.15
+     - 7
+     - 84
+   * - 16
+     - 85.9
+     - 5.27
+     - 4
+     - 64
+   * - 24
+     - 116.1
+     - 9.49
+     - 1
+     - 24
+   * - 32
+     - 146.3
+     - 13.72
+     - 1
+     - 32
+
+The FIFO thus carries in full any frame of up to 32 sections that finds it
+empty, and any number of frames of up to 6 sections. Frames below 60 bytes
+are padded, which only lengthens the period. A VLAN tag adds 4 bytes per
+frame and helps in the same way. With fewer ports busy a port gets its grants
+more often.
+
+Verdict pipeline
+----------------
+
+With ``vd_tready`` high the verdict of block k is taken exactly L + k cycles
+after the cycle in which ``win_strobe`` is sampled, and L = 11. The stages
+known so far are listed below. Cycles are counted from the edge that samples
+the strobe as cycle 0, so the ten stages account for ten of the eleven
+cycles, and the remaining cycle is not yet assigned.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - register
+     - level
+   * - 1
+     - strobe input register
+     - top, north
+   * - 2
+     - sweep command register
+     - top
+   * - 3
+     - spine register
+     - top, at the partition's height
+   * - 4
+     - partition pin register
+     - partition, east edge
+   * - 5
+     - SRAM read
+     - partition
+   * - 6
+     - partition output register
+     - partition, east edge
+   * - 7
+     - spine register
+     - top, at the partition's height
+   * - 8
+     - reconciler input register
+     - top, mid-height
+   * - 9
+     - verdict register
+     - top
+   * - 10
+     - output register (``vd_``)
+     - top, east edge
+
+The map word of a block is read in the cycle in which its grid read is
+issued and is delayed in the top to meet the records. A sweep issues one
+block per cycle only while ``fha_vout`` holds credit for every block in
+flight, so a low ``vd_tready`` stalls the sweep and never drops a verdict.
+
+Floorplan
+---------
+
+The outline is a rectangle three times as tall as it is wide, fixed at RTL
+freeze from 62% starting utilization of each partition. The eight partitions
+form one column on the west side, ``u_port0`` at the north, so the fronthaul
+ports enter the west edge in port order. A spine 48 um wide runs the full
+height on the east side and holds all top logic. Channels of 12 um separate
+the partitions from each other, from the die edges and from the spine, and
+carry only repeaters, clock taps and port buffers.
+
+Partition and die size
+~~~~~~~~~~~~~~~~~~~~~~
+
+A partition holds 35,000 cells at about 0.12 um2 each (4,200 um2) and
+3,043 um2 of SRAM. At 62% this needs 7,243 / 0.62 = 11,682 um2. With a
+partition width w, the die is w + 72 um wide (12 um channel, partition,
+12 um channel, 48 um spine) and three times that tall. The column needs
+8 h + 9 x 12 um of height. At w = 160 um the partition is 73.0 um tall, the
+column takes 692 um and the die is 232 x 696 um. At w = 159 um the column
+would need 695.8 um of a 693 um die, so 160 um is the narrowest width that
+fits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size
+     - content
+   * - partition
+     - 160 x 73.0 um (11,680 um2)
+     - 7,243 um2, 62.0%
+   * - spine
+     - 48 x 696 um (33,408 um2)
+     - 3,600 um2 of cells and 7,022 um2 of SRAM, 32%
+   * - die
+     - 232 x 696 um (0.161 mm2)
+     - 310,000 cells and 46 macros
+
+At floorplanning the outlines are snapped to whole rows (0.27 um) and sites
+(0.054 um), which moves the utilization by less than 0.2%.
+
+Placement of units
+~~~~~~~~~~~~~~~~~~
+
+Inside a partition the elastic buffer stands at the west edge beside the
+fronthaul pins, with the pointer registers of both sides next to each other
+beside it. The four grid SRAMs form a row along the south edge at the east
+end (66.9 x 42.0 um), flush with the edge and with their pins facing the
+routing channels. The parser, decompressor and correlator fill the area
+between them. The spine holds the register port and the window inputs at its
+north end, the six top SRAMs and the reconciler at mid-height beside the
+verdict pins, and the scan ports at its south end.
+
+A record travels at most 300 um from the centre of ``u_port0`` or
+``u_port7`` to mid-height, about 110 ps on M7. An SRAM read takes 218 ps
+(typical view, 240 ps with a 10% derate), so each SRAM output is registered
+at its partition's east edge, and the record takes one cycle through a spine
+register at the partition's height and one more to the reconciler. Read
+commands, descriptors and register-bus traffic cross the same way in the
+other direction.
+
+Pins and layers
+~~~~~~~~~~~~~~~
+
+Partitions route on M1 to M5 and have their supply pins on M5. The top
+routes on M1 to M7, and M8 and M9 carry only power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - length
+   * - partition west
+     - 77 (``fh_*``, ``rx_clk``, ``rx_rst_n``)
+     - 73 um
+   * - partition east
+     - 259 (clock, reset, ``rb_*``, ``cs_*``, ``gr_*``, scan)
+     - 73 um
+   * - top west
+     - 616, 77 at each partition's height
+     - 696 um
+   * - top east
+     - 133 at mid-height
+     - 696 um
+   * - top north
+     - 106
+     - 232 um
+   * - top south
+     - 27
+     - 232 um
+
+The busiest edge, the east edge of a partition, needs 259 pins in 73 um,
+one pin in every 5.9 M4 tracks (48 nm pitch) on a single layer. The port assignment by edge is given in the chapter Integration.
+
+Clock tree
+----------
+
+core_clk enters at mid-height on the east edge. A balanced trunk in the
+spine, on M7 with a double-width rule, drives one tap in the channel beside
+each partition's clock pin and the spine's own local trees. Each
+``rx_clk<p>`` goes from its west pin through its shift multiplexer to its
+partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - insertion limit
+     - budget
+     - skew
+   * - core_clk
+     - 650 ps
+     - 300 ps trunk and 300 ps in a partition
+     - 120 ps across the hierarchy, 60 ps in a partition
+   * - rx_clk<p>
+     - 380 ps
+     - multiplexer and channel in the top, the rest in the partition
+     - 60 ps
+
+Skew is taken between registers that exchange data, as the timing analyzer
+reports it.
+
+The verdict outputs limit how late their registers may be clocked. With a
+300 ps output delay and 20 ps of uncertainty, only 358 ps of the 678 ps
+period remain for clock insertion, clock-to-output and the path to the pin.
+At the 600 ps of a balanced tree nothing would be left. The ``vd_``
+registers are therefore budgeted at about 270 ps of insertion, which leaves
+about 90 ps for clock-to-output and the pin buffer, so they are placed
+beside the east pins. The registers that exchange data with them are kept
+within 120 ps of that, and the insertion steps up toward the rest of the top
+by at most 120 ps per stage of the verdict pipeline. The cost is up to 120
+ps of setup on those few register-to-register paths, which are short.
+
+The inputs with short delays see the opposite effect at the fast corner. A
+capture register at insertion t holds its input only if the input delay
+(340 ps for ``win_*``, 300 ps for ``vd_tready``) plus the input path is at
+least t plus its hold time and 10 ps. Hold repair adds delay on these inputs
+where a capture register is clocked later than that.
+
+The sixteen Gray pointer buses, a write and a read pointer per port, are each
+bounded to 600 ps of delay with a bit-to-bit skew of at most 100 ps.
+
+Power
+-----
+
+The static IR-drop limit of 3% per rail is shared between the levels, because
+their drops add: 0.5% inside a partition, from its M5 supply pins, and 2.5%
+in the top, from the M9 feed points to the partition pins and the top's own
+cells. At the slow corner (0.63 V) these are 3.2 mV and 15.8 mV.
+
+The design draws about 250 mW on 0.161 mm2, about 1.5 W/mm2 (estimate). The
+top's M8 and M9 form a dense mesh that is fed along the M9 straps under VDD
+and VSS bump pads on a 50 um pitch for each rail, which stand for the chip
+grid's connections. SRAM power is taken as given in the table of memories.
+
+SLVT cells are limited to 35% of all cells. Each level is held to 35% on its
+own, so the whole design holds it too.
+
+Test
+----
+
+Scan flops replace every functional flop after the floorplan, and the chains
+are stitched by placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - ``scan_in`` bit
+     - flops
+   * - rx chain of port p
+     - p (0 to 7)
+     - the rx_clk<p> flops of partition p
+   * - core chains
+     - 10:8
+     - core_clk flops of the top and of every partition, in series
+   * - cfg chain
+     - 11
+     - cfg_clk flops of the register port
+
+A partition has four scan inputs and outputs: its rx chain and one segment
+of each core chain. A chain never mixes clock domains, and core segments of
+different partitions join in the top through lockup latches. No chain ends
+on the first stage of a synchronizer. The clock gates (``fha_icg``) take
+``scan_en`` on their test enable.
