@@ -560,3 +560,13 @@ timed reset.
 
 While a domain is in reset its outputs hold their reset values: ``vd_tvalid``
 and ``reg_ack`` are low and fronthaul beats are dropped.
+
+Every clock must run while any reset is asserted, because each side of an
+elastic buffer clears its pointer only once it sees the other side in reset.
+Beats that arrive while either side is in reset are dropped without being
+counted. ``PORT_RESET_DROPPED`` counts the beats dropped from the moment the
+write side reopens up to and including the first ``tlast``.
+
+The full rule counts the words held in the register file. Up to three more
+words of a frame can wait in the read side's output stage, so a frame can
+pass 63 words in the buffer as a whole while the parser is stalled.
