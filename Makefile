@@ -1,0 +1,113 @@
+include tools/tools.mk
+include flow/flow.mk
+
+LEVELS = fha_port fha_top
+CORES = 4
+PYTHON = python3
+
+# sources, as the design descriptions list them
+design_list = $(wildcard $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))$(2)))' designs/$(1).json))
+RTL_fha_port := $(call design_list,fha_port,["files"])
+RTL_fha_top := $(call design_list,fha_top,["files"])
+BENCH := $(call design_list,fha_top,["bench"]["files"])
+BENCH_RUNS := $(shell $(PYTHON) -c 'import json; print(" ".join(run[6:] for run in json.load(open("designs/fha_top.json"))["bench"]["plusargs"]))')
+MACRO_MODELS := $(wildcard tb/macros/*.sv)
+
+# hand-over to the flow
+# The flow reads the netlist and the functional SDC of each level from these paths.
+SYNTH_NETLIST_fha_port = build/synth/fha_port/synth.v
+SYNTH_NETLIST_fha_top = build/synth/fha_top/synth.v
+SDC_fha_port = constraints/fha_port.func.sdc
+SDC_fha_top = constraints/fha_top.func.sdc
+PLACED_fha_port = $(call flow_results,fha_port)/3_place.def
+PLACED_fha_top = $(call flow_results,fha_top)/3_place.def
+CONSTRAINTS := $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl
+
+# content stamps
+# A stamp is rewritten only when the hash of its inputs changes, so that make redoes a stage
+# for new content and never for a new date alone.
+stamp = mkdir -p $(dir $(1)) && { sha256sum $(2); echo '$(3)'; } | sha256sum > $(1).new && \
+  if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+
+.PHONY: all synth place signoff lint bench ci model FORCE
+.PHONY: $(addprefix checks-,$(LEVELS)) $(addprefix early-,$(LEVELS)) $(addprefix place-,$(LEVELS))
+
+all: synth
+
+# synthesis
+synth: $(SYNTH_NETLIST_fha_port) $(SYNTH_NETLIST_fha_top)
+
+build/synth/%/inputs.sha256: FORCE
+	@$(call stamp,$@,$(RTL_$*) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk,$(call synthesize,$*,$(SDC_$*),$(RTL_$*)))
+
+build/synth/%/synth.v: build/synth/%/inputs.sha256
+	$(call synthesize,$*,$(SDC_$*),$(RTL_$*))
+	$(call synthesis_summary,$*)
+
+# placement at full size, by the flow
+# The top places against the partition's abstract, so the partition comes first.
+place: place-fha_port place-fha_top
+place-fha_port: $(PLACED_fha_port)
+place-fha_top: $(PLACED_fha_top)
+
+build/signoff-ci/place-%.sha256: build/synth/%/synth.v FORCE
+	@$(call stamp,$@,$< $(CONSTRAINTS) flow/flow.mk $(wildcard flow/$*/* flow/lib/*) tools/tools.mk,place $*)
+
+$(PLACED_fha_port): build/signoff-ci/place-fha_port.sha256
+	$(MAKE) flow-fha_port flow-fha_port-def STAGE=3_place
+	$(MAKE) flow-fha_port-abstract
+
+$(PLACED_fha_top): build/signoff-ci/place-fha_top.sha256 $(PLACED_fha_port)
+	$(MAKE) flow-fha_top flow-fha_top-def STAGE=3_place
+
+# sign-off checks that CI runs
+define level_checks
+checks-$(1):
+	signoff run signoff/$(1).toml --only lock,design,bench --out build/signoff-ci/$(1).checks -j $(CORES)
+
+early-$(1):
+	signoff run signoff/$(1).toml --early $$(firstword $$(wildcard $(PLACED_$(1))) $(SYNTH_NETLIST_$(1))) --out build/signoff-ci/$(1).early -j $(CORES)
+endef
+$(foreach level,$(LEVELS),$(eval $(call level_checks,$(level))))
+
+model:
+	$(PYTHON) -m pytest -q model/tests
+
+# Every step runs even after a failure, so that one CI run reports all of them.
+CI_STEPS = checks-fha_port checks-fha_top model place early-fha_port early-fha_top
+ci:
+	@failed=""; \
+	for step in $(CI_STEPS); do \
+	  $(MAKE) $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+# whole sign-off, one level at a time, on the routed layouts
+signoff: place
+	$(MAKE) flow-fha_port-route flow-fha_port-def STAGE=6_final
+	signoff run signoff/fha_port.toml -j $(CORES)
+	$(MAKE) flow-fha_top-route flow-fha_top-def STAGE=6_final
+	signoff run signoff/fha_top.toml -j $(CORES)
+
+lint:
+	$(call lint,fha_port,$(MACRO_MODELS),$(RTL_fha_port))
+	$(call lint,fha_top,$(MACRO_MODELS),$(RTL_fha_top))
+
+# the testbench's twelve runs, as sign-off builds them
+# The simulator's own report follows the bench's last line, so lines that begin with '- ' are passed over.
+BENCH_BUILD = build/signoff-bench
+bench: $(BENCH_BUILD)/Vfha_tb
+	@for run in $(BENCH_RUNS); do \
+	  $(BENCH_BUILD)/Vfha_tb +$$run +period_ns=0.678 > $(BENCH_BUILD)/$$run.log 2>&1; \
+	  if grep -v '^- ' $(BENCH_BUILD)/$$run.log | grep -v '^$$' | tail -n 1 | grep -qx 'BENCH PASS' && \
+	    ! grep -q 'BENCH FAIL' $(BENCH_BUILD)/$$run.log; then echo "pass $$run"; else echo "FAIL $$run"; failed=1; fi; \
+	done; \
+	exit $${failed:-0}
+
+$(BENCH_BUILD)/Vfha_tb: $(RTL_fha_top) $(MACRO_MODELS) $(BENCH)
+	mkdir -p $(BENCH_BUILD)/obj
+	verilator --binary --timing --timescale 1ns/1ps -j $(CORES) --top-module fha_tb -Wno-fatal -Mdir $(BENCH_BUILD)/obj -o ../Vfha_tb $^
+
+.SECONDARY:
+
+FORCE:

@@ -1,0 +1,42 @@
+source /opt/signoff/sdc.tcl
+set here [file dirname [info script]]
+
+# shift clock
+# The top's clock muxes select scan_clk at every root in shift, so both clock pins of the partition carry it.
+create_clock -name scan_clk -period 10000 [get_ports {core_clk rx_clk}]
+set_clock_uncertainty -setup 300 [get_clocks scan_clk]
+set_clock_uncertainty -hold 10 [get_clocks scan_clk]
+
+# paths between the former domains
+# During shift every scan flop captures its scan input, yet the D pins between former domains keep their checks.
+# They repeat the functional crossing bounds, so that no hold repair lands on the Gray pointer paths.
+set clock_ports {core_clk rx_clk}
+set reset_ports {rx_rst_n core_rst_n}
+set crossing_bound 600
+source $here/crossings.sdc
+
+# shift mode
+# scan_en high selects the scan input of every flop and the test enable of every clock gate.
+set_case_analysis 1 [get_ports scan_en]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# The SRAM views are typical only, so their arcs take twice the derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeregfile_64x64}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeregfile_64x64}]
+
+# drive and load
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# every other port on scan_clk
+set scan_outside [at_mean_arrival scan_clk]
+set inputs [get_ports {fh_tdata* fh_tkeep* fh_tvalid fh_tlast fh_tuser rb_valid rb_write rb_addr* rb_wdata* cs_grant gr_rd gr_slot* gr_rb* gr_clear gr_tab_* scan_in*}]
+set_input_delay {*}$scan_outside -max 3000 $inputs
+set_input_delay {*}$scan_outside -min 0 $inputs
+set outputs [all_outputs]
+set_output_delay {*}$scan_outside -max 3000 $outputs
+set_output_delay {*}$scan_outside -min 0 $outputs
