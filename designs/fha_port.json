@@ -53,7 +53,8 @@
       "rtl/fha_vout*.sv",
       "rtl/fha_ram_256x128.sv",
       "rtl/fha_clkmux.sv",
-      "tb/fha_tb_*.sv",
+      "tb/fha_tb_model.sv",
+      "tb/fha_tb_frames.sv",
       "tb/fha_tb.sv"
     ],
     "inc": [],
@@ -62,7 +63,7 @@
     "plusargs": [
       "+test=workload",
       "+test=resets",
-      "+test=reset_random",
+      "+test=reset_random +seed=1",
       "+test=backpressure",
       "+test=registers",
       "+test=carriers",
@@ -75,7 +76,7 @@
     ]
   },
   "spec": "doc/specification.rst",
-  "model": null,
+  "model": "model/fha_model.py",
   "macros": [
     "fakeram_256x64",
     "fakeregfile_64x64"

@@ -138,7 +138,8 @@
   "bench": {
     "top": "fha_tb",
     "files": [
-      "tb/fha_tb_*.sv",
+      "tb/fha_tb_model.sv",
+      "tb/fha_tb_frames.sv",
       "tb/fha_tb.sv"
     ],
     "inc": [],
@@ -146,7 +147,7 @@
     "plusargs": [
       "+test=workload",
       "+test=resets",
-      "+test=reset_random",
+      "+test=reset_random +seed=1",
       "+test=backpressure",
       "+test=registers",
       "+test=carriers",
@@ -159,7 +160,7 @@
     ]
   },
   "spec": "doc/specification.rst",
-  "model": null,
+  "model": "model/fha_model.py",
   "macros": [
     "fha_port",
     "fakeram_256x64",
