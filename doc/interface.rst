@@ -287,6 +287,12 @@ get no record.
 
 A later record of the same symbol and RB replaces the earlier one.
 
+Elements that arrive in the beat that carries a frame's error, or after an
+abort, are not decompressed, so an RB that would end in that beat gets no
+record and its section is not counted in ``PORT_SECTIONS``. The symbol is
+flagged as errored for the port, and every verdict of that port in that
+symbol has bit 13 set, with or without a record.
+
 Expected-allocation map
 -----------------------
 
@@ -416,7 +422,7 @@ reset.
      - ``TOP_STATUS``
      - RO
      - 0
-     - 0 clearing pass running, 1 sweep running, 4:2 window slots loaded
+     - 0 clearing pass running, 1 sweep running, 4:2 one bit for each window slot that holds a symbol
    * - 0x003
      - ``TOP_STROBES``
      - RO
