@@ -201,7 +201,7 @@ udCompMeth = 0 the 16-bit mantissa is the value.
 Pilot hypotheses
 ----------------
 
-Each port tests ``HYPOTHESES`` (16) configured hypotheses on every resource
+Each port tests ``HYPOTHESES`` (8) configured hypotheses on every resource
 element. A hypothesis has a family, an identity N_ID, a scrambling bit and an
 offset (register ``PORT_HYP``).
 
@@ -472,7 +472,7 @@ reset.
      - RW
      - 0x00001111
      - num_rb 8:0, mu 14:12; must equal ``TOP_CONFIG``
-   * - 0x10 + h
+   * - 0x10 + h (h < 8)
      - ``PORT_HYP``
      - RW
      - 0

@@ -90,6 +90,8 @@ hierarchy is checked flat.
 The size of a partition is set by ``HYPOTHESES`` in ``fha_pkg``. It is
 planned at 16 and accepted from 6 to 18. It is fixed after the first
 synthesis at the value that brings one partition nearest 35,000 cells. The
+full partition synthesized to 42,134 cells with 16 hypotheses, 37,466 with 10
+and 35,515 with 8, so ``HYPOTHESES`` is 8 (the runs table gives the run). The
 top is estimated at 30,000 cells, so the design holds about 310,000 cells
 and 46 SRAM macros.
 

@@ -1,7 +1,7 @@
 package fha_pkg;
 
   // sizing
-  localparam int HYPOTHESES = 16;
+  localparam int HYPOTHESES = 8;
   localparam int HYP_BITS = 5;
   localparam int PORTS = 8;
   localparam int MAX_RB = 273;
