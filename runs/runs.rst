@@ -1,0 +1,71 @@
+Runs
+====
+
+Each row is one run that decided something. Slack is at the slow corner
+with the constraints' derates and uncertainty, on core_clk unless noted;
+hold is at the fast corner. Cell area excludes the SRAM macros. A dash
+means the stage did not produce the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - s1
+     - fha_port
+     - synthesis, HYPOTHESES = 16
+     - -162 (ideal clocks, before repair)
+     - -53,026
+     - \-
+     - \-
+     - \-
+     - 6,394
+     - ``s1_synthesis_sizing.rst``
+   * - s1
+     - fha_top
+     - synthesis
+     - -118 (ideal clocks, before repair)
+     - -29,772
+     - \-
+     - \-
+     - \-
+     - 9,535 (with SRAMs)
+     - ``s1_synthesis_sizing.rst``
+   * - p1
+     - fha_port
+     - placement, global route trial
+     - -2.7
+     - -2.7
+     - \-
+     - 53 tracks on 47 edges
+     - \-
+     - 7,480
+     - ``p1_first_placement.rst``
+   * - p1
+     - fha_top
+     - placement, global route trial
+     - -246.9
+     - -9,332
+     - \-
+     - 186 tracks on 179 edges
+     - \-
+     - 3,681
+     - ``p1_first_placement.rst``
+   * - b1
+     - fha_top
+     - RTL bench, twelve runs
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``b1_first_bench.rst``
