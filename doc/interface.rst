@@ -302,6 +302,24 @@ num_rb - 1; RBs at or above num_rb are ignored) in each of its numSymbol
 symbols, starting at the message's symbol and counting with the successor
 rule below.
 
+A section is expanded in the symbols that have a window slot. Symbols behind
+the window are lost. When symbols later than the newest window symbol remain,
+the section is written back at the tail of the descriptor store with its
+first symbol set to the one after the newest window symbol and numSymbol
+reduced by the symbols already passed, so a section of up to 14 symbols is
+carried across window moves. A section whose first symbol is ahead of the
+window waits at the head of the store until that symbol enters the window,
+and the sections behind it wait with it. A section that is being expanded
+when a resynchronizing strobe moves the window past its next symbol is
+dropped.
+
+Arrivals from the partitions and written-back sections share the store's
+write port. An arrival is written at once, because it comes at a fixed delay
+after its grant. A written-back section waits in a holding register, and no
+grant is issued while it waits, so the write port is free for it within one
+grant round trip (8 cycles). Each section keeps its place in the store from
+its grant until it is counted, so a write-back always finds room.
+
 .. list-table:: Map field of one port (16 bits)
    :header-rows: 1
 
@@ -365,9 +383,11 @@ Strobe contract
 
 The strobe for symbol s must come after every port's last beat of s and its
 C-plane sections have been taken in, plus 200 core_clk cycles for the
-pipeline and one core_clk cycle for every block that the C-plane sections of
-s mark in the map (2,184 cycles when all eight ports allocate a 273-RB
-carrier), and at least num_rb + 40 core_clk cycles before
+pipeline, 9 core_clk cycles for every C-plane section that marks s (its
+evaluation in the expander, again for a written-back section), one core_clk
+cycle for every block that these sections mark in the map, and two more for
+every symbol of a section of one or two RBs (2,184 cycles for the blocks
+alone when all eight ports allocate a 273-RB carrier), and at least num_rb + 40 core_clk cycles before
 any port delivers the first beat of s + 3. Strobes must be at least
 num_rb + 40 cycles apart; one strobe that comes earlier is held and served
 after the running sweep, and a further one is counted in
@@ -442,12 +462,12 @@ reset.
      - ``TOP_DESC_TAKEN``
      - RO
      - 0
-     - descriptors expanded into the map
+     - sections expanded into the map in every symbol, counted once when the last symbol is expanded
    * - 0x007
      - ``TOP_DESC_DROPPED``
      - RO
      - 0
-     - descriptors of a symbol outside the window, or expanded only in part
+     - sections that lost at least one symbol (behind the window, in a slot already closed, or cut by a resynchronization), counted once when the section leaves the expander
    * - 0x008
      - ``TOP_STALL_CYCLES``
      - RO

@@ -421,61 +421,58 @@ sections always loses the excess.
 
 A back-to-back C-plane frame of n 8-byte sections is 30 + 8n bytes without a
 VLAN tag. With the FCS, preamble and inter-frame gap (24 bytes) it occupies
-the line for P = (54 + 8n) x 0.472 core cycles, at one section per beat.
-During P the FIFO drains P / 8 descriptors while n new ones arrive, so it
-grows by g = n - P / 8 per frame. The FIFO holds its peak at the last beat
-of a frame, when that frame's n descriptors and the backlog are all in it.
-A burst of k frames is carried in full when (k - 1) g + n is at most 32.
+the line for P = (54 + 8n) x 0.472 core cycles, and its sections arrive one
+per 64-bit beat (3.775 core cycles). During P the FIFO drains about P / 8
+descriptors of the frames before it while n new ones arrive, so it grows by
+g = n - P / 8 per frame. The FIFO holds its peak at the last beat of a frame,
+when that frame's n descriptors and the backlog are all in it, and a burst of
+k frames is carried in full when (k - 1) g + n is at most 32.
+
+The store's drain falls short of one descriptor per 8 cycles by the latency
+from a commit to the first grant and by the cycles in which a port's FIFO
+holds only uncommitted descriptors. The figures below are therefore those of
+the unit testbench of the descriptor store, which drives the partitions'
+own FIFOs with such frames on all eight ports at once and reports the first
+burst length that loses a descriptor. They match the estimate above with an
+effective drain of one descriptor per about 9.1 cycles per port.
 
 .. list-table:: Longest burst carried in full, all eight ports busy
    :header-rows: 1
 
    * - sections per frame
      - frame period (cycles)
-     - growth per frame
-     - frames
+     - frames carried in full
      - sections
-   * - 1 to 6
-     - 39.6 to 48.1
-     - none
-     - unlimited
-     - unlimited
    * - 7
      - 51.9
-     - 0.51
-     - 49
-     - 343
+     - 20
+     - 140
    * - 8
      - 55.7
-     - 1.04
-     - 24
-     - 192
+     - 13
+     - 104
    * - 12
      - 70.8
-     - 3.15
-     - 7
-     - 84
+     - 5
+     - 60
    * - 16
      - 85.9
-     - 5.27
-     - 4
-     - 64
+     - 3
+     - 48
    * - 24
      - 116.1
-     - 9.49
      - 1
      - 24
    * - 32
      - 146.3
-     - 13.72
      - 1
      - 32
 
 The FIFO thus carries in full any frame of up to 32 sections that finds it
-empty, and any number of frames of up to 6 sections. Frames below 60 bytes
-are padded, which only lengthens the period. A VLAN tag adds 4 bytes per
-frame and helps in the same way. With fewer ports busy a port gets its grants
-more often.
+empty. Frames below 60 bytes are padded, which only lengthens the period. A
+VLAN tag adds 4 bytes per frame and helps in the same way. With fewer ports
+busy a port gets its grants more often, up to one per 8 cycles for a port
+alone.
 
 Verdict pipeline
 ----------------

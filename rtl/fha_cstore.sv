@@ -13,12 +13,37 @@ module fha_cstore
   // fifo head for the expander
   output logic             head_valid,
   output logic [63:0]      head_data,
-  input  logic             head_pop
+  input  logic             head_pop,
+
+  // descriptors written back by the expander, and descriptors it is done with
+  input  logic             requeue_valid,
+  input  logic [63:0]      requeue_data,
+  input  logic             retire
 );
 
-  // a grant reaches the input register six cycles after it is registered:
-  // spine, partition input, two in the partition, spine, input register
-  localparam int RETURN_DELAY = 5;
+  // A grant is answered in the select register seven cycles after it is
+  // registered (spine, partition input, two in the partition, spine, arrival
+  // register, select register), so eight ports in turn keep one in flight each.
+  localparam int RETURN_DELAY = 6;
+
+  // arrival registers
+  // the spine's long wires end here, ahead of any selection
+  logic [7:0]       arrival_valid;
+  logic [7:0][63:3] arrival_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      arrival_valid <= 8'd0;
+    end else begin
+      arrival_valid <= cs_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < PORTS; p++) begin
+      arrival_data[p] <= cs_data[p][63:3];
+    end
+  end
 
   // pending input register
   logic [7:0] pending_q;
@@ -52,6 +77,7 @@ module fha_cstore
   end
 
   // round-robin grant
+  logic       hold_valid;
   logic [9:0] reserved;
   logic [2:0] last_port;
   logic [7:0] request;
@@ -79,7 +105,8 @@ module fha_cstore
     end
   end
 
-  assign next_grant = reserved[9] ? 8'd0 : pick;
+  // no grant while a write-back waits, so that an arrival slot frees up
+  assign next_grant = (reserved[9] || hold_valid) ? 8'd0 : pick;
 
   always_comb begin
     next_port = 3'd0;
@@ -105,22 +132,20 @@ module fha_cstore
   // input register
   logic        in_valid;
   logic        in_empty;
-  logic [63:3] in_data;
+  logic [63:4] in_data;
   logic [2:0]  in_port;
   logic [7:0]  returning;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [63:0] return_data;
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic [63:4] return_data;
   logic [2:0]  return_port;
 
   assign returning = grant_delay[RETURN_DELAY-1];
 
   always_comb begin
-    return_data = 64'd0;
+    return_data = '0;
     return_port = 3'd0;
     for (int p = 0; p < PORTS; p++) begin
       if (returning[p]) begin
-        return_data = return_data | cs_data[p];
+        return_data = return_data | arrival_data[p][63:4];
         return_port = return_port | 3'(p);
       end
     end
@@ -132,16 +157,49 @@ module fha_cstore
       in_empty <= 1'b0;
       in_grant <= 8'd0;
     end else begin
-      in_valid <= |(returning & cs_valid);
-      in_empty <= |(returning & ~cs_valid);
+      in_valid <= |(returning & arrival_valid);
+      in_empty <= |(returning & ~arrival_valid);
       in_grant <= returning;
     end
   end
 
   always_ff @(posedge clk) begin
-    in_data <= return_data[63:3];
+    in_data <= return_data;
     in_port <= return_port;
   end
+
+  // write-back holding register
+  // Arrivals come at a fixed delay after their grant and cannot wait, so
+  // they take the write port first. A write-back waits here, and grants stop
+  // while it waits, so the write port is free within one round trip. The
+  // expander needs more than a round trip per descriptor, so the holding
+  // register is empty again before its next write-back.
+  logic [63:0] hold_data;
+  logic        requeue_write;
+
+  assign requeue_write = hold_valid && !in_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_valid <= 1'b0;
+    end else if (requeue_valid) begin
+      hold_valid <= 1'b1;
+    end else if (requeue_write) begin
+      hold_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (requeue_valid) begin
+      hold_data <= requeue_data;
+    end
+  end
+
+  property requeue_spacing;
+    @(posedge clk) disable iff (rst_n !== 1'b1) requeue_valid |-> !hold_valid;
+  endproperty
+
+  assert property (requeue_spacing);
 
   // descriptor fifo, banks interleaved by entry
   logic [9:0]  write_ptr;
@@ -152,16 +210,20 @@ module fha_cstore
   logic [63:0] store_word;
   logic [1:0][63:0] bank_rdata;
 
-  // the port number replaces the three spare bits at the bottom
-  assign store_word = {in_data, in_port};
+  // The port number replaces the spare bits at the bottom, and bit 3 marks a
+  // written-back descriptor that has already lost a symbol.
+  logic fifo_write;
 
-  assign read_issue = (!head_valid || head_pop) && !read_pending && (read_ptr != write_ptr) && !(in_valid && (write_ptr[0] == read_ptr[0]));
+  assign fifo_write = in_valid || requeue_write;
+  assign store_word = in_valid ? {in_data, 1'b0, in_port} : hold_data;
+
+  assign read_issue = (!head_valid || head_pop) && !read_pending && (read_ptr != write_ptr) && !(fifo_write && (write_ptr[0] == read_ptr[0]));
 
   for (genvar b = 0; b < 2; b++) begin : g_bank
     logic bank_write;
     logic bank_read;
 
-    assign bank_write = in_valid && (write_ptr[0] == 1'(b));
+    assign bank_write = fifo_write && (write_ptr[0] == 1'(b));
     assign bank_read = read_issue && (read_ptr[0] == 1'(b));
 
     fha_ram_256x64 u_ram (
@@ -181,7 +243,7 @@ module fha_cstore
       read_pending <= 1'b0;
       head_valid <= 1'b0;
     end else begin
-      if (in_valid) begin
+      if (fifo_write) begin
         write_ptr <= write_ptr + 10'd1;
       end
       if (read_issue) begin
@@ -208,12 +270,14 @@ module fha_cstore
     end
   end
 
-  // entries taken, granted or in flight
+  // entries granted, stored or in the expander
+  // An entry is given back only when the expander retires its descriptor, so
+  // a write-back always finds room.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reserved <= 10'd0;
     end else begin
-      case ({next_grant != 8'd0, head_pop, in_empty})
+      case ({next_grant != 8'd0, retire, in_empty})
         3'b100: reserved <= reserved + 10'd1;
         3'b010: reserved <= reserved - 10'd1;
         3'b001: reserved <= reserved - 10'd1;

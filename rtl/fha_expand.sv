@@ -29,6 +29,10 @@ module fha_expand
   output logic [2:0]       ex_port,
   output logic [11:0]      ex_mask,
 
+  // remainder of a descriptor, back to the fifo
+  output logic             requeue_valid,
+  output logic [63:0]      requeue_data,
+
   output logic             ev_taken,
   output logic             ev_dropped
 );
@@ -49,6 +53,9 @@ module fha_expand
   logic [11:0] desc_mask;
   logic [3:0]  desc_nsym;
   logic [2:0]  desc_port;
+
+  // bit 3 of a written-back descriptor carries the dropped-symbol flag
+  localparam int PARTIAL_BIT = 3;
 
   logic [3:0]  sym_index;
   logic [9:0]  rb;
@@ -83,9 +90,31 @@ module fha_expand
     .index  (desc_index)
   );
 
+  // window slots by position, with every index value defined
+  logic [23:0] oldest_tag;
+  logic [23:0] newest_tag;
+  logic        slot_open;
+
+  always_comb begin
+    case (win_oldest)
+      2'd1: begin
+        oldest_tag = win_tag[1];
+        newest_tag = win_tag[0];
+      end
+      2'd2: begin
+        oldest_tag = win_tag[2];
+        newest_tag = win_tag[1];
+      end
+      default: begin
+        oldest_tag = win_tag[0];
+        newest_tag = win_tag[2];
+      end
+    endcase
+  end
+
   fha_expand_index u_oldest_index (
     .clk    (clk),
-    .symbol (win_tag[win_oldest]),
+    .symbol (oldest_tag),
     .mu     (mu),
     .index  (oldest_index)
   );
@@ -176,8 +205,16 @@ module fha_expand
   logic       symbol_done;
   logic [7:0] slot_base;
 
+  always_comb begin
+    case (slot)
+      2'd1: slot_open = win_open[1];
+      2'd2: slot_open = win_open[2];
+      default: slot_open = win_open[0];
+    endcase
+  end
+
   assign bank_free = !(h1_valid && (h1_bank == rb[1:0])) && !(h2_valid && (h2_bank == rb[1:0]));
-  assign skip_symbol = !win_open[slot] || (rb >= end_rb);
+  assign skip_symbol = !slot_open || (rb >= end_rb);
   assign issue_rb = (state == EXPAND) && !pause && !skip_symbol && bank_free;
   assign symbol_done = (state == EXPAND) && !pause && (skip_symbol || (issue_rb && (rb + 10'd1 == end_rb)));
 
@@ -211,22 +248,54 @@ module fha_expand
     h2_bank <= h1_bank;
   end
 
+  // symbol after the newest window symbol, where a remainder resumes
+  // The window moves only while the expander is paused, and a pause is
+  // followed by the seven evaluation cycles, so two stages here are in time.
+  logic [23:0] newest_q;
+  logic        newest_last_symbol;
+  logic        newest_last_slot;
+  logic        newest_last_subframe;
+  logic [23:0] resume_symbol;
+
+  always_ff @(posedge clk) begin
+    newest_q <= newest_tag;
+    newest_last_symbol <= newest_tag[5:0] == 6'd13;
+    newest_last_slot <= newest_tag[11:6] == 6'((7'd1 << mu) - 7'd1);
+    newest_last_subframe <= newest_tag[15:12] == 4'd9;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!newest_last_symbol) begin
+      resume_symbol <= {newest_q[23:6], newest_q[5:0] + 6'd1};
+    end else if (!newest_last_slot) begin
+      resume_symbol <= {newest_q[23:12], newest_q[11:6] + 6'd1, 6'd0};
+    end else if (!newest_last_subframe) begin
+      resume_symbol <= {newest_q[23:16], newest_q[15:12] + 4'd1, 12'd0};
+    end else begin
+      resume_symbol <= {newest_q[23:16] + 8'd1, 16'd0};
+    end
+  end
+
   // sequencer
   logic last_symbol;
+  logic remainder;
   logic partial_now;
   logic finish;
 
-  assign last_symbol = (sym_index + 4'd1 == desc_nsym) || (offset == 2'd2);
-  assign partial_now = partial || !win_open[slot] || (sym_index + 4'd1 != desc_nsym);
+  assign remainder = sym_index + 4'd1 != desc_nsym;
+  assign last_symbol = !remainder || (offset == 2'd2);
+  assign partial_now = partial || !slot_open;
   assign finish = symbol_done && last_symbol;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= EMPTY;
       eval_step <= 3'd0;
+      requeue_valid <= 1'b0;
       ev_taken <= 1'b0;
       ev_dropped <= 1'b0;
     end else begin
+      requeue_valid <= 1'b0;
       ev_taken <= 1'b0;
       ev_dropped <= 1'b0;
 
@@ -273,8 +342,9 @@ module fha_expand
             eval_step <= 3'd0;
           end else if (finish) begin
             state <= EMPTY;
-            ev_taken <= !partial_now;
-            ev_dropped <= partial_now;
+            requeue_valid <= remainder;
+            ev_taken <= !remainder && !partial_now;
+            ev_dropped <= !remainder && partial_now;
           end
         end
 
@@ -285,13 +355,26 @@ module fha_expand
     end
   end
 
+  // remainder, later symbols only
+  // The descriptor registers hold until the next pop, which is registered in
+  // the same edge as the write-back, so only the flag needs a copy.
+  logic requeue_partial;
+
+  always_ff @(posedge clk) begin
+    if (finish) begin
+      requeue_partial <= partial_now;
+    end
+  end
+
+  assign requeue_data = {resume_symbol, desc_start, desc_num, desc_mask, desc_nsym - sym_index - 4'd1, 2'b00, requeue_partial, desc_port};
+
   // position in the descriptor
   always_ff @(posedge clk) begin
     if (head_pop) begin
       sym_index <= 4'd0;
       rb <= head_data[DESC_START_LSB+:10];
       fresh <= 1'b1;
-      partial <= 1'b0;
+      partial <= head_data[PARTIAL_BIT];
     end else if (state == DECIDE && !pause) begin
       if (current < 8'sd0) begin
         sym_index <= 4'(-near_wide);
@@ -313,7 +396,7 @@ module fha_expand
         offset <= offset + 2'd1;
         slot <= slot_after(slot, 2'd1);
         rb <= desc_start;
-        partial <= partial || !win_open[slot];
+        partial <= partial || !slot_open;
       end
     end
   end

@@ -112,7 +112,17 @@ module fha_map
   // cycles between two uses of a bank and stops before a sweep starts
   logic ex_write;
 
-  assign ex_write = ex2_valid && writable[ex2_slot];
+  logic slot_writable;
+
+  always_comb begin
+    case (ex2_slot)
+      2'd1: slot_writable = writable[1];
+      2'd2: slot_writable = writable[2];
+      default: slot_writable = writable[0];
+    endcase
+  end
+
+  assign ex_write = ex2_valid && slot_writable;
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < 4; b++) begin

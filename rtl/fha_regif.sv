@@ -16,12 +16,13 @@ module fha_regif
   input  logic             core_rst_n,
 
   // register bus to the partitions
-  output logic [7:0]       rb_valid,
+  output logic             rb_valid,
+  output logic [2:0]       rb_port,
   output logic             rb_write,
   output logic [7:0]       rb_addr,
   output logic [31:0]      rb_wdata,
-  input  logic [7:0]       rb_rvalid,
-  input  logic [7:0][31:0] rb_rdata,
+  input  logic             rb_rvalid,
+  input  logic [31:0]      rb_rdata,
 
   // top registers
   output logic [8:0]       num_rb,
@@ -173,27 +174,17 @@ module fha_regif
   // bus return register
   logic        bus_rvalid;
   logic [31:0] bus_rdata;
-  logic [31:0] bus_merge;
-
-  always_comb begin
-    bus_merge = 32'd0;
-    for (int p = 0; p < PORTS; p++) begin
-      if (rb_rvalid[p]) begin
-        bus_merge = bus_merge | rb_rdata[p];
-      end
-    end
-  end
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       bus_rvalid <= 1'b0;
     end else begin
-      bus_rvalid <= |rb_rvalid;
+      bus_rvalid <= rb_rvalid;
     end
   end
 
   always_ff @(posedge core_clk) begin
-    bus_rdata <= bus_merge;
+    bus_rdata <= rb_rdata;
   end
 
   // counters
@@ -218,9 +209,6 @@ module fha_regif
   logic        top_carry;
   logic [31:0] snap_data;
   logic        snap_carry;
-  logic [2:0]  counter_index;
-
-  assign counter_index = 3'(access_addr[3:0] - 4'd3);
 
   always_comb begin
     top_carry = 1'b0;
@@ -228,9 +216,29 @@ module fha_regif
       12'h000: top_rdata = ID_VALUE;
       12'h001: top_rdata = {17'd0, mu, 3'd0, num_rb};
       12'h002: top_rdata = {27'd0, st_loaded, st_busy, st_clearing};
-      12'h003, 12'h004, 12'h005, 12'h006, 12'h007, 12'h008: begin
-        top_rdata = counts[counter_index];
-        top_carry = carries[counter_index];
+      12'h003: begin
+        top_rdata = counts[0];
+        top_carry = carries[0];
+      end
+      12'h004: begin
+        top_rdata = counts[1];
+        top_carry = carries[1];
+      end
+      12'h005: begin
+        top_rdata = counts[2];
+        top_carry = carries[2];
+      end
+      12'h006: begin
+        top_rdata = counts[3];
+        top_carry = carries[3];
+      end
+      12'h007: begin
+        top_rdata = counts[4];
+        top_carry = carries[4];
+      end
+      12'h008: begin
+        top_rdata = counts[5];
+        top_carry = carries[5];
       end
       default: top_rdata = 32'd0;
     endcase
@@ -248,11 +256,11 @@ module fha_regif
     if (!core_rst_n) begin
       core_state <= K_IDLE;
       ack_level <= 1'b0;
-      rb_valid <= 8'd0;
+      rb_valid <= 1'b0;
       num_rb <= NUM_RB_RESET;
       mu <= MU_RESET;
     end else begin
-      rb_valid <= 8'd0;
+      rb_valid <= 1'b0;
 
       case (core_state)
         K_IDLE: begin
@@ -263,7 +271,7 @@ module fha_regif
 
         K_DECODE: begin
           if (port_access) begin
-            rb_valid[port_index] <= 1'b1;
+            rb_valid <= 1'b1;
             core_state <= K_BUS;
           end else begin
             if (access_write && access_addr == 12'h001) begin
@@ -309,6 +317,7 @@ module fha_regif
 
   always_ff @(posedge core_clk) begin
     if (core_state == K_DECODE) begin
+      rb_port <= port_index;
       rb_write <= access_write;
       rb_addr <= access_addr[7:0];
       rb_wdata <= access_wdata;

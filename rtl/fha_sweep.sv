@@ -121,8 +121,42 @@ module fha_sweep
     end
   end
 
-  assign match = loaded[oldest] && open[oldest] && (queue_valid ? queue_equal[oldest] : strobe_equal[oldest]);
+  logic oldest_ready;
+  logic oldest_queue_equal;
+  logic oldest_strobe_equal;
+
+  always_comb begin
+    case (oldest)
+      2'd1: begin
+        oldest_ready = loaded[1] && open[1];
+        oldest_queue_equal = queue_equal[1];
+        oldest_strobe_equal = strobe_equal[1];
+      end
+      2'd2: begin
+        oldest_ready = loaded[2] && open[2];
+        oldest_queue_equal = queue_equal[2];
+        oldest_strobe_equal = strobe_equal[2];
+      end
+      default: begin
+        oldest_ready = loaded[0] && open[0];
+        oldest_queue_equal = queue_equal[0];
+        oldest_strobe_equal = strobe_equal[0];
+      end
+    endcase
+  end
+
+  assign match = oldest_ready && (queue_valid ? oldest_queue_equal : oldest_strobe_equal);
   assign newest = (oldest == 2'd0) ? 2'd2 : oldest - 2'd1;
+
+  logic [23:0] newest_tag;
+
+  always_comb begin
+    case (newest)
+      2'd1: newest_tag = tag[1];
+      2'd2: newest_tag = tag[2];
+      default: newest_tag = tag[0];
+    endcase
+  end
 
   // block issue
   logic is_last;
@@ -290,7 +324,7 @@ module fha_sweep
     if (state == FINISH) begin
       succ_q <= sweep_symbol;
     end else if (state == TAIL) begin
-      succ_q <= tag[newest];
+      succ_q <= newest_tag;
     end else if (state == STEP || state == LOAD) begin
       succ_q <= succ_out;
     end

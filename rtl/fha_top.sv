@@ -196,13 +196,30 @@ module fha_top
   logic             verdict_last;
   logic [127:0]     verdict_data;
 
-  // top side of the spine
-  logic [7:0]       rb_valid;
+  logic             requeue_valid;
+  logic [63:0]      requeue_data;
+  logic             retire;
+
+  // register bus chain
+  logic             rb_valid;
+  logic [2:0]       rb_port;
   logic             rb_write;
   logic [7:0]       rb_addr;
   logic [31:0]      rb_wdata;
-  logic [7:0]       rb_rvalid;
-  logic [7:0][31:0] rb_rdata;
+  logic             rb_rvalid;
+  logic [31:0]      rb_rdata;
+  // the southern end of the request chain goes nowhere
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [8:0]       chain_valid;
+  logic [8:0][2:0]  chain_port;
+  logic [8:0]       chain_write;
+  logic [8:0][7:0]  chain_addr;
+  logic [8:0][31:0] chain_wdata;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [8:0]       chain_rvalid;
+  logic [8:0][31:0] chain_rdata;
+
+  // top side of the spine
   logic [7:0]       cs_grant;
   logic [7:0]       cs_pending;
   logic [7:0]       cs_valid;
@@ -246,6 +263,7 @@ module fha_top
     .core_clk        (core_clk_root),
     .core_rst_n      (core_rst_sync_n),
     .rb_valid        (rb_valid),
+    .rb_port         (rb_port),
     .rb_write        (rb_write),
     .rb_addr         (rb_addr),
     .rb_wdata        (rb_wdata),
@@ -274,7 +292,10 @@ module fha_top
     .cs_grant   (cs_grant),
     .head_valid (head_valid),
     .head_data  (head_data),
-    .head_pop   (head_pop)
+    .head_pop   (head_pop),
+    .requeue_valid (requeue_valid),
+    .requeue_data  (requeue_data),
+    .retire     (retire)
   );
 
   fha_expand u_expand (
@@ -296,6 +317,8 @@ module fha_top
     .ex_slot    (ex_slot),
     .ex_port    (ex_port),
     .ex_mask    (ex_mask),
+    .requeue_valid (requeue_valid),
+    .requeue_data  (requeue_data),
     .ev_taken   (ev_desc_taken),
     .ev_dropped (ev_desc_dropped)
   );
@@ -388,17 +411,44 @@ module fha_top
     .scan_en   (scan_en)
   );
 
+  // a descriptor leaves the expander for good when it is counted
+  assign retire = ev_desc_taken || ev_desc_dropped;
+
   // spine registers, one set at the height of each partition
+  // The register bus hops one partition a cycle, requests southward from
+  // u_regif and answers northward, so no wire spans more than one pitch.
+  assign chain_valid[0] = rb_valid;
+  assign chain_port[0] = rb_port;
+  assign chain_write[0] = rb_write;
+  assign chain_addr[0] = rb_addr;
+  assign chain_wdata[0] = rb_wdata;
+  assign chain_rvalid[PORTS] = 1'b0;
+  assign chain_rdata[PORTS] = 32'd0;
+  assign rb_rvalid = chain_rvalid[0];
+  assign rb_rdata = chain_rdata[0];
+
   for (genvar p = 0; p < PORTS; p++) begin : g_spine
-    fha_top_spine u_spine (
+    assign chain_write[p+1] = port_rb_write[p];
+    assign chain_addr[p+1] = port_rb_addr[p];
+    assign chain_wdata[p+1] = port_rb_wdata[p];
+
+    fha_top_spine #(
+      .PORT_INDEX (3'(p)),
+      .FORWARD    (p != PORTS - 1)
+    ) u_spine (
       .clk              (core_clk_root),
       .rst_n            (core_rst_sync_n),
-      .top_rb_valid     (rb_valid[p]),
-      .top_rb_write     (rb_write),
-      .top_rb_addr      (rb_addr),
-      .top_rb_wdata     (rb_wdata),
-      .top_rb_rvalid    (rb_rvalid[p]),
-      .top_rb_rdata     (rb_rdata[p]),
+      .chain_rb_valid   (chain_valid[p]),
+      .chain_rb_port    (chain_port[p]),
+      .chain_rb_write   (chain_write[p]),
+      .chain_rb_addr    (chain_addr[p]),
+      .chain_rb_wdata   (chain_wdata[p]),
+      .next_rb_valid    (chain_valid[p+1]),
+      .next_rb_port     (chain_port[p+1]),
+      .back_rb_rvalid   (chain_rvalid[p+1]),
+      .back_rb_rdata    (chain_rdata[p+1]),
+      .chain_rb_rvalid  (chain_rvalid[p]),
+      .chain_rb_rdata   (chain_rdata[p]),
       .top_cs_grant     (cs_grant[p]),
       .top_cs_pending   (cs_pending[p]),
       .top_cs_valid     (cs_valid[p]),

@@ -1,14 +1,24 @@
-module fha_top_spine (
+module fha_top_spine #(
+  parameter logic [2:0] PORT_INDEX = 3'd0,
+  parameter bit         FORWARD = 1'b1
+) (
   input  logic        clk,
   input  logic        rst_n,
 
+  // register bus, chained from the north end
+  input  logic        chain_rb_valid,
+  input  logic [2:0]  chain_rb_port,
+  input  logic        chain_rb_write,
+  input  logic [7:0]  chain_rb_addr,
+  input  logic [31:0] chain_rb_wdata,
+  output logic        next_rb_valid,
+  output logic [2:0]  next_rb_port,
+  input  logic        back_rb_rvalid,
+  input  logic [31:0] back_rb_rdata,
+  output logic        chain_rb_rvalid,
+  output logic [31:0] chain_rb_rdata,
+
   // top side
-  input  logic        top_rb_valid,
-  input  logic        top_rb_write,
-  input  logic [7:0]  top_rb_addr,
-  input  logic [31:0] top_rb_wdata,
-  output logic        top_rb_rvalid,
-  output logic [31:0] top_rb_rdata,
   input  logic        top_cs_grant,
   output logic        top_cs_pending,
   output logic        top_cs_valid,
@@ -53,16 +63,61 @@ module fha_top_spine (
     port_rst_n <= rst_n;
   end
 
-  // strobes toward the partition
+  // register request hop
+  // the next hop takes write, address and data from the partition's registers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       port_rb_valid <= 1'b0;
+    end else begin
+      port_rb_valid <= chain_rb_valid && (chain_rb_port == PORT_INDEX);
+    end
+  end
+
+  if (FORWARD) begin : g_forward
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        next_rb_valid <= 1'b0;
+      end else begin
+        next_rb_valid <= chain_rb_valid && (chain_rb_port != PORT_INDEX);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      next_rb_port <= chain_rb_port;
+    end
+  end else begin : g_last
+    assign next_rb_valid = 1'b0;
+    assign next_rb_port = 3'd0;
+  end
+
+  always_ff @(posedge clk) begin
+    port_rb_write <= chain_rb_write;
+    port_rb_addr <= chain_rb_addr;
+    port_rb_wdata <= chain_rb_wdata;
+  end
+
+  // register return hop
+  // only the addressed partition answers, so its word is merged into the chain by OR
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      chain_rb_rvalid <= 1'b0;
+    end else begin
+      chain_rb_rvalid <= back_rb_rvalid || port_rb_rvalid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    chain_rb_rdata <= back_rb_rdata | ({32{port_rb_rvalid}} & port_rb_rdata);
+  end
+
+  // strobes toward the partition
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       port_cs_grant <= 1'b0;
       port_gr_rd <= 1'b0;
       port_gr_clear <= 1'b0;
       port_gr_tab_we <= 1'b0;
     end else begin
-      port_rb_valid <= top_rb_valid;
       port_cs_grant <= top_cs_grant;
       port_gr_rd <= top_gr_rd;
       port_gr_clear <= top_gr_clear;
@@ -72,9 +127,6 @@ module fha_top_spine (
 
   // data toward the partition
   always_ff @(posedge clk) begin
-    port_rb_write <= top_rb_write;
-    port_rb_addr <= top_rb_addr;
-    port_rb_wdata <= top_rb_wdata;
     port_gr_slot <= top_gr_slot;
     port_gr_rb <= top_gr_rb;
     port_gr_tab_slot <= top_gr_tab_slot;
@@ -85,12 +137,10 @@ module fha_top_spine (
   // strobes toward the top
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      top_rb_rvalid <= 1'b0;
       top_cs_pending <= 1'b0;
       top_cs_valid <= 1'b0;
       top_gr_rvalid <= 1'b0;
     end else begin
-      top_rb_rvalid <= port_rb_rvalid;
       top_cs_pending <= port_cs_pending;
       top_cs_valid <= port_cs_valid;
       top_gr_rvalid <= port_gr_rvalid;
@@ -99,7 +149,6 @@ module fha_top_spine (
 
   // data toward the top
   always_ff @(posedge clk) begin
-    top_rb_rdata <= port_rb_rdata;
     top_cs_data <= port_cs_data;
     top_gr_rdata <= port_gr_rdata;
   end

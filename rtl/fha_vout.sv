@@ -76,7 +76,8 @@ module fha_vout (
   // output register
   logic [128:0] head;
 
-  assign head = entry[read_ptr];
+  // pointers stop at entry 11, so with bit 3 set only entries 8 to 11 are read
+  assign head = read_ptr[3] ? entry[{2'b10, read_ptr[1:0]}] : entry[{1'b0, read_ptr[2:0]}];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -39,6 +39,8 @@ module fha_expand_tb;
   logic [1:0]       ex_slot;
   logic [2:0]       ex_port;
   logic [11:0]      ex_mask;
+  logic             requeue_valid;
+  logic [63:0]      requeue_data;
   logic             ev_taken;
   logic             ev_dropped;
   logic [127:0]     map_word;
@@ -48,7 +50,8 @@ module fha_expand_tb;
     .head_valid (head_valid), .head_data (head_data), .head_pop (head_pop),
     .win_tag (win_tag), .win_open (win_open), .win_loaded (win_loaded), .win_oldest (win_oldest),
     .pause (pause), .ex_valid (ex_valid), .ex_bank (ex_bank), .ex_addr (ex_addr), .ex_slot (ex_slot),
-    .ex_port (ex_port), .ex_mask (ex_mask), .ev_taken (ev_taken), .ev_dropped (ev_dropped)
+    .ex_port (ex_port), .ex_mask (ex_mask), .requeue_valid (requeue_valid), .requeue_data (requeue_data),
+    .ev_taken (ev_taken), .ev_dropped (ev_dropped)
   );
 
   fha_map u_map (
@@ -127,19 +130,43 @@ module fha_expand_tb;
     return -1;
   endfunction
 
-  task automatic model_descriptor(int port, logic [23:0] symbol, int start, int count, logic [11:0] mask, int nsym);
+  // write-backs the model expects, in order
+  logic [63:0] requeue_expected[$];
+  logic [63:0] requeue_seen[$];
+  int          requeues_checked = 0;
+
+  always @(posedge clk) begin
+    if (requeue_valid) begin
+      requeue_seen.push_back(requeue_data);
+      if (requeue_expected.size() == 0) begin
+        check(0, $sformatf("write-back %h not expected", requeue_data));
+      end else begin
+        logic [63:0] want;
+        want = requeue_expected.pop_front();
+        check(requeue_data == want, $sformatf("write-back %h, model %h", requeue_data, want));
+        requeues_checked++;
+      end
+    end
+  end
+
+  task automatic model_descriptor(int port, logic [23:0] symbol, int start, int count, logic [11:0] mask, int nsym, bit partial_in = 0);
     logic [23:0] s;
     int last;
     int covered;
+    int visited;
+    bit remainder;
     last = (count == 0) ? int'(num_rb) : start + count;
     if (last > int'(num_rb)) begin
       last = int'(num_rb);
     end
     s = symbol;
     covered = 0;
+    visited = 0;
+    remainder = 0;
     for (int i = 0; i < nsym; i++) begin
       int o;
       o = position_of(s);
+      visited++;
       if (o >= 0 && win_open[(int'(win_oldest) + o) % 3]) begin
         int slot;
         slot = (int'(win_oldest) + o) % 3;
@@ -154,8 +181,23 @@ module fha_expand_tb;
         end
       end
       s = successor(s);
+      if (o == 2 && i + 1 < nsym) begin
+        remainder = 1;
+        break;
+      end
     end
-    if (nsym > 0 && covered == nsym) begin
+    if (remainder) begin
+      logic [63:0] d;
+      d = '0;
+      d[DESC_SYMBOL_LSB+:24] = s;
+      d[DESC_START_LSB+:10] = 10'(start);
+      d[DESC_NUM_LSB+:8] = 8'(count);
+      d[DESC_MASK_LSB+:12] = mask;
+      d[DESC_NSYM_LSB+:4] = 4'(nsym - visited);
+      d[3] = partial_in || (covered != visited);
+      d[2:0] = 3'(port);
+      requeue_expected.push_back(d);
+    end else if (nsym > 0 && covered == nsym && !partial_in) begin
       expect_taken++;
     end else begin
       expect_dropped++;
@@ -180,6 +222,48 @@ module fha_expand_tb;
     end
     @(negedge clk);
     head_valid = 1'b0;
+  endtask
+
+  task automatic push_word(logic [63:0] d);
+    @(negedge clk);
+    head_valid = 1'b1;
+    head_data = d;
+    @(posedge clk);
+    while (!head_pop) begin
+      @(posedge clk);
+    end
+    @(negedge clk);
+    head_valid = 1'b0;
+  endtask
+
+  task automatic clear_slot(int slot);
+    for (int a = slot * 69; a < slot * 69 + 69; a++) begin
+      @(negedge clk);
+      clr_write = 1'b1;
+      clr_addr = 8'(a);
+    end
+    @(negedge clk);
+    clr_write = 1'b0;
+    for (int r = 0; r < 512; r++) begin
+      for (int p = 0; p < 8; p++) begin
+        model[slot][r][p] = '0;
+      end
+    end
+  endtask
+
+  // the window advances by one symbol, as at the end of a sweep
+  task automatic advance_window();
+    int freed;
+    logic [23:0] newest;
+    freed = int'(win_oldest);
+    newest = win_tag[(freed + 2) % 3];
+    @(negedge clk);
+    pause = 1'b1;
+    clear_slot(freed);
+    win_tag[freed] = successor(newest);
+    win_oldest = 2'((freed + 1) % 3);
+    @(negedge clk);
+    pause = 1'b0;
   endtask
 
   task automatic clear_map();
@@ -300,7 +384,37 @@ module fha_expand_tb;
       compare_map($sformatf("round %0d mu %0d num_rb %0d", round, mu, num_rb));
       check(seen_taken == expect_taken, $sformatf("taken %0d, model %0d", seen_taken, expect_taken));
       check(seen_dropped == expect_dropped, $sformatf("dropped %0d, model %0d", seen_dropped, expect_dropped));
+      check(requeue_expected.size() == 0, $sformatf("round %0d: %0d write-backs missing", round, requeue_expected.size()));
+      requeue_seen.delete();
     end
+    check(requeues_checked > 0, "random rounds wrote descriptors back");
+
+    // a 14-symbol section followed across eleven window moves
+    clear_map();
+    num_rb = 9'd60;
+    mu = 3'd1;
+    w0 = {8'd17, 4'd9, 6'd1, 6'd6};
+    load_window(w0, 1);
+    model_descriptor(3, w0, 10, 25, 12'h0F3, 14);
+    push(3, w0, 10, 25, 12'h0F3, 14);
+    wait_quiet();
+    compare_map("long section, first window");
+    for (int move = 0; move < 11; move++) begin
+      logic [63:0] back;
+      check(requeue_seen.size() == 1, $sformatf("long section, move %0d: one write-back", move));
+      back = requeue_seen.pop_front();
+      check(int'(back[DESC_NSYM_LSB+:4]) == 11 - move, $sformatf("long section, move %0d: %0d symbols left", move, back[DESC_NSYM_LSB+:4]));
+      push_word(back);
+      repeat (60) @(negedge clk);
+      check(u_expand.state != 2'd0 && !ex_valid, $sformatf("long section, move %0d: remainder waits at the head", move));
+      advance_window();
+      model_descriptor(3, back[DESC_SYMBOL_LSB+:24], 10, 25, 12'h0F3, int'(back[DESC_NSYM_LSB+:4]), back[3]);
+      wait_quiet();
+      compare_map($sformatf("long section after move %0d", move));
+    end
+    check(requeue_seen.size() == 0 && requeue_expected.size() == 0, "long section: no write-back after the last symbol");
+    check(seen_taken == expect_taken, $sformatf("long section: taken %0d, model %0d", seen_taken, expect_taken));
+    check(seen_dropped == expect_dropped, $sformatf("long section: dropped %0d, model %0d", seen_dropped, expect_dropped));
 
     // a descriptor ahead of the window waits until its symbol enters
     clear_map();

@@ -36,12 +36,13 @@ module fha_regif_tb;
   logic [31:0]      reg_wdata = '0;
   logic             reg_ack;
   logic [31:0]      reg_rdata;
-  logic [7:0]       rb_valid;
+  logic             rb_valid;
+  logic [2:0]       rb_port;
   logic             rb_write;
   logic [7:0]       rb_addr;
   logic [31:0]      rb_wdata;
-  logic [7:0]       rb_rvalid;
-  logic [7:0][31:0] rb_rdata;
+  logic             rb_rvalid;
+  logic [31:0]      rb_rdata;
   logic [8:0]       num_rb;
   logic [2:0]       mu;
   logic             ev_strobe = 1'b0;
@@ -50,38 +51,96 @@ module fha_regif_tb;
   fha_regif u_regif (
     .cfg_clk (cfg_clk), .cfg_rst_n (cfg_rst_sync_n), .reg_req (reg_req), .reg_write (reg_write),
     .reg_addr (reg_addr), .reg_wdata (reg_wdata), .reg_ack (reg_ack), .reg_rdata (reg_rdata),
-    .core_clk (core_clk), .core_rst_n (core_rst_sync_n), .rb_valid (rb_valid), .rb_write (rb_write),
+    .core_clk (core_clk), .core_rst_n (core_rst_sync_n), .rb_valid (rb_valid), .rb_port (rb_port), .rb_write (rb_write),
     .rb_addr (rb_addr), .rb_wdata (rb_wdata), .rb_rvalid (rb_rvalid), .rb_rdata (rb_rdata),
     .num_rb (num_rb), .mu (mu), .st_clearing (1'b0), .st_busy (1'b1), .st_loaded (3'b101),
     .ev_strobe (ev_strobe), .ev_resync (1'b0), .ev_overrun (1'b0), .ev_desc_taken (1'b0),
     .ev_desc_dropped (1'b0), .ev_stall (ev_stall)
   );
 
-  // partition register model: five edges from rb_valid to rb_rvalid, as
-  // through the spine and the partition
+  // register bus chain through the spine, as in the top
+  logic [8:0]       chain_valid;
+  logic [8:0][2:0]  chain_port;
+  logic [8:0]       chain_write;
+  logic [8:0][7:0]  chain_addr;
+  logic [8:0][31:0] chain_wdata;
+  logic [8:0]       chain_rvalid;
+  logic [8:0][31:0] chain_rdata;
+  logic [7:0]       port_rb_valid;
+  logic [7:0]       port_rb_write;
+  logic [7:0][7:0]  port_rb_addr;
+  logic [7:0][31:0] port_rb_wdata;
+  logic [7:0]       port_rb_rvalid = '0;
+  logic [7:0][31:0] port_rb_rdata;
+
+  assign chain_valid[0] = rb_valid;
+  assign chain_port[0] = rb_port;
+  assign chain_write[0] = rb_write;
+  assign chain_addr[0] = rb_addr;
+  assign chain_wdata[0] = rb_wdata;
+  assign chain_rvalid[8] = 1'b0;
+  assign chain_rdata[8] = 32'd0;
+  assign rb_rvalid = chain_rvalid[0];
+  assign rb_rdata = chain_rdata[0];
+
+  for (genvar p = 0; p < 8; p++) begin : g_spine
+    assign chain_write[p+1] = port_rb_write[p];
+    assign chain_addr[p+1] = port_rb_addr[p];
+    assign chain_wdata[p+1] = port_rb_wdata[p];
+
+    fha_top_spine #(.PORT_INDEX (3'(p)), .FORWARD (p != 7)) u_spine (
+      .clk (core_clk), .rst_n (core_rst_sync_n),
+      .chain_rb_valid (chain_valid[p]), .chain_rb_port (chain_port[p]), .chain_rb_write (chain_write[p]),
+      .chain_rb_addr (chain_addr[p]), .chain_rb_wdata (chain_wdata[p]), .next_rb_valid (chain_valid[p+1]),
+      .next_rb_port (chain_port[p+1]), .back_rb_rvalid (chain_rvalid[p+1]), .back_rb_rdata (chain_rdata[p+1]),
+      .chain_rb_rvalid (chain_rvalid[p]), .chain_rb_rdata (chain_rdata[p]),
+      .top_cs_grant (1'b0), .top_cs_pending (), .top_cs_valid (), .top_cs_data (),
+      .top_gr_rd (1'b0), .top_gr_slot (2'd0), .top_gr_rb (9'd0), .top_gr_clear (1'b0), .top_gr_tab_we (1'b0),
+      .top_gr_tab_slot (2'd0), .top_gr_tab_open (1'b0), .top_gr_tab_tag (24'd0), .top_gr_rvalid (),
+      .top_gr_rdata (), .port_rst_n (),
+      .port_rb_valid (port_rb_valid[p]), .port_rb_write (port_rb_write[p]), .port_rb_addr (port_rb_addr[p]),
+      .port_rb_wdata (port_rb_wdata[p]), .port_rb_rvalid (port_rb_rvalid[p]), .port_rb_rdata (port_rb_rdata[p]),
+      .port_cs_grant (), .port_cs_pending (1'b0), .port_cs_valid (1'b0), .port_cs_data (64'd0),
+      .port_gr_rd (), .port_gr_slot (), .port_gr_rb (), .port_gr_clear (), .port_gr_tab_we (),
+      .port_gr_tab_slot (), .port_gr_tab_open (), .port_gr_tab_tag (), .port_gr_rvalid (1'b0),
+      .port_gr_rdata (64'd0)
+    );
+  end
+
+  // partition register model
+  // Edge register, decode and answer, as in the partition. Between answers
+  // the read data is a marker word, which the chain must not pass on.
   logic [31:0] port_reg [8][256];
   int          port_writes [8][256];
-  logic [4:0][7:0]       pipe_valid = '0;
-  logic [4:0][7:0][31:0] pipe_data;
+  logic [1:0][7:0]       pipe_valid = '0;
+  logic [1:0][7:0][31:0] pipe_data;
+  int          requests_seen = 0;
 
   always @(posedge core_clk) begin
     logic [7:0][31:0] answer;
     for (int p = 0; p < 8; p++) begin
-      answer[p] = '0;
-      if (rb_valid[p]) begin
-        if (rb_write) begin
-          port_reg[p][rb_addr] = rb_wdata;
-          port_writes[p][rb_addr]++;
+      answer[p] = 32'hdead_0000 | 32'(p);
+      if (port_rb_valid[p]) begin
+        requests_seen++;
+        if (port_rb_write[p]) begin
+          port_reg[p][port_rb_addr[p]] = port_rb_wdata[p];
+          port_writes[p][port_rb_addr[p]]++;
         end
-        answer[p] = port_reg[p][rb_addr];
+        answer[p] = port_reg[p][port_rb_addr[p]];
       end
     end
-    pipe_valid <= {pipe_valid[3:0], rb_valid};
-    pipe_data <= {pipe_data[3:0], answer};
+    pipe_valid <= {pipe_valid[0], port_rb_valid};
+    pipe_data <= {pipe_data[0], answer};
+    port_rb_rvalid <= pipe_valid[1];
+    port_rb_rdata <= pipe_data[1];
   end
 
-  assign rb_rvalid = pipe_valid[4];
-  assign rb_rdata = pipe_data[4];
+  // one partition at a time sees a request
+  always @(posedge core_clk) begin
+    if (core_rst_sync_n) begin
+      assert ($countones(port_rb_valid) <= 1) else $error("two partitions addressed at once");
+    end
+  end
 
   // requester on cfg_clk
   bit          abandon = 0;
@@ -256,6 +315,7 @@ module fha_regif_tb;
     read_expect(12'h001, 32'h00001111);
     read_expect(12'h105, 32'd5);
 
+    check(requests_seen > 0, "requests reached the partitions");
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) begin
       $fatal(1, "fha_regif_tb failed");

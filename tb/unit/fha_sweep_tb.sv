@@ -157,9 +157,13 @@ module fha_sweep_tb;
     .ev_overrun (ev_overrun), .ev_stall (ev_stall)
   );
 
+  logic        requeue_valid;
+  logic [63:0] requeue_data;
+
   fha_cstore u_cstore (
     .clk (clk), .rst_n (rst_n), .cs_pending (cs_pending), .cs_valid (cs_valid), .cs_data (cs_data),
-    .cs_grant (cs_grant), .head_valid (head_valid), .head_data (head_data), .head_pop (head_pop)
+    .cs_grant (cs_grant), .head_valid (head_valid), .head_data (head_data), .head_pop (head_pop),
+    .requeue_valid (requeue_valid), .requeue_data (requeue_data), .retire (ev_taken || ev_dropped)
   );
 
   fha_expand u_expand (
@@ -167,7 +171,8 @@ module fha_sweep_tb;
     .head_valid (head_valid), .head_data (head_data), .head_pop (head_pop),
     .win_tag (win_tag), .win_open (win_open), .win_loaded (win_loaded), .win_oldest (win_oldest),
     .pause (pause), .ex_valid (ex_valid), .ex_bank (ex_bank), .ex_addr (ex_addr), .ex_slot (ex_slot),
-    .ex_port (ex_port), .ex_mask (ex_mask), .ev_taken (ev_taken), .ev_dropped (ev_dropped)
+    .ex_port (ex_port), .ex_mask (ex_mask), .requeue_valid (requeue_valid), .requeue_data (requeue_data),
+    .ev_taken (ev_taken), .ev_dropped (ev_dropped)
   );
 
   fha_map u_map (
@@ -192,8 +197,9 @@ module fha_sweep_tb;
   for (genvar p = 0; p < 8; p++) begin : g_spine
     fha_top_spine u_spine (
       .clk (clk), .rst_n (rst_n),
-      .top_rb_valid (1'b0), .top_rb_write (1'b0), .top_rb_addr (8'd0), .top_rb_wdata (32'd0),
-      .top_rb_rvalid (rb_rvalid_unused[p]), .top_rb_rdata (rb_rdata_unused[p]),
+      .chain_rb_valid (1'b0), .chain_rb_port (3'd0), .chain_rb_write (1'b0), .chain_rb_addr (8'd0),
+      .chain_rb_wdata (32'd0), .next_rb_valid (), .next_rb_port (), .back_rb_rvalid (1'b0),
+      .back_rb_rdata (32'd0), .chain_rb_rvalid (rb_rvalid_unused[p]), .chain_rb_rdata (rb_rdata_unused[p]),
       .top_cs_grant (cs_grant[p]), .top_cs_pending (cs_pending[p]), .top_cs_valid (cs_valid[p]),
       .top_cs_data (cs_data[p]), .top_gr_rd (gr_rd), .top_gr_slot (gr_slot), .top_gr_rb (gr_rb),
       .top_gr_clear (gr_clear), .top_gr_tab_we (gr_tab_we), .top_gr_tab_slot (gr_tab_slot),
@@ -550,6 +556,33 @@ module fha_sweep_tb;
   logic [23:0] s;
   int mark;
 
+  // map write at the edge of a strobe
+  // A write to the closing slot is placed in the map's last write stage in
+  // the cycle of the start decision, while the slot is still open. Only the
+  // same-cycle closure of map_writable can hold it back.
+  int edge_writes_tried = 0;
+
+  always @(negedge clk) begin
+    if (rst_n && edge_writes_tried < 3 && u_sweep.start && u_sweep.match && !u_map.ex2_valid) begin
+      logic [1:0] closing;
+      closing = u_sweep.oldest;
+      check(u_sweep.open[closing] == 1'b1, "edge write: closing slot still open");
+      force u_map.ex2_valid = 1'b1;
+      force u_map.ex2_slot = closing;
+      force u_map.ex2_bank = 2'd0;
+      force u_map.ex2_addr = 8'(69 * int'(closing));
+      #1;
+      check(u_map.ex_write == 1'b0, "edge write: held back in the cycle of the start decision");
+      edge_writes_tried++;
+      @(posedge clk);
+      #1;
+      release u_map.ex2_valid;
+      release u_map.ex2_slot;
+      release u_map.ex2_bank;
+      release u_map.ex2_addr;
+    end
+  end
+
   initial begin
     for (int p = 0; p < 8; p++) begin
       for (int t = 0; t < 3; t++) begin
@@ -763,6 +796,7 @@ module fha_sweep_tb;
     check(expected.size() == 0, "every expected beat seen");
     $display("beats %0d, latency checked %0d, strobes %0d, resyncs %0d, overruns %0d, stalls %0d, taken %0d, dropped %0d, records dropped %0d",
              beats_seen, latency_checked, strobes, resyncs, overruns, stalls, taken, dropped, records_dropped);
+    check(edge_writes_tried > 0, "edge write tried");
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) begin
       $fatal(1, "fha_sweep_tb failed");
