@@ -58,6 +58,8 @@ module fha_corr
   logic                             take_first;
   logic                             rb_start_in;
   logic                             rb_end_in;
+  logic                             rank_free;
+  logic [3:0]                       rank_guard;
 
   logic                             valid_1;
   logic signed [15:0]               i_1;
@@ -68,14 +70,13 @@ module fha_corr
   logic                             end_1;
   logic [3:0]                       count_1;
   logic                             new_msg_1;
-  logic [2:0]                       class_1;
+  logic [5:0]                       class_1;
 
-  logic [3:0]                       valid_pipe;
-  logic [3:0]                       start_pipe;
-  logic [3:0]                       end_pipe;
-  logic [3:0][2:0]                  class_pipe;
-  logic                             sc_valid_2;
-  logic                             sc_odd_2;
+  logic [4:0]                       valid_pipe;
+  logic [4:0]                       start_pipe;
+  logic [4:0]                       end_pipe;
+  logic [5:0]                       class_2;
+  logic [3:0][5:0]                  class_pipe;
   logic                             new_msg_2;
   logic signed [17:0]               sum_2;
   logic signed [17:0]               diff_2;
@@ -141,6 +142,20 @@ module fha_corr
   assign rb_end_in = re_sc == 4'd11 || re_last;
   assign count_in = rb_start_in ? 4'd1 : element_count + 4'd1;
 
+  // ranking takes 12 cycles, so a block that ends sooner after the last ranked one
+  // (a truncated section) is closed without a record
+  assign rank_free = rank_guard == 4'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rank_guard <= '0;
+    end else if (take_element && rb_end_in && rank_free) begin
+      rank_guard <= 4'd11;
+    end else if (!rank_free) begin
+      rank_guard <= rank_guard - 4'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       section_open <= 1'b0;
@@ -181,19 +196,20 @@ module fha_corr
       sc_1 <= re_sc;
       rb_1 <= re_rb;
       start_1 <= rb_start_in;
-      end_1 <= rb_end_in;
+      end_1 <= rb_end_in && rank_free;
       count_1 <= count_in;
       new_msg_1 <= take_first && swap_due;
     end
   end
 
+  // one-hot class sc mod 6, none above sc 11
   always_comb begin
     if (sc_1 < 4'd6) begin
-      class_1 = sc_1[2:0];
+      class_1 = 6'd1 << sc_1[2:0];
     end else if (sc_1 < 4'd12) begin
-      class_1 = 3'(sc_1 - 4'd6);
+      class_1 = 6'd1 << (sc_1 - 4'd6);
     end else begin
-      class_1 = 3'd7;
+      class_1 = 6'd0;
     end
   end
 
@@ -202,16 +218,15 @@ module fha_corr
     if (!rst_n) begin
       valid_pipe <= '0;
     end else begin
-      valid_pipe <= {valid_pipe[2:0], valid_1};
+      valid_pipe <= {valid_pipe[3:0], valid_1};
     end
   end
 
   always_ff @(posedge clk) begin
-    start_pipe <= {start_pipe[2:0], start_1};
-    end_pipe <= {end_pipe[2:0], end_1};
-    class_pipe <= {class_pipe[2:0], class_1};
-    sc_valid_2 <= sc_1 < 4'd12;
-    sc_odd_2 <= sc_1[0];
+    start_pipe <= {start_pipe[3:0], start_1};
+    end_pipe <= {end_pipe[3:0], end_1};
+    class_2 <= class_1;
+    class_pipe <= {class_pipe[2:0], class_2};
     new_msg_2 <= valid_1 && new_msg_1;
   end
 
@@ -284,9 +299,7 @@ module fha_corr
       .odd_row      (odd_row),
       .even_x1      (even_x1),
       .odd_x1       (odd_x1),
-      .sc_valid     (sc_valid_2),
-      .sc_odd       (sc_odd_2),
-      .sc_class     (class_pipe[0]),
+      .sc_class     (class_2),
       .rb_start     (start_pipe[1]),
       .sum_iq       (sum_3),
       .diff_iq      (diff_3),
@@ -303,9 +316,9 @@ module fha_corr
     .clk         (clk),
     .re_i        (i_1),
     .re_q        (q_1),
-    .valid       (valid_pipe[3]),
-    .rb_start    (start_pipe[3]),
-    .rb_end      (end_pipe[3]),
+    .valid       (valid_pipe[4]),
+    .rb_start    (start_pipe[4]),
+    .rb_end      (end_pipe[4]),
     .sc_class    (class_pipe[3]),
     .class_power (class_power),
     .total_power (total_power)
@@ -325,7 +338,7 @@ module fha_corr
     .info_rb      (rb_1[8:0]),
     .info_count   (count_1),
     .info_want    (rb_1 < {1'b0, cfg_num_rb}),
-    .start        (valid_pipe[3] && end_pipe[3]),
+    .start        (valid_pipe[4] && end_pipe[4]),
     .class_power  (class_power),
     .total_power  (total_power),
     .rec_valid    (rec_valid),

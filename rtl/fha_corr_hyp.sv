@@ -16,9 +16,7 @@ module fha_corr_hyp
   input  logic [2:0][30:0]   odd_row,
   input  logic [2:0]         even_x1,
   input  logic [2:0]         odd_x1,
-  input  logic               sc_valid,
-  input  logic               sc_odd,
-  input  logic [2:0]         sc_class,
+  input  logic [5:0]         sc_class,
 
   // element terms (third stage)
   input  logic               rb_start,
@@ -37,7 +35,7 @@ module fha_corr_hyp
   logic               enable;
   logic [1:0]         family;
   logic [2:0]         offset;
-  logic               pattern;
+  logic [5:0]         pattern;
   logic [30:0]        even_sel;
   logic [30:0]        odd_sel;
   logic               even_x1_sel;
@@ -64,13 +62,13 @@ module fha_corr_hyp
   assign family = config_word[4:3];
   assign offset = config_word[2:0];
 
-  // pilot subcarriers
+  // pilot classes sc mod 6, matched against the one-hot class of the element
   always_comb begin
     case (family)
-      FAMILY_DMRS1: pattern = offset[2:1] == 2'd0 && sc_odd == offset[0];
-      FAMILY_DMRS2: pattern = sc_class == offset || {1'b0, sc_class} == {1'b0, offset} + 4'd1;
-      FAMILY_CRS:   pattern = sc_class == offset;
-      default:      pattern = 1'b0;
+      FAMILY_DMRS1: pattern = (offset == 3'd0) ? 6'b010101 : (offset == 3'd1) ? 6'b101010 : 6'd0;
+      FAMILY_DMRS2: pattern = 6'd3 << offset;
+      FAMILY_CRS:   pattern = 6'd1 << offset;
+      default:      pattern = 6'd0;
     endcase
   end
 
@@ -81,7 +79,7 @@ module fha_corr_hyp
 
   // c(2m) and c(2m + 1)
   always_ff @(posedge clk) begin
-    pilot <= enable && sc_valid && pattern;
+    pilot <= enable && |(sc_class & pattern);
     even_bit <= ^(even_sel & cinit) ^ even_x1_sel;
     odd_bit <= ^(odd_sel & cinit) ^ odd_x1_sel;
   end

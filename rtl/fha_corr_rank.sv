@@ -77,6 +77,8 @@ module fha_corr_rank
   logic                   out_want;
   logic [15:0]            out_power;
   logic [5:0]             power_msb;
+  logic [5:0]             power_msb_q;
+  logic [44:0]            power_padded;
   logic [9:0]             power_fraction;
 
   // holding registers, shifted out two per cycle
@@ -205,15 +207,23 @@ module fha_corr_rank
     end
   end
 
-  fha_corr_lg #(
-    .WIDTH    (35),
-    .FRACTION (10),
-    .MSB_BITS (6)
-  ) u_lg_total (
-    .value    (total_power),
-    .msb      (power_msb),
-    .fraction (power_fraction)
-  );
+  // record power field, leading one and then the ten bits below it
+  // The two halves take a cycle each, so the field needs at least two pairs (three hypotheses).
+  always_comb begin
+    power_msb = '0;
+    for (int i = 1; i < 35; i++) begin
+      if (total_power[i]) begin
+        power_msb = 6'(i);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    power_msb_q <= power_msb;
+  end
+
+  assign power_padded = {total_power, 10'd0};
+  assign power_fraction = 10'((power_padded << (6'd34 - power_msb_q)) >> 34);
 
   always_ff @(posedge clk) begin
     if (active && last_pair) begin
@@ -221,7 +231,7 @@ module fha_corr_rank
       out_rb <= side_rb;
       out_count <= side_count;
       out_want <= side_want;
-      out_power <= {power_msb, power_fraction};
+      out_power <= {power_msb_q, power_fraction};
     end
   end
 

@@ -21,8 +21,9 @@ module fha_corr_rowgen (
 );
 
   logic [2:0][13:0] exponent;
-  logic [2:0][7:0]  exponent_low;
+  logic [2:0][13:0] exponent_q;
   logic [1:0]       phase;
+  logic             load;
   logic [2:0][3:0]  digit_sel;
   logic             iterate;
   logic [2:0][3:0]  shift;
@@ -36,7 +37,7 @@ module fha_corr_rowgen (
   assign exponent[1] = 14'd1600 + {1'b0, start_rb, 3'd0};
   assign exponent[2] = 14'd1820 - {4'd0, num_rb, 1'b0} + {2'd0, start_rb, 2'd0};
 
-  // jump: load bits 13:8, then two digits of four bits
+  // jump: register the positions, load bits 13:8, then two digits of four bits
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       phase <= 2'd0;
@@ -44,23 +45,22 @@ module fha_corr_rowgen (
     end else if (jump_start) begin
       phase <= 2'd1;
       jump_done <= 1'b0;
-    end else if (phase == 2'd1) begin
-      phase <= 2'd2;
-    end else if (phase == 2'd2) begin
+    end else if (phase == 2'd3) begin
       phase <= 2'd0;
       jump_done <= 1'b1;
+    end else if (phase != 2'd0) begin
+      phase <= phase + 2'd1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (jump_start) begin
-      for (int f = 0; f < 3; f++) begin
-        exponent_low[f] <= exponent[f][7:0];
-      end
+      exponent_q <= exponent;
     end
   end
 
-  assign iterate = phase != 2'd0;
+  assign load = phase == 2'd1;
+  assign iterate = phase[1];
 
   // element offset within the block, in sequence bits
   assign shift[0] = {sc[3:1], 1'b0};
@@ -70,7 +70,7 @@ module fha_corr_rowgen (
   for (genvar f = 0; f < 3; f++) begin : g_family
     localparam int STEP = (f == 0) ? 12 : (f == 1) ? 8 : 4;
 
-    assign digit_sel[f] = (phase == 2'd1) ? exponent_low[f][7:4] : exponent_low[f][3:0];
+    assign digit_sel[f] = (phase == 2'd2) ? exponent_q[f][7:4] : exponent_q[f][3:0];
 
     fha_corr_residue #(
       .TAPS     (4'b1111),
@@ -78,8 +78,8 @@ module fha_corr_rowgen (
       .ROW_BITS (31)
     ) u_x2 (
       .clk           (clk),
-      .load          (jump_start),
-      .load_exponent (exponent[f][13:8]),
+      .load          (load),
+      .load_exponent (exponent_q[f][13:8]),
       .iterate       (iterate),
       .digit         (digit_sel[f]),
       .take          (take),
@@ -95,8 +95,8 @@ module fha_corr_rowgen (
       .ROW_BITS (1)
     ) u_x1 (
       .clk           (clk),
-      .load          (jump_start),
-      .load_exponent (exponent[f][13:8]),
+      .load          (load),
+      .load_exponent (exponent_q[f][13:8]),
       .iterate       (iterate),
       .digit         (digit_sel[f]),
       .take          (take),

@@ -24,6 +24,7 @@ module fha_corr_tb;
     logic        last;
     logic        abort_after;
     int          gap;
+    int          record_id;
   } element_t;
 
   typedef struct {
@@ -32,6 +33,7 @@ module fha_corr_tb;
     logic [63:0] data;
     int          exact;
     int          exact_metric;
+    int          id;
   } record_t;
 
   logic        clk;
@@ -105,6 +107,10 @@ module fha_corr_tb;
   longint cycle;
   int contexts_taken;
   bit driver_busy;
+  int records_made;
+  int blocks_dropped;
+  longint last_ranked;
+  bit dropped_ids[int];
 
   context_t context_queue[$];
   element_t element_queue[$];
@@ -264,7 +270,8 @@ module fha_corr_tb;
 
   // one section with its expected records
   function automatic void new_section(input bit first_of_msg, input int num_rb, input int start, input int blocks,
-                                      input int abort_at, input int truncate_at, input int gap_before);
+                                      input int abort_at, input int truncate_at, input int gap_before,
+                                      input bit full_scale);
     context_t ctx;
     element_t element;
     int exact;
@@ -315,7 +322,7 @@ module fha_corr_tb;
           end
         end
       end
-      amplitude = $urandom_range(64, 32767);
+      amplitude = full_scale ? 32767 - $urandom_range(0, 1) * 7 : $urandom_range(64, 32767);
       for (int h = 0; h < HYPOTHESES; h++) begin
         corr_re[h] = 0;
         corr_im[h] = 0;
@@ -331,11 +338,19 @@ module fha_corr_tb;
         element.last = (r == blocks - 1 && (sc == 11 || sc == truncate_at));
         element.abort_after = (index == abort_at);
         element.gap = (index == 0) ? gap_before : (($urandom_range(0, 7) == 0) ? $urandom_range(1, 3) : 0);
+        element.record_id = (start + r < num_rb) ? records_made : -1;
         if (exact >= 0 && model_pilot(msg_hyp[exact], sc)) begin
           family = int'(msg_hyp[exact][30:29]);
           position = model_position(family, start + r, sc, num_rb);
           element.i = 16'((x1_sequence[position] ^ hyp_x2[exact][position]) ? -amplitude : amplitude);
           element.q = 16'((x1_sequence[position+1] ^ hyp_x2[exact][position+1]) ? -amplitude : amplitude);
+        end else if (full_scale) begin
+          element.i = (sc % 2 == 0) ? 16'sd32760 : -16'sd32768;
+          element.q = (sc % 3 == 0) ? -16'sd32768 : 16'sd32760;
+          if ($urandom_range(0, 1) != 0) begin
+            element.i = ($urandom_range(0, 1) != 0) ? 16'h8000 : 16'h7fff;
+            element.q = ($urandom_range(0, 1) != 0) ? 16'h8000 : 16'h7fff;
+          end
         end else if (exact >= 0) begin
           element.i = 16'($signed($urandom_range(0, 63)) - 32);
           element.q = 16'($signed($urandom_range(0, 63)) - 32);
@@ -393,6 +408,8 @@ module fha_corr_tb;
                        model_power_field(total), 13'd0};
         record.exact = exact;
         record.exact_metric = (exact >= 0) ? metric[exact] : 0;
+        record.id = records_made;
+        records_made++;
         expected_queue.push_back(record);
       end
     end
@@ -423,8 +440,10 @@ module fha_corr_tb;
         while (!ctx_ready) begin
           @(negedge clk);
         end
-        contexts_taken++;
+        // count the context only after the edge that takes it, so that no abort
+        // meant for it can reach the design in that same cycle
         @(negedge clk);
+        contexts_taken++;
       end
     end
   end
@@ -474,8 +493,19 @@ module fha_corr_tb;
         end
         row_rb_queue.push_back(element.rb);
         row_sc_queue.push_back(element.sc);
-        if ((element.sc == 4'd11 || element.last) && element.rb < 10'(cfg_num_rb)) begin
-          end_cycles.push_back(cycle);
+        // the design ranks a block only 12 cycles or more after the last ranked one
+        if (element.sc == 4'd11 || element.last) begin
+          if (last_ranked >= 0 && cycle - last_ranked < 12) begin
+            if (element.record_id >= 0) begin
+              dropped_ids[element.record_id] = 1;
+            end
+            blocks_dropped++;
+          end else begin
+            last_ranked = cycle;
+            if (element.record_id >= 0) begin
+              end_cycles.push_back(cycle);
+            end
+          end
         end
         @(negedge clk);
         if (element.abort_after) begin
@@ -557,6 +587,9 @@ module fha_corr_tb;
         errors++;
       end else begin
         expected = expected_queue.pop_front();
+        while (dropped_ids.exists(expected.id) && expected_queue.size() > 0) begin
+          expected = expected_queue.pop_front();
+        end
         ended = end_cycles.pop_front();
         if (latency < 0) begin
           latency = int'(cycle - ended);
@@ -584,10 +617,19 @@ module fha_corr_tb;
     end
   end
 
+  function automatic int live_records();
+    int live;
+    live = 0;
+    foreach (expected_queue[k]) begin
+      live += int'(!dropped_ids.exists(expected_queue[k].id));
+    end
+    return live;
+  endfunction
+
   task automatic wait_idle();
     int waited;
     waited = 0;
-    while (element_queue.size() > 0 || context_queue.size() > 0 || ctx_valid || driver_busy || expected_queue.size() > 0) begin
+    while (element_queue.size() > 0 || context_queue.size() > 0 || ctx_valid || driver_busy || live_records() > 0) begin
       @(posedge clk);
       waited++;
       if (waited > 20000) begin
@@ -619,6 +661,8 @@ module fha_corr_tb;
     int burst;
     int dropped;
     int truncated;
+    int full_sections;
+    bit full;
 
     if (!$value$plusargs("messages=%d", messages)) begin
       messages = 400;
@@ -633,12 +677,14 @@ module fha_corr_tb;
     latency = -1;
     cycle = 0;
     section_count = 0;
+    records_made = 0;
+    blocks_dropped = 0;
+    last_ranked = -1;
     dropped = 0;
     truncated = 0;
+    full_sections = 0;
 
-    $display("start");
     fill_x1();
-    $display("x1 done");
     check_cinit[0] = '0;
     for (int c = 1; c < CHECK_CINITS; c++) begin
       check_cinit[c] = 31'($urandom);
@@ -653,7 +699,6 @@ module fha_corr_tb;
     repeat (8) @(negedge clk);
     rst_n = 1'b1;
     repeat (4) @(posedge clk);
-    $display("reset done");
 
     batch = 0;
     for (int m = 0; m < messages; m++) begin
@@ -671,9 +716,6 @@ module fha_corr_tb;
         batch++;
       end
       new_message(mu);
-      if (m % 50 == 0) begin
-        $display("message %0d, cycle %0d, records %0d", m, cycle, records_checked);
-      end
       sections = $urandom_range(1, 4);
       burst = $urandom_range(0, 3);
       for (int s = 0; s < sections; s++) begin
@@ -700,10 +742,12 @@ module fha_corr_tb;
         if (abort_at < 0 && $urandom_range(0, 19) == 0) begin
           truncate_at = $urandom_range(0, 10);
           blocks = 1;
-          gap = 16;
+          gap = ($urandom_range(0, 1) != 0) ? 16 : 0;
           truncated++;
         end
-        new_section(s == 0, num_rb, start, blocks, abort_at, truncate_at, gap);
+        full = $urandom_range(0, 7) == 0;
+        full_sections += int'(full);
+        new_section(s == 0, num_rb, start, blocks, abort_at, truncate_at, gap, full);
         // keep the generator a few sections ahead
         while (element_queue.size() > 200) begin
           @(posedge clk);
@@ -713,12 +757,13 @@ module fha_corr_tb;
     wait_idle();
     repeat (100) @(posedge clk);
 
-    if (expected_queue.size() != 0) begin
-      $error("%0d records missing", expected_queue.size());
+    if (live_records() != 0) begin
+      $error("%0d records missing", live_records());
       errors++;
     end
-    if (records_checked == 0 || exact_checked == 0 || rows_checked == 0) begin
-      $error("nothing checked: records %0d exact %0d rows %0d", records_checked, exact_checked, rows_checked);
+    if (records_checked == 0 || exact_checked == 0 || rows_checked == 0 || full_sections == 0 || blocks_dropped == 0) begin
+      $error("nothing checked: records %0d exact %0d rows %0d full scale %0d dropped %0d", records_checked,
+             exact_checked, rows_checked, full_sections, blocks_dropped);
       errors++;
     end
     if (latency < 0 || latency >= MAX_LATENCY) begin
@@ -729,8 +774,9 @@ module fha_corr_tb;
       $error("re_ready low inside a section for %0d cycles", inner_stalls);
       errors++;
     end
-    $display("sections %0d (dropped %0d, truncated %0d), records %0d, exact %0d (best %0d), row checks %0d",
-             section_count, dropped, truncated, records_checked, exact_checked, exact_best, rows_checked);
+    $display("sections %0d (dropped %0d, truncated %0d, full scale %0d), records %0d, exact %0d (best %0d), row checks %0d",
+             section_count, dropped, truncated, full_sections, records_checked, exact_checked, exact_best, rows_checked);
+    $display("blocks ended too close and dropped %0d", blocks_dropped);
     $display("record latency %0d cycles, stalls on first elements %0d, inside sections %0d",
              latency, first_stalls, inner_stalls);
     if (errors != 0) begin
