@@ -287,6 +287,12 @@ get no record.
 
 A later record of the same symbol and RB replaces the earlier one.
 
+A record leaves the correlator 14 + HYPOTHESES / 2 cycles (18 with eight
+hypotheses) after the cycle in which the RB's last element is taken. An RB
+whose last element comes fewer than 12 cycles after that of the previous
+ranked RB (possible only in a section cut short by an error) is closed
+without a record.
+
 Elements that arrive in the beat that carries a frame's error, or after an
 abort, are not decompressed, so an RB that would end in that beat gets no
 record and its section is not counted in ``PORT_SECTIONS``. The symbol is
