@@ -69,3 +69,13 @@ means the stage did not produce the figure.
      - \-
      - \-
      - ``b1_first_bench.rst``
+   * - s2
+     - fha_corr, fha_top
+     - synthesis of units after the timing fixes
+     - -67.9 (fha_corr), -34.0 (fha_top), ideal clocks
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``s2_unit_timing.rst``
