@@ -1,0 +1,49 @@
+# flat session: both final netlists, every copy's parasitics and one mode's constraints
+proc flat_inputs {} {
+  set stage $::env(CHECK_FLAT_STAGE)
+  set inputs {}
+  foreach level {fha_top fha_port} variable {CHECK_FLAT_TOP CHECK_FLAT_PORT} {
+    foreach kind {v spef} {
+      set path $::env($variable)/$stage.$kind
+      if {$stage ni {5_route 6_final} || ![file exists $path]} {
+        error "no routed netlist and SPEF for $level ($path): the flat view needs both levels routed"
+      }
+      dict set inputs $level $kind $path
+    }
+  }
+  return $inputs
+}
+
+proc load_flat {corners mode} {
+  set inputs [flat_inputs]
+
+  # The partition comes from its netlist, so its timing model stays out, and its register file joins the top's macros.
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
+  }
+  foreach corner $corners {
+    set libraries [lsearch -all -inline -not -glob $::env([string toupper $corner]_LIB_FILES) *fha_port*]
+    lappend libraries $::env(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+    foreach lib $libraries {
+      if {[llength $corners] > 1} {
+        read_liberty -corner $corner $lib
+      } else {
+        read_liberty $lib
+      }
+    }
+  }
+  read_verilog [dict get $inputs fha_port v]
+  read_verilog [dict get $inputs fha_top v]
+  link_design fha_top
+
+  set ::clock_tree_built 1
+  unset -nocomplain ::env(SCAN_EN_FREE)
+  read_sdc $::root/constraints/fha_top.$mode.sdc
+  set_propagated_clock [all_clocks]
+
+  read_spef [dict get $inputs fha_top spef]
+  foreach copy [get_cells u_port*] {
+    read_spef -path [get_full_name $copy] [dict get $inputs fha_port spef]
+  }
+  set ::parasitics "extracted, top and [llength [get_cells u_port*]] partition copies"
+}

@@ -1,0 +1,49 @@
+source $::env(FLOW_ROOT)/scripts/check_setup.tcl
+source $root/scripts/flat_load.tcl
+set mode $::env(CHECK_MODE)
+set corners {slow fast}
+
+if {[catch {flat_inputs} reason]} {
+  give_up flat_timing $reason
+}
+load_flat $corners $mode
+
+say "Flat timing across the hierarchy, $mode mode, $parasitics"
+say [format "%-10s %-6s %-6s %10s %12s %9s %8s" clock corner check wns_ps tns_ps failing result]
+foreach corner $corners {
+  foreach check {setup hold} {
+    set delay [expr {$check eq "setup" ? "max" : "min"}]
+    foreach clock [lsort -unique [lmap clock [all_clocks] {get_name $clock}]] {
+      set worst 0.0
+      set total 0.0
+      set failing 0
+      foreach path [find_timing_paths -path_group $clock -corner $corner -path_delay $delay \
+          -group_path_count 1000000 -endpoint_path_count 1 -sort_by_slack] {
+        set slack [get_property $path slack]
+        set worst [expr {min($worst, $slack)}]
+        if {$slack < 0} {
+          set total [expr {$total + $slack}]
+          incr failing
+        }
+      }
+      say [format "%-10s %-6s %-6s %10.1f %12.1f %9d %8s" $clock $corner $check $worst $total $failing [judge [expr {$failing == 0}]]]
+    }
+  }
+}
+
+# worst paths of each corner and check
+foreach corner $corners {
+  foreach check {setup hold} {
+    set delay [expr {$check eq "setup" ? "max" : "min"}]
+    say "worst $check paths, $corner corner"
+    set paths {}
+    foreach path [find_timing_paths -corner $corner -path_delay $delay -group_path_count 5 -endpoint_path_count 1] {
+      lappend paths [list [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+        [get_full_name [get_property $path endpoint]]]
+    }
+    foreach path [lrange [lsort -real -index 0 $paths] 0 4] {
+      say [format "  %8.1f  %s -> %s" {*}$path]
+    }
+  }
+}
+finish "flat_timing $mode"
