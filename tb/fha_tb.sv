@@ -11,10 +11,11 @@ module fha_tb;
   localparam int REGISTER_TIMEOUT = 2000;
   localparam int PEAK_LIMIT = 48;
   localparam int BURST_SECTIONS = 16;
-  localparam int BURST_FRAMES_IN_FULL = 4;
+  localparam int BURST_FRAMES_IN_FULL = 3;
   localparam int BURST_FRAMES_LONGER = 6;
-  localparam int SMALL_FRAME_SECTIONS = 6;
-  localparam int SMALL_FRAMES = 10;
+  localparam int WIDE_FRAME_SECTIONS = 32;
+  localparam int SECTION_EVALUATION = 9;
+  localparam int NARROW_SECTION_CYCLES = 2;
   localparam real RX_PERIOD = 2.56;
   localparam real CFG_PERIOD = 10.0;
   localparam real SCAN_PERIOD = 10.0;
@@ -164,6 +165,8 @@ module fha_tb;
   int pending_start [$];
   int pending_count [$];
   logic [11:0] pending_mask [$];
+  int pending_symbols [$];
+  bit pending_lost [$];
   bit core_in_reset;
   bit clearing_expected;
 
@@ -304,6 +307,8 @@ module fha_tb;
     pending_start.delete();
     pending_count.delete();
     pending_mask.delete();
+    pending_symbols.delete();
+    pending_lost.delete();
     num_rb = MAX_RB;
     mu = 1;
     for (int p = 0; p < PORTS; p++) begin
@@ -347,6 +352,17 @@ module fha_tb;
     end
   endfunction
 
+  function automatic void drop_pending(int i);
+    pending_port.delete(i);
+    pending_symbol.delete(i);
+    pending_start.delete(i);
+    pending_count.delete(i);
+    pending_mask.delete(i);
+    pending_symbols.delete(i);
+    pending_lost.delete(i);
+  endfunction
+
+  // a section waiting for the symbol that enters, or written back with its later symbols
   function automatic void enter_window(logic [23:0] symbol);
     symbol_state state;
     state = new(symbol);
@@ -355,12 +371,23 @@ module fha_tb;
     for (int i = 0; i < pending_symbol.size(); i++) begin
       if (pending_symbol[i] == symbol) begin
         mark_rbs(state, pending_port[i], pending_start[i], pending_count[i], pending_mask[i]);
-        count_top(TOP_DESC_TAKEN, 1, 1);
-        pending_port.delete(i);
-        pending_symbol.delete(i);
-        pending_start.delete(i);
-        pending_count.delete(i);
-        pending_mask.delete(i);
+        pending_symbols[i]--;
+        pending_symbol[i] = symbol_next(symbol, mu);
+        if (pending_symbols[i] == 0) begin
+          count_top(pending_lost[i] ? TOP_DESC_DROPPED : TOP_DESC_TAKEN, 1, 1);
+          drop_pending(i);
+          i--;
+        end
+      end
+    end
+  endfunction
+
+  // sections waiting for a symbol that a resynchronization skipped are lost
+  function automatic void drop_stale_pending();
+    for (int i = 0; i < pending_symbol.size(); i++) begin
+      if (!in_window(pending_symbol[i]) && !future_symbol(pending_symbol[i])) begin
+        count_top(TOP_DESC_DROPPED, 1, 1);
+        drop_pending(i);
         i--;
       end
     end
@@ -429,6 +456,7 @@ module fha_tb;
         newest = symbol_next(newest, mu);
         enter_window(newest);
       end
+      drop_stale_pending();
     end else begin
       states.delete(int'(window[0]));
       void'(window.pop_front());
@@ -471,6 +499,8 @@ module fha_tb;
     int re_q [12];
     int offset;
     int sections_total;
+    int sections_whole;
+    int usable_bytes;
     record_t record;
 
     if (frame.reset_dropped) begin
@@ -498,16 +528,22 @@ module fha_tb;
       return;
     end
 
+    // elements in the beat that carries the MAC error, or after an abort, are never decompressed
     state = open_state(frame.symbol);
+    usable_bytes = complete ? 8 * frame.beats() : 8 * beats_sent;
+    if (complete && frame.tuser) begin
+      usable_bytes = 8 * (frame.beats() - 1);
+    end
     offset = frame.vlan ? UPLANE_HEADER_BYTES + 4 : UPLANE_HEADER_BYTES;
     sections_total = 0;
+    sections_whole = 0;
     foreach (frame.usections[i]) begin
       section_rbs(frame.usections[i], start, count);
       offset += 6;
       sections_total++;
       for (int prb = 0; prb < count; prb++) begin
         offset += frame.usections[i].prb_bytes();
-        if (!complete && offset > 8 * beats_sent) begin
+        if (offset > usable_bytes) begin
           continue;
         end
         if (state == null) begin
@@ -519,10 +555,13 @@ module fha_tb;
         state.record[port][start + prb] = record;
         state.maybe_missing[port][start + prb] = !complete || frame.uncertain;
       end
+      if (offset <= usable_bytes) begin
+        sections_whole++;
+      end
     end
 
     if (complete && !frame.uncertain && !frame.overflow) begin
-      count_port(port, PORT_SECTIONS, sections_total, sections_total);
+      count_port(port, PORT_SECTIONS, sections_whole, sections_whole);
     end else begin
       count_port(port, PORT_SECTIONS, 0, sections_total);
     end
@@ -557,7 +596,8 @@ module fha_tb;
 
   function automatic void model_cplane_end(int port, fh_frame frame, bit complete);
     bit errored;
-    bit all_open;
+    bit lost;
+    int remaining;
     logic [23:0] symbol;
     cplane_section section;
     if (frame.uncertain) begin
@@ -584,29 +624,28 @@ module fha_tb;
     end
     foreach (frame.csections[i]) begin
       section = frame.csections[i];
-      all_open = 1;
+      lost = 0;
       symbol = frame.symbol;
-      for (int k = 0; k < section.num_symbol; k++) begin
-        if (open_state(symbol) == null) begin
-          all_open = 0;
+      remaining = section.num_symbol;
+      while (remaining > 0 && !future_symbol(symbol)) begin
+        if (open_state(symbol) != null) begin
+          mark_rbs(states[int'(symbol)], port, section.start_prb, section.num_prb, 12'(section.re_mask));
+        end else begin
+          lost = 1;
         end
         symbol = symbol_next(symbol, mu);
+        remaining--;
       end
-      if (all_open) begin
-        symbol = frame.symbol;
-        for (int k = 0; k < section.num_symbol; k++) begin
-          mark_rbs(states[int'(symbol)], port, section.start_prb, section.num_prb, 12'(section.re_mask));
-          symbol = symbol_next(symbol, mu);
-        end
-        count_top(TOP_DESC_TAKEN, 1, 1);
-      end else if (section.num_symbol == 1 && future_symbol(frame.symbol)) begin
+      if (remaining == 0) begin
+        count_top(lost ? TOP_DESC_DROPPED : TOP_DESC_TAKEN, 1, 1);
+      end else begin
         pending_port.push_back(port);
-        pending_symbol.push_back(frame.symbol);
+        pending_symbol.push_back(symbol);
         pending_start.push_back(section.start_prb);
         pending_count.push_back(section.num_prb);
         pending_mask.push_back(12'(section.re_mask));
-      end else begin
-        count_top(TOP_DESC_DROPPED, 1, 1);
+        pending_symbols.push_back(remaining);
+        pending_lost.push_back(lost);
       end
     end
   endfunction
@@ -824,7 +863,7 @@ module fha_tb;
     wait_core(20);
   endtask
 
-  // the strobe waits one cycle for every block that the C-plane sections of its symbol mark
+  // the strobe waits for the evaluation of every C-plane section of its symbol and every block it marks
   function automatic int marked_blocks(cplane_section section);
     int last;
     if (section.num_prb == 0) begin
@@ -832,6 +871,13 @@ module fha_tb;
     end
     last = section.start_prb + section.num_prb;
     return (last > num_rb ? num_rb : last) - section.start_prb;
+  endfunction
+
+  // counted for every symbol of the section, because each may be a written-back evaluation
+  function automatic int expansion_cycles(cplane_section section);
+    int blocks;
+    blocks = marked_blocks(section);
+    return section.num_symbol * (SECTION_EVALUATION + blocks + (blocks <= 2 ? NARROW_SECTION_CYCLES : 0));
   endfunction
 
   function automatic void send(int port, fh_frame frame, int index, int gate);
@@ -846,7 +892,7 @@ module fha_tb;
       outstanding[index]++;
       if (frame.message_type == 2) begin
         foreach (frame.csections[i]) begin
-          marked[index] += marked_blocks(frame.csections[i]);
+          marked[index] += expansion_cycles(frame.csections[i]);
         end
       end
     end
@@ -1347,22 +1393,31 @@ module fha_tb;
     for (int p = 0; p < PORTS; p++) begin
       port_hold[p] = 1;
     end
-    fork
-      #(4 * CFG_PERIOD) core_rst_n = 1;
-      #(4 * CFG_PERIOD) cfg_rst_n = 1;
-      begin
-        rx_length = 0;
-        for (int p = 0; p < PORTS; p++) begin
-          if (8 * rx_period[p] > rx_length) begin
-            rx_length = 8 * rx_period[p];
-          end
-        end
-        #(rx_length);
-        for (int p = 0; p < PORTS; p++) begin
-          rx_rst_n[p] = 1;
-        end
+
+    // released in sequence, not in a fork, which Verilator's split coverage build cannot compile
+    rx_length = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      if (8 * rx_period[p] > rx_length) begin
+        rx_length = 8 * rx_period[p];
       end
-    join
+    end
+    if (rx_length < 4 * CFG_PERIOD) begin
+      #(rx_length);
+      for (int p = 0; p < PORTS; p++) begin
+        rx_rst_n[p] = 1;
+      end
+      #(4 * CFG_PERIOD - rx_length);
+      core_rst_n = 1;
+      cfg_rst_n = 1;
+    end else begin
+      #(4 * CFG_PERIOD);
+      core_rst_n = 1;
+      cfg_rst_n = 1;
+      #(rx_length - 4 * CFG_PERIOD);
+      for (int p = 0; p < PORTS; p++) begin
+        rx_rst_n[p] = 1;
+      end
+    end
     model_core_reset();
     for (int p = 0; p < PORTS; p++) begin
       port_hold[p] = 0;
@@ -2169,6 +2224,7 @@ module fha_tb;
   // symbols across 13 to 0 and the frame wrap, early and late sections, held strobes
   task automatic test_window();
     logic [23:0] base;
+    logic [23:0] symbol;
     logic [23:0] s [13];
     uplane_section sections [$];
     fh_frame frames [$];
@@ -2254,7 +2310,38 @@ module fha_tb;
     strobe(s[11]);
     wait_sweeps();
     count_top(TOP_STALL_CYCLES, 0, stall_bound - bound_start);
-    check_counters("end", COUNT_FRAMES | COUNT_REC_DROPPED, 8'hf0);
+    check_counters("after the held strobes", COUNT_FRAMES | COUNT_REC_DROPPED, 8'hf0);
+
+    // sections carried across window moves: 14 symbols from the oldest, and 4 from one behind the window
+    step = "written-back sections";
+    wait_core(num_rb + 40);
+    strobe(s[11]);
+    wait_sweeps();
+    send(2, cplane_frame(2, s[11], 20, 0, 12'h00f, 4), 10, -1);
+    send(3, cplane_frame(3, s[12], 0, 3, 12'h801, 1), 10, -1);
+    wait_ports_idle();
+    wait_core(STROBE_PIPELINE);
+    send(1, cplane_frame(1, s[12], 2, 6, 12'h0f0, 14), 10, -1);
+    symbol = s[12];
+    strobe_after(10, symbol, 0);
+    for (int i = 0; i < 13; i++) begin
+      wait_sweeps();
+      symbol = symbol_next(symbol, mu);
+      wait_core(num_rb + 40);
+      strobe(symbol);
+    end
+    wait_sweeps();
+    check_counters("after the written-back sections", 0, 8'h00);
+
+    // a resynchronization leaves a written-back section behind the window
+    symbol = symbol_next(symbol, mu);
+    send(1, cplane_frame(1, symbol, 0, 2, 12'hfff, 9), 11, -1);
+    strobe_after(11, symbol, 0);
+    wait_sweeps();
+    wait_core(num_rb + 40);
+    resync(symbol_advance(symbol, 100, mu));
+    wait_core(100);
+    check_counters("end", COUNT_FRAMES | COUNT_DESC_DROPPED, 8'h0e);
   endtask
 
   // MAC errors, the full rule and an rx reset inside a frame
@@ -2377,13 +2464,13 @@ module fha_tb;
       s[i] = symbol_advance(base, i, mu);
     end
 
-    // the longest burst of 16-section frames carried in full, and small frames without end
+    // the longest burst of 16-section frames carried in full, then one frame of 32 sections on empty FIFOs
     step = "bursts carried in full";
     burst(s[1], BURST_FRAMES_IN_FULL, BURST_SECTIONS, BURST_FRAMES_IN_FULL, s[1], 0);
     wait_ports_idle();
-    burst(s[2], SMALL_FRAMES, SMALL_FRAME_SECTIONS, SMALL_FRAMES, s[2], 1);
     strobe_after(0, s[1], 0);
     wait_sweeps();
+    burst(s[2], 1, WIDE_FRAME_SECTIONS, 1, s[2], 1);
     strobe_after(1, s[2], 0);
     wait_sweeps();
     check_counters("after the bursts carried in full", COUNT_DESC_DROPPED | COUNT_DROPPED, 8'hff);
@@ -2394,7 +2481,8 @@ module fha_tb;
     taken_before = value;
     burst(s[3], BURST_FRAMES_LONGER, BURST_SECTIONS, BURST_FRAMES_IN_FULL, s[4], 2);
     wait_ports_idle();
-    wait_core(STROBE_PIPELINE + PORTS * BURST_FRAMES_LONGER * BURST_SECTIONS);
+    wait_core(STROBE_PIPELINE + PORTS * BURST_FRAMES_LONGER * BURST_SECTIONS *
+              (SECTION_EVALUATION + 1 + NARROW_SECTION_CYCLES));
     dropped = 0;
     peak = 0;
     for (int p = 0; p < PORTS; p++) begin
