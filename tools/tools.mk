@@ -11,3 +11,6 @@ synthesis_summary = grep -h 'FLOW-040' build/synth/$(1)/synth.log
 
 # lint: $(call lint,TOP,MODELS,RTL)
 lint = gatesyn lint --top $(1) --rules chip $(addprefix --ours ,$(2)) $(3)
+
+# settings of the layout tool's own, sourced by the flow's hooks
+export LAYOUT_TOOL_TCL = $(FLOW_ROOT)/tools/layout.tcl
