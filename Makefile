@@ -1,5 +1,7 @@
 include tools/tools.mk
+include tools/checks.mk
 include flow/flow.mk
+include scripts/checks.mk
 
 LEVELS = fha_port fha_top
 CORES = 4
@@ -10,7 +12,7 @@ design_list = $(wildcard $(shell $(PYTHON) -c 'import json, sys; print(" ".join(
 RTL_fha_port := $(call design_list,fha_port,["files"])
 RTL_fha_top := $(call design_list,fha_top,["files"])
 BENCH := $(call design_list,fha_top,["bench"]["files"])
-BENCH_RUNS := $(shell $(PYTHON) -c 'import json; print(" ".join(run[6:] for run in json.load(open("designs/fha_top.json"))["bench"]["plusargs"]))')
+BENCH_RUNS := $(shell $(PYTHON) -c 'import json; print(" ".join(run.replace(" ", ",") for run in json.load(open("designs/fha_top.json"))["bench"]["plusargs"]))')
 MACRO_MODELS := $(wildcard tb/macros/*.sv)
 
 # hand-over to the flow
@@ -21,6 +23,8 @@ SDC_fha_port = constraints/fha_port.func.sdc
 SDC_fha_top = constraints/fha_top.func.sdc
 PLACED_fha_port = $(call flow_results,fha_port)/3_place.def
 PLACED_fha_top = $(call flow_results,fha_top)/3_place.def
+ROUTED_fha_port = $(call flow_results,fha_port)/6_final.def
+ROUTED_fha_top = $(call flow_results,fha_top)/6_final.def
 CONSTRAINTS := $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl
 
 # content stamps
@@ -30,7 +34,8 @@ stamp = mkdir -p $(dir $(1)) && { sha256sum $(2); echo '$(3)'; } | sha256sum > $
   if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 
 .PHONY: all synth place signoff lint bench ci model FORCE
-.PHONY: $(addprefix checks-,$(LEVELS)) $(addprefix early-,$(LEVELS)) $(addprefix place-,$(LEVELS))
+.PHONY: $(addprefix checks-,$(LEVELS)) $(addprefix early-,$(LEVELS)) $(addprefix place-,$(LEVELS)) \
+  $(addprefix route-,$(LEVELS))
 
 all: synth
 
@@ -45,20 +50,30 @@ build/synth/%/synth.v: build/synth/%/inputs.sha256
 	$(call synthesis_summary,$*)
 
 # placement at full size, by the flow
-# The top places against the partition's abstract, so the partition comes first.
+# The top places against the routed partition's abstract, so the partition is
+# routed first.
 place: place-fha_port place-fha_top
 place-fha_port: $(PLACED_fha_port)
 place-fha_top: $(PLACED_fha_top)
+route-fha_port: $(ROUTED_fha_port)
+route-fha_top: $(ROUTED_fha_top)
 
 build/signoff-ci/place-%.sha256: build/synth/%/synth.v FORCE
 	@$(call stamp,$@,$< $(CONSTRAINTS) flow/flow.mk $(wildcard flow/$*/* flow/lib/*) tools/tools.mk,place $*)
 
 $(PLACED_fha_port): build/signoff-ci/place-fha_port.sha256
 	$(MAKE) flow-fha_port flow-fha_port-def STAGE=3_place
+
+$(PLACED_fha_top): build/signoff-ci/place-fha_top.sha256 $(ROUTED_fha_port)
+	$(MAKE) flow-fha_top flow-fha_top-def STAGE=3_place
+
+# clock tree, routing, GDS and, for the partition, its views
+$(ROUTED_fha_port): $(PLACED_fha_port)
+	$(MAKE) flow-fha_port-cts flow-fha_port-route flow-fha_port-gds
 	$(MAKE) flow-fha_port-abstract
 
-$(PLACED_fha_top): build/signoff-ci/place-fha_top.sha256 $(PLACED_fha_port)
-	$(MAKE) flow-fha_top flow-fha_top-def STAGE=3_place
+$(ROUTED_fha_top): $(PLACED_fha_top)
+	$(MAKE) flow-fha_top-cts flow-fha_top-route flow-fha_top-gds
 
 # sign-off checks that CI runs
 define level_checks
@@ -83,10 +98,8 @@ ci:
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 # whole sign-off, one level at a time, on the routed layouts
-signoff: place
-	$(MAKE) flow-fha_port-route flow-fha_port-def STAGE=6_final
+signoff: route-fha_port route-fha_top
 	signoff run signoff/fha_port.toml -j $(CORES)
-	$(MAKE) flow-fha_top-route flow-fha_top-def STAGE=6_final
 	signoff run signoff/fha_top.toml -j $(CORES)
 
 lint:
@@ -98,7 +111,7 @@ lint:
 BENCH_BUILD = build/signoff-bench
 bench: $(BENCH_BUILD)/Vfha_tb
 	@for run in $(BENCH_RUNS); do \
-	  $(BENCH_BUILD)/Vfha_tb +$$run +period_ns=0.678 > $(BENCH_BUILD)/$$run.log 2>&1; \
+	  $(BENCH_BUILD)/Vfha_tb $$(echo $$run | tr , ' ') +period_ns=0.678 > $(BENCH_BUILD)/$$run.log 2>&1; \
 	  if grep -v '^- ' $(BENCH_BUILD)/$$run.log | grep -v '^$$' | tail -n 1 | grep -qx 'BENCH PASS' && \
 	    ! grep -q 'BENCH FAIL' $(BENCH_BUILD)/$$run.log; then echo "pass $$run"; else echo "FAIL $$run"; failed=1; fi; \
 	done; \

@@ -25,7 +25,7 @@ flow_script = FLOW_LEVEL=$(1) FLOW_RESULTS=$(call flow_results,$(1)) $(call flow
 # stages, each started from the database that the one before saved
 define flow_level
 .PHONY: flow-$(1)-synth flow-$(1)-floorplan flow-$(1)-place flow-$(1)-cts flow-$(1)-grt \
-  flow-$(1)-route flow-$(1)-timing flow-$(1)-def flow-$(1)-picture flow-$(1)-check flow-$(1)
+  flow-$(1)-route flow-$(1)-gds flow-$(1)-timing flow-$(1)-def flow-$(1)-picture flow-$(1)-check flow-$(1)
 
 # The SDC sources its neighbours from its own folder, and the flow reads a copy in
 # the results folder, so the neighbours go there too.
@@ -48,6 +48,11 @@ flow-$(1)-grt:
 
 flow-$(1)-route:
 	$$(call flow_make,$(1)) do-route
+
+# The final report writes 6_final.odb and 6_final.def ahead of extraction.
+flow-$(1)-gds:
+	$$(call flow_make,$(1)) do-finish do-gds
+	FLOW_STAGE=6_final $$(call flow_script,$(1),write_lefs)
 
 flow-$(1)-def:
 	FLOW_STAGE=$$(or $$(STAGE),3_place) $$(call flow_script,$(1),write_def)
@@ -81,7 +86,7 @@ FLOW_ABSTRACT = $(FLOW_BUILD)/fha_port/abstract
 .PHONY: flow-fha_port-abstract
 flow-fha_port-abstract:
 	mkdir -p $(FLOW_ABSTRACT)
-	grep -v set_driving_cell $(call flow_results,fha_port)/3_place.sdc > $(FLOW_ABSTRACT)/fha_port.sdc
+	grep -v set_driving_cell $(call flow_results,fha_port)/6_final.sdc > $(FLOW_ABSTRACT)/fha_port.sdc
 	for corner in slow fast typical; do \
 	  FLOW_CORNER=$$corner FLOW_ABSTRACT=$(FLOW_ABSTRACT) \
 	    $(call flow_script,fha_port,abstract,_$$corner) || exit 1; \

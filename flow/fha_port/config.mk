@@ -20,9 +20,12 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export GDS_ALLOW_EMPTY = fake.*
 
-# floorplan: 3680 sites by 326 rows, core 20 sites and 8 rows in from the die edge
-export DIE_AREA = 0 0 198.72 88.02
-export CORE_AREA = 1.08 2.16 197.64 85.86
+# floorplan
+# The outline follows the synthesized netlist at 62% starting utilization, with
+# the core 20 sites and 8 rows in from the die edge.
+OUTLINE = python3 $(FLOW_ROOT)/flow/lib/outline.py partition $(FLOW_ROOT)/build/synth/fha_port/results.txt
+export DIE_AREA := $(shell $(OUTLINE) die)
+export CORE_AREA := $(shell $(OUTLINE) core)
 export FOOTPRINT_TCL = $(FLOW_ROOT)/flow/fha_port/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_ROOT)/flow/fha_port/scan_swap.tcl
 export MACRO_PLACE_HALO = 2.16 2.16
@@ -35,7 +38,21 @@ export PDN_TCL = $(FLOW_ROOT)/flow/fha_port/pdn.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_ROOT)/flow/fha_port/scan_stitch.tcl
 export PLACE_DENSITY = 0.70
 
+# clock tree
+# The tree is built in the hook, so the step itself only keeps it. Timing is
+# repaired after the constraints are read again, because the port budgets
+# follow the tree.
+export FLOW_SDC = $(FLOW_ROOT)/constraints/fha_port.func.sdc
+export PRE_CTS_TCL = $(FLOW_ROOT)/flow/fha_port/clock.tcl
+export CTS_ARGS = -keep_tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_ROOT)/flow/lib/repair_after_tree.tcl
+export SETUP_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN = 15
+
 # routing
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M5
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/flow/fha_port/route.tcl
+export SKIP_REPORT_METRICS = 1

@@ -29,12 +29,26 @@ if {[llength $banks] != 4} {
 lassign [master_size [lindex $banks 0]] bank_w bank_h
 set channel 6.48
 set bank_x [snap_down [expr {$core_x1 - $bank_w}] $site]
+set bank_top [expr {$core_y0 + $bank_h}]
 foreach bank [lreverse $banks] {
   place_block $bank $bank_x $core_y0 R0
-  cut_rows_in [expr {$bank_x - $channel}] $core_y0 $bank_x [expr {$core_y0 + $bank_h}]
+  cut_rows_in [expr {$bank_x - $channel}] $core_y0 $bank_x $bank_top
   set bank_x [snap_down [expr {$bank_x - $bank_w - $channel}] $site]
 }
-set bank_top [expr {$core_y0 + $bank_h}]
+
+# channel mouths
+# Above each channel the bank wires turn onto M2 and M4 beside the bank's top
+# edge, where global routing overflowed. A soft blockage keeps global placement
+# out of them and leaves the taps and end caps in place. DEF cannot hold a
+# blockage that is both soft and partial, so it is soft alone.
+set mouth_reach 4.32
+foreach bank $banks {
+  lassign [box_um $bank] x0 y0 x1 y1
+  set mouth [odb::dbBlockage_create [ord::get_db_block] \
+    [um_to_dbu [expr {$x0 - $channel - $mouth_reach}]] [um_to_dbu $bank_top] \
+    [um_to_dbu [expr {$x0 + $mouth_reach}]] [um_to_dbu [expr {$bank_top + $mouth_reach}]]]
+  $mouth setSoft
+}
 
 # west pins, north to south, clock and reset in the middle
 set data [port_bits fh_tdata* 1]

@@ -19,11 +19,15 @@ export ADDITIONAL_LEFS = $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(nam
 export ADDITIONAL_LIBS = $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(PARTITION_VIEWS)/fha_port_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(PARTITION_VIEWS)/fha_port_fast.lib
-export GDS_ALLOW_EMPTY = fake.* fha_port
+export GDS_ALLOW_EMPTY = fake.*
+export ADDITIONAL_GDS = $(FLOW_ROOT)/build/flow/fha_port/results/asap7/fha_port/base/6_final.gds
 
-# floorplan: 5017 sites by 3010 rows, core 40 sites and 8 rows in from the die edge
-export DIE_AREA = 0 0 270.918 812.7
-export CORE_AREA = 2.16 2.16 268.758 810.54
+# floorplan
+# The die follows the partition's LEF: the column, two channels and the spine,
+# three times as tall as wide, with the core 8 rows in from every edge.
+OUTLINE = python3 $(FLOW_ROOT)/flow/lib/outline.py top $(PARTITION_VIEWS)/fha_port.lef
+export DIE_AREA := $(shell $(OUTLINE) die)
+export CORE_AREA := $(shell $(OUTLINE) core)
 export FOOTPRINT_TCL = $(FLOW_ROOT)/flow/fha_top/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_ROOT)/flow/fha_top/scan_swap.tcl
 export MACRO_PLACE_HALO = 2.16 2.16
@@ -36,7 +40,21 @@ export PDN_TCL = $(FLOW_ROOT)/flow/fha_top/pdn.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_ROOT)/flow/fha_top/scan_stitch.tcl
 export PLACE_DENSITY = 0.60
 
+# clock tree, then timing repair against the port budgets of the built tree
+export FLOW_SDC = $(FLOW_ROOT)/constraints/fha_top.func.sdc
+export PRE_CTS_TCL = $(FLOW_ROOT)/flow/fha_top/clock.tcl
+export CTS_ARGS = -keep_tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_ROOT)/flow/lib/repair_after_tree.tcl
+export SETUP_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN = 15
+
 # routing; M8 and M9 carry only power
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/flow/fha_top/route.tcl
+export SKIP_REPORT_METRICS = 1
+
+# final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_ROOT)/flow/fha_top/final.tcl

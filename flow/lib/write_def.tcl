@@ -2,7 +2,4 @@ set stage $::env(FLOW_RESULTS)/$::env(FLOW_STAGE)
 read_db $stage.odb
 write_def $stage.def
 
-set lefs [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)]
-set list [open $stage.lefs w]
-puts $list [join $lefs \n]
-close $list
+source $::env(FLOW_ROOT)/flow/lib/write_lefs.tcl

@@ -1,0 +1,211 @@
+# memory clock pins, taken off their nets until the register tree stands
+# The tree builder would put the SRAMs on a macro tree of their own, clocked
+# well before the registers that write them, which costs hold buffers.
+proc detach_memory_clocks {} {
+  set detached {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || ![string match fake* [$master getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] != "CLOCK" && ![regexp {^[rw]?clk$} [[$iterm getMTerm] getName]]} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net == "NULL"} {
+        continue
+      }
+      lappend detached [list $iterm [$net getName]]
+      $iterm disconnect
+    }
+  }
+  utl::info FLW 760 "[llength $detached] memory clock pins detached"
+  return $detached
+}
+
+proc iterm_center {iterm} {
+  set box [[$iterm getInst] getBBox]
+  set found [$iterm getAvgXY]
+  if {[lindex $found 0]} {
+    return [lrange $found 1 2]
+  }
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# nets of a tree that drive register clock pins, through buffers only
+proc leaf_nets {root} {
+  set leaves {}
+  set queue [list $root]
+  set seen [dict create]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] && [[$iterm getMTerm] getSigType] != "CLOCK"} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[string match BUF* [$master getName]]} {
+        set output [[$iterm getInst] findITerm Y]
+        if {[$output getNet] != "NULL"} {
+          lappend queue [$output getNet]
+        }
+      } elseif {[$master isSequential] && [[$iterm getMTerm] getName] == "CLK"} {
+        incr registers
+      }
+    }
+    if {$registers > 0} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+proc net_driver_center {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set box [[$iterm getInst] getBBox]
+      return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  return {}
+}
+
+# each memory clock pin on a leaf buffer of its own, beside the nearest leaf of
+# its clock's register tree and driven from the same branch
+# A memory clock pin loads as much as 50 register clock pins, so sharing a
+# leaf would make that leaf's registers late.
+proc attach_memory_clocks {detached} {
+  set block [ord::get_db_block]
+  foreach item $detached {
+    lassign $item iterm root_name
+    set root [$block findNet $root_name]
+    lassign [iterm_center $iterm] pin_x pin_y
+    set best "NULL"
+    set best_distance 0
+    foreach leaf [leaf_nets $root] {
+      set center [net_driver_center $leaf]
+      if {$center == {}} {
+        continue
+      }
+      lassign $center x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$best == "NULL" || $distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+    if {$best == "NULL"} {
+      utl::error FLW 761 "no register leaf on $root_name for [[$iterm getInst] getName]"
+    }
+    set leaf_driver "NULL"
+    foreach driver [$best getITerms] {
+      if {[$driver isOutputSignal]} {
+        set leaf_driver [$driver getInst]
+      }
+    }
+    set branch [[$leaf_driver findITerm A] getNet]
+    if {$leaf_driver == "NULL" || $branch == "NULL"} {
+      set branch $best
+    }
+    set pin_name "[regsub -all {[^A-Za-z0-9]} [[$iterm getInst] getName] _]_[[$iterm getMTerm] getName]"
+    set name "clkbuf_memory_$pin_name"
+    set buffer [odb::dbInst_create $block [$leaf_driver getMaster] $name]
+    lassign [$leaf_driver getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $branch
+    set net [odb::dbNet_create $block "clknet_memory_$pin_name"]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    utl::info FLW 762 "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on $name ([[$leaf_driver getMaster] getName]) from [$branch getName]"
+  }
+}
+
+# insertion and skew at the register clock pins of each clock, macros aside
+proc report_clock_figures {} {
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set low ""
+    set high ""
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      if {![string match */CLK [get_full_name $pin]]} {
+        continue
+      }
+      set arrival [get_property $pin arrival_max_rise]
+      if {$arrival == "" || $arrival == "INF"} {
+        continue
+      }
+      if {$low == "" || $arrival < $low} {
+        set low $arrival
+      }
+      if {$high == "" || $arrival > $high} {
+        set high $arrival
+      }
+    }
+    if {$low != ""} {
+      utl::info FLW 763 [format "clock %s insertion %.1f to %.1f ps, skew %.1f ps" $name $low $high [expr {$high - $low}]]
+    }
+  }
+}
+
+# a clock gate and its registers moved up the tree, so that the registers are
+# clocked at about the target insertion
+proc clock_gate_early {gate_name clock target} {
+  set gate [[ord::get_db_block] findInst $gate_name]
+  if {$gate == "NULL"} {
+    utl::error FLW 764 "no clock gate $gate_name"
+  }
+  set gate_clock [$gate findITerm CLK]
+  set gate_pin [get_pins [$gate getName]/CLK]
+  set registers_late 0.0
+  foreach leaf [leaf_nets [[$gate findITerm GCLK] getNet]] {
+    foreach iterm [$leaf getITerms] {
+      if {![[[$iterm getInst] getMaster] isSequential] || [[$iterm getMTerm] getName] != "CLK"} {
+        continue
+      }
+      set arrival [get_property [get_pins [[$iterm getInst] getName]/CLK] arrival_max_rise]
+      if {$arrival != "" && $arrival != "INF" && $arrival > $registers_late} {
+        set registers_late $arrival
+      }
+    }
+  }
+  set behind [expr {$registers_late - [get_property $gate_pin arrival_max_rise]}]
+  set wanted [expr {$target - $behind}]
+  set best "NULL"
+  set best_gap 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clkbuf_* [$inst getName]] || [string match clkbuf_memory_* [$inst getName]]} {
+      continue
+    }
+    set output [$inst findITerm Y]
+    if {$output == "NULL" || [$output getNet] == "NULL"} {
+      continue
+    }
+    set pin [get_pins -quiet [$inst getName]/Y]
+    if {$pin == "" || [get_property $pin arrival_max_rise] == "INF"} {
+      continue
+    }
+    if {[lsearch -exact [get_name [get_property $pin clocks]] $clock] < 0} {
+      continue
+    }
+    set gap [expr {abs([get_property $pin arrival_max_rise] - $wanted)}]
+    if {$best == "NULL" || $gap < $best_gap} {
+      set best [$output getNet]
+      set best_gap $gap
+    }
+  }
+  if {$best == "NULL"} {
+    utl::error FLW 765 "no branch of $clock near $wanted ps for $gate_name"
+  }
+  $gate_clock disconnect
+  $gate_clock connect $best
+  utl::info FLW 766 [format "%s on %s, %.1f ps behind it, target %.1f ps" $gate_name [$best getName] $behind $target]
+}
