@@ -14,7 +14,7 @@ clock and 46 SRAM macros.
 The picture is the placed top of run p1: the eight partitions in one column on the west, `u_port0` at the north,
 and the spine with the top's SRAMs at mid-height on the east.
 
-**The design is not signed off.** No level has been routed yet, and no whole sign-off run has been made. What
+**The design is not signed off.** Both levels route to GDS with zero router DRC and no overflow, but no whole sign-off run has been made. What
 is open is listed in `signoff/pending` and below.
 
 ## Targets and measured results
@@ -43,10 +43,11 @@ full size, and CI.
 
 Open:
 
-* Three bench runs fail (`widths`, `errors`, `cplane_burst`, run b1) and stay in as listed misses.
-* Placed timing of the top misses by 247 ps on long spine wires; the RTL fixes are in progress.
-* Clock trees, routing, GDS, IR drop, the own scripts (Gray buses, clock insertion and skew, flat timing, scan
-  shift simulation) and a whole sign-off run have not been done.
+* All twelve bench runs pass on the last bench round; coverage is not yet measured and mutants are not yet in CI.
+* Routed: the partition meets setup (+25.8 ps) and hold (+10.8 ps); the top misses setup by 10.6 ps, shift-mode
+  hold on `reg_*` and `scan_out`, and port skew at the verdict outputs. Flat core_clk skew is 214.5 ps against 120 ps.
+* IR drop, DRC, LVS, equivalence and a whole sign-off run have not been done. Figures in the table above are
+  from the runs named there; the routed figures are not yet in runs/.
 * RTL freeze has not been declared, so the outline is not yet fixed.
 
 ## Required tools
