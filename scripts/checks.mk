@@ -118,3 +118,8 @@ check-reset-x:
 	    echo "PASS reset_x: no control output unknown after reset, and the run without reset fails"; \
 	  else echo "FAIL reset_x: the run after reset must pass and the run without reset must fail"; fi; \
 	} | tee $(CHECKS_BUILD)/reset_x.txt; tail -n 1 $(CHECKS_BUILD)/reset_x.txt | grep -q '^PASS'
+
+# the router's own DRC count on the routed database
+flow_reports = $(FLOW_BUILD)/$(1)/reports/asap7/$(1)/base
+check-router-%:
+	@$(PYTHON) scripts/router_drc.py $* $(call check_results,$*) $(call flow_reports,$*)

@@ -36,8 +36,9 @@ proc bit_cells {pattern} {
 }
 
 # launch clock pin to capture D pin, without clock latency
-# Each bit gets its own set_max_delay -ignore_clock_latency, so that the data arrival at D is the delay itself even
-# where the design's crossing exceptions do not reach, as in a flat view.
+# Each bit gets its own set_max_delay -ignore_clock_latency, so that a path exists even where the design's crossing
+# exceptions do not reach, as in a flat view. The delay is the arrival at D less the arrival at the launching clock
+# pin, because a flat view still counts the top's and the partition's insertion into both.
 proc bus_pins {launch capture} {
   set pins {}
   foreach bit [lsort -integer [dict keys $launch]] {
@@ -49,16 +50,21 @@ proc bus_pins {launch capture} {
   return $pins
 }
 
+# delay from each launching clock pin, and arrival at D from the common clock edge
 proc bus_delays {pins} {
   set delays {}
+  set arrivals {}
   foreach {from to} $pins {
     set path [lindex [find_timing_paths -from $from -to $to -path_delay max -group_path_count 1] 0]
     if {$path eq ""} {
       error "no path from [get_full_name $from] to [get_full_name $to]"
     }
-    lappend delays [get_property [lindex [get_property $path points] end] arrival]
+    set points [get_property $path points]
+    set arrival [get_property [lindex $points end] arrival]
+    lappend delays [expr {$arrival - [get_property [lindex $points 0] arrival]}]
+    lappend arrivals $arrival
   }
-  return $delays
+  return [list $delays $arrivals]
 }
 
 set bus_list {}
@@ -80,12 +86,13 @@ foreach copy $copies {
 say "Gray pointer buses, $level at $stage, $corner corner, $parasitics"
 say [format "%-22s %6s %10s %10s %10s %8s" bus bits shortest longest skew result]
 foreach {name pins} $bus_list {
-  set delays [bus_delays $pins]
+  lassign [bus_delays $pins] delays arrivals
   set longest [tcl::mathfunc::max {*}$delays]
   set shortest [tcl::mathfunc::min {*}$delays]
-  set skew [expr {$longest - $shortest}]
+  set skew [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
   set result [judge [expr {$longest <= $delay_limit && $skew <= $skew_limit}]]
   say [format "%-22s %6d %10.1f %10.1f %10.1f %8s" $name 7 $shortest $longest $skew $result]
 }
 say "limits: delay $delay_limit ps, bit-to-bit skew $skew_limit ps (times in ps)"
+say "delay runs from each bit's launching clock pin to its first stage's D pin; skew is the spread of the arrivals at D, launching clock skew included"
 finish "gray_buses $level $corner"
