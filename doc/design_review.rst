@@ -9,9 +9,9 @@ fault that could be shown with a failing case is listed below with its fix
 and the run that covers it.
 
 Bench runs are named by their ``+test=`` argument. Flow runs are named by
-stage and level. The model tests are those under ``model/tests``. At the
-time of writing only the model tests have been run. Every bench and flow run
-named below is still to be run.
+stage and level. The model tests are those under ``model/tests``. Every
+bench run named below passes on the RTL under the sign-off bench check, and
+the flow runs are recorded in ``runs/``.
 
 Plan review
 -----------
@@ -176,3 +176,33 @@ Second review
      - Assertion is synchronized as well as release (``fha_reset_sync``),
        and the chapter Interface gives the minimum reset lengths.
      - ``reset_random``
+
+Found during implementation
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 30 20
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - A C-plane section that spans several symbols lost every symbol after
+       the first, because the descriptor store released it once its first
+       symbol was expanded.
+     - serious
+     - A section that reaches past the window is written back with its start
+       moved to the next symbol, and is expanded again when that symbol
+       holds a slot.
+     - ``cplane_burst`` and ``window``
+   * - Descriptor intake at the top was below one descriptor a cycle. The
+       store arbitrated on the spine wires themselves, so eight pending
+       ports were served with idle cycles between them and the burst table
+       was not met.
+     - serious
+     - Every descriptor return is registered before arbitration and pending
+       ports are served back to back. The strobe contract gains a
+       per-section term, and the burst table was measured again on the real
+       descriptor FIFOs.
+     - ``cplane_burst``
