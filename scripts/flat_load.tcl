@@ -40,10 +40,51 @@ proc load_flat {corners mode} {
   unset -nocomplain ::env(SCAN_EN_FREE)
   read_sdc $::root/constraints/fha_top.$mode.sdc
   set_propagated_clock [all_clocks]
+  partition_exceptions $mode
+
 
   read_spef [dict get $inputs fha_top spef]
   foreach copy [get_cells u_port*] {
     read_spef -path [get_full_name $copy] [dict get $inputs fha_port spef]
   }
   set ::parasitics "extracted, top and [llength [get_cells u_port*]] partition copies"
+}
+
+# the partition's own exceptions, copy by copy
+# The top's constraints find each domain by tracing from a clock port, and that trace ends at a partition's
+# boundary, so the Gray pointers and reset handshakes inside a copy would be timed as same-period paths. Each copy's
+# domains are traced from its own clock pins, through closed muxes too, and get the bounds of the partition's own
+# constraints. In functional mode the copy's scan ports are bounded as the partition bounds them.
+proc partition_exceptions {mode} {
+  set crossing_bound 600
+  set registers {}
+  foreach cell [all_registers -cells] {
+    dict set registers [get_full_name $cell] 1
+  }
+  foreach copy [get_cells u_port*] {
+    set name [get_full_name $copy]
+    set domains {}
+    foreach pin {core_clk rx_clk} {
+      set members {}
+      foreach cell [get_fanout -from [get_pins $name/$pin] -only_cells -trace_arcs all] {
+        if {[dict exists $registers [get_full_name $cell]]} {
+          lappend members $cell
+        }
+      }
+      if {![llength $members]} {
+        error "no registers behind $name/$pin"
+      }
+      dict set domains $pin $members
+    }
+    foreach {launch capture} {core_clk rx_clk rx_clk core_clk} {
+      set_max_delay $crossing_bound -ignore_clock_latency -from [dict get $domains $launch] -to [dict get $domains $capture]
+      set_false_path -hold -from [dict get $domains $launch] -to [dict get $domains $capture]
+    }
+    if {$mode eq "func"} {
+      foreach pins [list [get_pins $name/scan_in*] [get_pins $name/scan_out*]] {
+        set_max_delay $crossing_bound -ignore_clock_latency -through $pins
+        set_false_path -hold -through $pins
+      }
+    }
+  }
 }
