@@ -35,7 +35,8 @@ stamp = mkdir -p $(dir $(1)) && { sha256sum $(2); echo '$(3)'; } | sha256sum > $
 
 .PHONY: all synth place signoff lint bench ci model FORCE
 .PHONY: $(addprefix checks-,$(LEVELS)) $(addprefix early-,$(LEVELS)) $(addprefix place-,$(LEVELS)) \
-  $(addprefix route-,$(LEVELS))
+  $(addprefix route-,$(LEVELS)) $(addprefix routed-,$(LEVELS)) $(addprefix mutants-,$(LEVELS)) \
+  $(addprefix coverage-,$(LEVELS))
 
 all: synth
 
@@ -82,14 +83,27 @@ checks-$(1):
 
 early-$(1):
 	signoff run signoff/$(1).toml --early $$(firstword $$(wildcard $(PLACED_$(1))) $(SYNTH_NETLIST_$(1))) --out build/signoff-ci/$(1).early -j $(CORES)
+
+# constraints, macros, supplies, open nets and slack on the routed layout
+routed-$(1): route-$(1)
+	signoff run signoff/$(1).toml --only $(ROUTED_CHECKS) --out build/signoff-ci/$(1).routed -j $(CORES)
+
+mutants-$(1):
+	signoff run signoff/$(1).toml --only mutants --out build/signoff-ci/$(1).mutants -j $(CORES)
+
+coverage-$(1):
+	signoff run signoff/$(1).toml --only coverage --out build/signoff-ci/$(1).coverage -j $(CORES)
 endef
+ROUTED_CHECKS = sdc,constrained,exceptions,macros,grid,routing,slack
 $(foreach level,$(LEVELS),$(eval $(call level_checks,$(level))))
 
 model:
 	$(PYTHON) -m pytest -q model/tests
 
 # Every step runs even after a failure, so that one CI run reports all of them.
-CI_STEPS = checks-fha_port checks-fha_top model place early-fha_port early-fha_top
+CI_STEPS = checks-fha_port checks-fha_top model place early-fha_port early-fha_top \
+  route-fha_port route-fha_top check-router-fha_port check-router-fha_top routed-fha_port routed-fha_top \
+  mutants-fha_port mutants-fha_top
 ci:
 	@failed=""; \
 	for step in $(CI_STEPS); do \
@@ -97,10 +111,15 @@ ci:
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
-# whole sign-off, one level at a time, on the routed layouts
+# whole sign-off, one level at a time, on the routed layouts, then the own checks
+# Every step runs even after a failure, so that one call reports all of them.
 signoff: route-fha_port route-fha_top
-	signoff run signoff/fha_port.toml -j $(CORES)
-	signoff run signoff/fha_top.toml -j $(CORES)
+	@failed=""; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml -j $(CORES) --out build/signoff/$$level || failed="$$failed $$level"; \
+	done; \
+	$(MAKE) --no-print-directory checks equiv-fha_port equiv-fha_top || failed="$$failed checks"; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 lint:
 	$(call lint,fha_port,$(MACRO_MODELS),$(RTL_fha_port))

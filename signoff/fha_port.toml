@@ -73,8 +73,8 @@ reason = "outside reset of the rx domain, asserted at any time and taken in by t
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["rst_n", "u_eb.read_reset_n", "u_eb.write_reset_n", "u_eb.u_rx_reset.stage2"]
-reason = "the registered core reset, and the reset requests and acknowledges between the two sides of the elastic buffer, each through a reset synchronizer"
+from = ["rst_n", "u_eb.read_side_rst_n", "u_eb.write_side_rst_n", "u_eb.u_rx_reset.stage2"]
+reason = "the registered core reset, and the reset requests and acknowledges between the two sides of the elastic buffer, each through a two-stage reset synchronizer that asserts and releases on its own clock"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -92,3 +92,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the functional ones after the floorplan, and chains are stitched by placement"
+
+[[allow]]
+what = "unread_input"
+names = ["fh_tkeep[0]", "rb_wdata[17]", "rb_wdata[18]", "rb_wdata[19]", "rb_wdata[20]", "rb_wdata[21]", "rb_wdata[22]", "rb_wdata[23]", "rb_wdata[24]"]
+reason = "tkeep is contiguous from bit 0, so bit 0 is set on every valid beat and carries no information; no partition register has a field in write-data bits 24 to 17"
