@@ -14,3 +14,6 @@ lint = gatesyn lint --top $(1) --rules chip $(addprefix --ours ,$(2)) $(3)
 
 # settings of the layout tool's own, sourced by the flow's hooks
 export LAYOUT_TOOL_TCL = $(FLOW_ROOT)/tools/layout.tcl
+
+# equivalence of the last netlist of the flow with the RTL
+include tools/equiv.mk
