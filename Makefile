@@ -103,7 +103,7 @@ model:
 # Every step runs even after a failure, so that one CI run reports all of them.
 CI_STEPS = checks-fha_port checks-fha_top model place early-fha_port early-fha_top \
   route-fha_port route-fha_top check-router-fha_port check-router-fha_top routed-fha_port routed-fha_top \
-  mutants-fha_port mutants-fha_top
+  equiv-fha_port equiv-fha_top mutants-fha_port mutants-fha_top
 ci:
 	@failed=""; \
 	for step in $(CI_STEPS); do \
