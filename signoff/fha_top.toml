@@ -1,4 +1,4 @@
-include = "signoff/fha_top.limits.toml"
+include = ["signoff/fha_top.limits.toml", "signoff/fha_top.power.toml"]
 design = "designs/fha_top.json"
 
 [vars]
@@ -69,3 +69,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the functional ones after the floorplan, and chains are stitched by placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock domain or partition to the next, open while the clock is low so that the next flop's hold is met in shift"
