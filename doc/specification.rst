@@ -682,6 +682,13 @@ top's M8 and M9 form a dense mesh that is fed along the M9 straps under VDD
 and VSS bump pads on a 50 um pitch for each rail, which stand for the chip
 grid's connections. SRAM power is taken as given in the table of memories.
 
+The bumps are 16 um wide. VDD bumps stand at (25 + 50 i, 25 + 50 j) um and
+VSS bumps at (46.875 + 50 i, 46.875 + 50 j) um from the die origin. The M8
+and M9 straps are 2 um wide on a 6.25 um pitch for each net, so every bump
+covers three straps of its own net in each direction and feeds the nine
+crossings under it. Inside a partition the M5 straps, which are also its
+supply pins, are 2.16 um apart.
+
 SLVT cells are limited to 35% of all cells. Each level is held to 35% on its
 own, so the whole design holds it too.
 
