@@ -1,4 +1,4 @@
-source $::env(FLOW_ROOT)/flow/lib/floorplan.tcl
+source $::env(FLOW_ROOT)/flow/fha_top/setup.tcl
 source $::env(FLOW_ROOT)/flow/lib/clock.tcl
 if {[info exists ::env(LAYOUT_TOOL_TCL)]} {
   source $::env(LAYOUT_TOOL_TCL)
@@ -7,11 +7,16 @@ if {[info exists ::env(LAYOUT_TOOL_TCL)]} {
 # trunk wires priced on M7, where the spine's trunk runs
 set_wire_rc -clock -layer M7
 
-set memory_clocks [detach_memory_clocks]
+# Repair would otherwise copy a root multiplexer, and in shift mode the copy
+# gets scan_clk from another point of its repeater chain than the original.
+set_dont_touch [get_cells -quiet {*u_mux_cell *u_mux_select}]
 
-# one tree for each clock from its root multiplexer
-# The partitions' views carry their own insertion, so the tree balances their
-# clock pins against the spine's registers. The skew bound keeps 60 ps of the
+set memory_clocks [detach_memory_clocks]
+set partition_clocks [detach_block_clocks $::partition_master core_clk]
+
+# spine trees from each clock's root multiplexer
+# The partitions' core_clk pins are off the net, so the core_clk tree holds
+# the spine's registers and gates alone. The skew bound keeps 60 ps of the
 # 120 ps limit across the hierarchy for the partitions and for routing.
 clock_tree_synthesis \
   -root_buf BUFx24_ASAP7_75t_L \
@@ -20,13 +25,96 @@ clock_tree_synthesis \
   -apply_ndr half
 
 attach_memory_clocks $memory_clocks
+
+# core_clk trunk
+# Nodes run in the channel on the spine side, out of the spine's fences, and
+# each tap stands beside its partition's clock pin. The root stands level with
+# the middle of the pins, so that both halves of the trunk are equally long,
+# and it also drives the spine's tree.
+set partition_box [box_um [lindex [instances_of_master $::partition_master] 0]]
+set trunk_x [expr {[lindex $partition_box 2] + 8.0}]
+set tap_x [expr {[lindex $partition_box 2] + 2.0}]
+set sinks {}
+foreach iterm $partition_clocks {
+  set inst [$iterm getInst]
+  lassign [$inst getOrigin] origin_x origin_y
+  set box [[$iterm getMTerm] getBBox]
+  set pin_y [dbu_to_um [expr {$origin_y + ([$box yMin] + [$box yMax]) / 2}]]
+  lappend sinks [list $iterm $pin_y]
+}
+set sinks [lsort -real -decreasing -index 1 $sinks]
+set root_y [mean [lmap sink $sinks {lindex $sink 1}]]
+
+set block [ord::get_db_block]
+set root_net [[[$block findInst u_core_clkmux.u_mux_cell] findITerm Y] getNet]
+set spine_loads {}
+foreach iterm [$root_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend spine_loads $iterm
+  }
+}
+set trunk_net [clock_buffer clktrunk BUFx24_ASAP7_75t_L $trunk_x $root_y $root_net]
+foreach iterm $spine_loads {
+  $iterm disconnect
+  $iterm connect $trunk_net
+}
+
+set half [expr {[llength $sinks] / 2}]
+set trunk_masters {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set trunk [concat \
+  [build_trunk clktrunk_0 $trunk_net [lrange $sinks 0 $half-1] $trunk_x $tap_x $trunk_masters] \
+  [build_trunk clktrunk_1 $trunk_net [lrange $sinks $half end] $trunk_x $tap_x $trunk_masters]]
+
+create_ndr -name clock_trunk -width {M4:M7 *2} -spacing {M4:M7 *2}
+assign_ndr -ndr clock_trunk -net [$trunk_net getName]
+foreach node $trunk {
+  assign_ndr -ndr clock_trunk -net [[[$node findITerm Y] getNet] getName]
+}
+
+# spine against partitions
+# The partition's registers sit 222 to 240 ps behind its clock pin at the slow
+# corner, in flat timing and in its own report alike, while its view gives a
+# clock tree path of only 164 ps, so the tree builder cannot balance the two
+# levels. The spine's registers aim at 245 ps behind the taps, a little past
+# the partition's middle, because the routed trunk comes out slower than its
+# estimate. Pad buffers delay whichever side is early. Insertion is compared
+# without the OCV derates, and the repair reads the constraints again.
+unset_timing_derate
+estimate_parasitics -placement
+set partition_insertion 245
+set tap_pins [lmap iterm $partition_clocks {get_pins [[$iterm getInst] getName]/core_clk}]
+set taps [lmap pin $tap_pins {get_property $pin arrival_max_rise}]
+set gap [expr {[mean $taps] + $partition_insertion - [mean [register_arrivals core_clk]]}]
+utl::info FLW 770 [format "taps %.1f to %.1f ps, spine %.1f ps early" \
+  [tcl::mathfunc::min {*}$taps] [tcl::mathfunc::max {*}$taps] $gap]
+if {$gap > 0} {
+  set late_pins [lmap iterm $spine_loads {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+  set pad_location [lmap value [iterm_center [lindex $spine_loads 0]] {dbu_to_um $value}]
+} else {
+  set late_pins [list [get_pins clktrunk_0/A] [get_pins clktrunk_1/A]]
+  set pad_location [list $trunk_x $root_y]
+}
+set direction [expr {$gap > 0 ? 1 : -1}]
+set step 10.0
+set pads {}
+while {$gap * $direction > $step / 2 && [llength $pads] < 12} {
+  lappend pads [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins $late_pins \
+    -location $pad_location -buffer_name clkpad -net_name clknet_pad]
+  estimate_parasitics -placement
+  set taps [lmap pin $tap_pins {get_property $pin arrival_max_rise}]
+  set previous $gap
+  set gap [expr {[mean $taps] + $partition_insertion - [mean [register_arrivals core_clk]]}]
+  set step [expr {abs($previous - $gap)}]
+}
+utl::info FLW 771 [format "%d pad buffers, spine %.1f ps early" [llength $pads] $gap]
+set_dont_touch [concat [list clktrunk] [lmap node $trunk {$node getName}] [lmap pad $pads {get_full_name $pad}]]
+
+# verdict registers at the mean arrival
+# Their output budget counts from the mean arrival of the core_clk registers,
+# and sign-off holds every port register within 34 ps of that mean.
+move_clock_gate u_vout.u_output_icg.u_icg_cell core_clk [mean [register_arrivals core_clk]]
+
 global_connect
 estimate_parasitics -placement
 set_propagated_clock [all_clocks]
-
-# verdict outputs clocked early
-# A 300 ps output delay and 20 ps of uncertainty leave 358 ps of the period, so
-# the vd_ registers behind their own clock gate are clocked at about 270 ps.
-clock_gate_early u_vout.u_output_icg.u_icg_cell core_clk 270
-estimate_parasitics -placement
 report_clock_figures

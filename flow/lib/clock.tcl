@@ -129,55 +129,65 @@ proc attach_memory_clocks {detached} {
   }
 }
 
-# insertion and skew at the register clock pins of each clock, macros aside
+# arrivals at the register clock pins of one clock, macros aside
+proc register_arrivals {clock} {
+  set arrivals {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {![string match */CLK [get_full_name $pin]]} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival != "" && $arrival != "INF"} {
+      lappend arrivals $arrival
+    }
+  }
+  return $arrivals
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ 0.0 {*}$values] / max(1, [llength $values])}]
+}
+
+# insertion and skew at the register clock pins of each clock
 proc report_clock_figures {} {
   foreach clock [all_clocks] {
-    set name [get_name $clock]
-    set low ""
-    set high ""
-    foreach pin [all_registers -clock $clock -clock_pins] {
-      if {![string match */CLK [get_full_name $pin]]} {
-        continue
-      }
-      set arrival [get_property $pin arrival_max_rise]
-      if {$arrival == "" || $arrival == "INF"} {
-        continue
-      }
-      if {$low == "" || $arrival < $low} {
-        set low $arrival
-      }
-      if {$high == "" || $arrival > $high} {
-        set high $arrival
-      }
+    set arrivals [register_arrivals $clock]
+    if {[llength $arrivals] == 0} {
+      continue
     }
-    if {$low != ""} {
-      utl::info FLW 763 [format "clock %s insertion %.1f to %.1f ps, skew %.1f ps" $name $low $high [expr {$high - $low}]]
-    }
+    set low [tcl::mathfunc::min {*}$arrivals]
+    set high [tcl::mathfunc::max {*}$arrivals]
+    utl::info FLW 763 [format "clock %s insertion %.1f to %.1f ps, mean %.1f ps, skew %.1f ps" \
+      [get_name $clock] $low $high [mean $arrivals] [expr {$high - $low}]]
   }
 }
 
-# a clock gate and its registers moved up the tree, so that the registers are
-# clocked at about the target insertion
-proc clock_gate_early {gate_name clock target} {
+# a clock gate moved to the tree branch that clocks its registers at the target
+# The tree builder balances a gated branch only coarsely, and the registers
+# behind the verdict gate are port registers, held near the mean arrival.
+proc move_clock_gate {gate_name clock target} {
   set gate [[ord::get_db_block] findInst $gate_name]
   if {$gate == "NULL"} {
     utl::error FLW 764 "no clock gate $gate_name"
   }
   set gate_clock [$gate findITerm CLK]
   set gate_pin [get_pins [$gate getName]/CLK]
-  set registers_late 0.0
+  set arrivals {}
   foreach leaf [leaf_nets [[$gate findITerm GCLK] getNet]] {
     foreach iterm [$leaf getITerms] {
       if {![[[$iterm getInst] getMaster] isSequential] || [[$iterm getMTerm] getName] != "CLK"} {
         continue
       }
       set arrival [get_property [get_pins [[$iterm getInst] getName]/CLK] arrival_max_rise]
-      if {$arrival != "" && $arrival != "INF" && $arrival > $registers_late} {
-        set registers_late $arrival
+      if {$arrival != "" && $arrival != "INF"} {
+        lappend arrivals $arrival
       }
     }
   }
-  set behind [expr {$registers_late - [get_property $gate_pin arrival_max_rise]}]
+  if {[llength $arrivals] == 0} {
+    utl::error FLW 767 "no timed register behind $gate_name"
+  }
+  set behind [expr {[mean $arrivals] - [get_property $gate_pin arrival_max_rise]}]
   set wanted [expr {$target - $behind}]
   set best "NULL"
   set best_gap 0
@@ -207,5 +217,72 @@ proc clock_gate_early {gate_name clock target} {
   }
   $gate_clock disconnect
   $gate_clock connect $best
-  utl::info FLW 766 [format "%s on %s, %.1f ps behind it, target %.1f ps" $gate_name [$best getName] $behind $target]
+  utl::info FLW 766 [format "%s on %s, registers %.1f ps behind it, target %.1f ps" $gate_name [$best getName] $behind $target]
+}
+
+# clock pins of every instance of a block, taken off their nets for a trunk of their own
+proc detach_block_clocks {master pin_name} {
+  set detached {}
+  foreach inst [instances_of_master $master] {
+    set iterm [$inst findITerm $pin_name]
+    if {$iterm == "NULL" || [$iterm getNet] == "NULL"} {
+      utl::error FLW 768 "[$inst getName]/$pin_name is not connected"
+    }
+    lappend detached $iterm
+    $iterm disconnect
+  }
+  utl::info FLW 769 "[llength $detached] $master $pin_name pins detached"
+  return $detached
+}
+
+# one placed clock buffer and the net it drives
+proc clock_buffer {name master x y input} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $buffer setLocation [um_to_dbu $x] [um_to_dbu $y]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $input
+  set net [odb::dbNet_create $block clknet_$name]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  return $net
+}
+
+# binary trunk over sinks given as {iterm y}, north to south
+# Each node stands midway between the two halves it drives, so every sink is
+# reached through the same length of trunk. masters gives one cell for each
+# level, the taps last.
+proc build_trunk {name input sinks x tap_x masters} {
+  set master [lindex $masters 0]
+  if {[llength $sinks] == 1} {
+    lassign [lindex $sinks 0] iterm y
+    set net [clock_buffer $name $master $tap_x $y $input]
+    $iterm connect $net
+    return [list [[ord::get_db_block] findInst $name]]
+  }
+  set y [mean [lmap sink $sinks {lindex $sink 1}]]
+  set net [clock_buffer $name $master $x $y $input]
+  set half [expr {[llength $sinks] / 2}]
+  set nodes [list [[ord::get_db_block] findInst $name]]
+  lappend nodes {*}[build_trunk ${name}_0 $net [lrange $sinks 0 $half-1] $x $tap_x [lrange $masters 1 end]]
+  lappend nodes {*}[build_trunk ${name}_1 $net [lrange $sinks $half end] $x $tap_x [lrange $masters 1 end]]
+  return $nodes
+}
+
+# shift mode beside the functional one, which must already be named func
+# In shift every register runs on scan_clk, which reaches each root
+# multiplexer through repeaters of its own, so the port registers of one
+# former domain can sit far from the mean scan_clk arrival that the port
+# budgets count from. With both modes loaded, a repair mends shift hold where
+# functional setup allows. The scenes must exist before the constraints are
+# read, because the port budgets measure the tree in them.
+proc add_shift_mode {sdc} {
+  set_mode shift
+  define_scene shift_slow -mode shift -liberty $::env(SLOW_LIB_FILES)
+  define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES)
+  estimate_parasitics -placement
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
+  set_mode func
+  utl::info FLW 773 "modes func and shift loaded"
 }
