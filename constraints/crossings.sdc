@@ -18,6 +18,22 @@ foreach port $clock_ports {
   }
 }
 
+# A hardened partition or a two-clock register file is reached from several clock ports. Its own
+# constraints or model time the crossings inside it, and its pins are timed on the clock of each, so it
+# joins no domain here.
+set seen {}
+foreach port [dict keys $domains] {
+  foreach cell [dict get $domains $port] {
+    dict incr seen [get_full_name $cell]
+  }
+}
+foreach port [dict keys $domains] {
+  dict set domains $port [lmap cell [dict get $domains $port] {
+    if {[dict get $seen [get_full_name $cell]] > 1} continue
+    set cell
+  }]
+}
+
 # crossings between domains
 foreach launch [dict keys $domains] {
   foreach capture [dict keys $domains] {
