@@ -155,10 +155,12 @@ Second review
    * - The verdict outputs cannot meet their 300 ps output delay with 600 ps
        of clock insertion.
      - serious
-     - The clock tree budgets the ``vd_`` registers at about 270 ps of
-       insertion and the registers that exchange data with them within
-       120 ps of that (chapter Specification, section Clock tree).
-     - placed and routed timing of ``fha_top``
+     - Port budgets count from the mean clock arrival of the level's
+       registers, so the output delay does not add to the insertion. The
+       ``vd_`` registers are clocked at that mean and placed beside the east
+       pins (chapter Specification, section Clock tree). An early branch was
+       tried first and broke the port skew limit (89 ps against 33.9 ps).
+     - routed timing of ``fha_top`` in both modes, and port skew
    * - Expansion during a sweep left stale allocations for s + 3.
      - serious
      - A symbol is closed to records and map writes when its strobe is

@@ -624,9 +624,14 @@ one pin in every 5.9 M4 tracks (48 nm pitch) on a single layer. The port assignm
 Clock tree
 ----------
 
-core_clk enters at mid-height on the east edge. A balanced trunk in the
-spine, on M7 with a double-width rule, drives one tap in the channel beside
-each partition's clock pin and the spine's own local trees. Each
+core_clk enters at mid-height on the east edge and passes its root
+multiplexer. A balanced binary trunk of three levels (BUFx24, BUFx16f and
+BUFx12f taps) runs in the channel beside the spine, on M7 with a
+double-width, double-spacing rule, and drives one tap beside each
+partition's clock pin. Each node stands midway between the two halves that
+it drives, so every tap is reached through the same length of trunk. The
+same root drives the spine's own tree through delay buffers, which place the
+spine's registers level with the registers inside the partitions. Each
 ``rx_clk<p>`` goes from its west pin through its shift multiplexer to its
 partition.
 
@@ -639,7 +644,7 @@ partition.
      - skew
    * - core_clk
      - 650 ps
-     - 300 ps trunk and 300 ps in a partition
+     - about 270 ps to the taps and 230 ps in a partition (slow corner)
      - 120 ps across the hierarchy, 60 ps in a partition
    * - rx_clk<p>
      - 380 ps
@@ -649,22 +654,22 @@ partition.
 Skew is taken between registers that exchange data, as the timing analyzer
 reports it.
 
-The verdict outputs limit how late their registers may be clocked. With a
-300 ps output delay and 20 ps of uncertainty, only 358 ps of the 678 ps
-period remain for clock insertion, clock-to-output and the path to the pin.
-At the 600 ps of a balanced tree nothing would be left. The ``vd_``
-registers are therefore budgeted at about 270 ps of insertion, which leaves
-about 90 ps for clock-to-output and the pin buffer, so they are placed
-beside the east pins. The registers that exchange data with them are kept
-within 120 ps of that, and the insertion steps up toward the rest of the top
-by at most 120 ps per stage of the verdict pipeline. The cost is up to 120
-ps of setup on those few register-to-register paths, which are short.
+Port budgets count from the mean clock arrival at the level's registers, not
+from the clock pin, so a 300 ps output delay leaves 358 ps from that mean
+arrival to the pin whatever the insertion. The ``vd_`` registers are
+therefore clocked at the mean arrival, behind their own clock gate, and
+placed beside the east pins. The sign-off holds every port register within
+34 ps of the mean, so an early branch for these registers would not help.
+The partition's timing view gives a shorter clock path (164 ps) than its
+registers see (222 to 240 ps at the slow corner), so the flow balances the
+spine against the registers' real insertion and not against the view.
 
 The inputs with short delays see the opposite effect at the fast corner. A
-capture register at insertion t holds its input only if the input delay
-(340 ps for ``win_*``, 300 ps for ``vd_tready``) plus the input path is at
-least t plus its hold time and 10 ps. Hold repair adds delay on these inputs
-where a capture register is clocked later than that.
+capture register clocked after the mean holds its input only if the input
+delay plus the input path covers that lateness, its hold time and 10 ps.
+Hold repair adds delay on these inputs where needed, in both modes, because
+in shift mode every root multiplexer receives scan_clk through repeaters of
+its own.
 
 The sixteen Gray pointer buses, a write and a read pointer per port, are each
 bounded to 600 ps of delay with a bit-to-bit skew of at most 100 ps.
