@@ -16,6 +16,10 @@ module fha_tb;
   localparam int WIDE_FRAME_SECTIONS = 32;
   localparam int SECTION_EVALUATION = 9;
   localparam int NARROW_SECTION_CYCLES = 2;
+  localparam int STALL_MARGIN = 60;
+  localparam int EXPANSION_CUT_DELAY = 150;
+  localparam int EXPANSION_CUT_FIRST = 80;
+  localparam int EXPANSION_CUT_LAST = 160;
   localparam real RX_PERIOD = 2.56;
   localparam real CFG_PERIOD = 10.0;
   localparam real SCAN_PERIOD = 10.0;
@@ -31,6 +35,7 @@ module fha_tb;
   logic core_rst_n;
   logic cfg_rst_n;
   logic rx_rst_n [PORTS];
+  bit rx_clocks_stopped;
 
   // fronthaul
   logic [63:0] fh_tdata [PORTS];
@@ -201,6 +206,7 @@ module fha_tb;
   int port_beat [PORTS];
   bit garbage;
   int tready_mode;
+  bit tready_pulse;
   bit setup_done;
 
   // register port
@@ -270,6 +276,12 @@ module fha_tb;
       next_edge += rx_period[port] / 2.0;
       #(next_edge - $realtime);
       rx_clk[port] = ~rx_clk[port];
+
+      // a link without traffic may stop its clock, low
+      if (rx_clocks_stopped && !rx_clk[port]) begin
+        wait (!rx_clocks_stopped);
+        next_edge = $realtime;
+      end
     end
   endtask
 
@@ -530,7 +542,7 @@ module fha_tb;
 
     // elements in the beat that carries the MAC error, or after an abort, are never decompressed
     state = open_state(frame.symbol);
-    usable_bytes = complete ? 8 * frame.beats() : 8 * beats_sent;
+    usable_bytes = complete ? frame.bytes.size() : 8 * beats_sent;
     if (complete && frame.tuser) begin
       usable_bytes = 8 * (frame.beats() - 1);
     end
@@ -538,6 +550,9 @@ module fha_tb;
     sections_total = 0;
     sections_whole = 0;
     foreach (frame.usections[i]) begin
+      if (i == frame.bad_section) begin
+        break;
+      end
       section_rbs(frame.usections[i], start, count);
       offset += 6;
       sections_total++;
@@ -569,7 +584,8 @@ module fha_tb;
     if (frame.overflow) begin
       count_port(port, PORT_DROPPED, 1, frame.beats());
     end
-    if (frame.tuser || !complete || frame.uncertain || frame.overflow) begin
+    if (frame.tuser || !complete || frame.uncertain || frame.overflow || frame.cut_bytes > 0 ||
+        frame.bad_section >= 0) begin
       if (complete) begin
         count_port(port, PORT_ERRORED, 1, 1);
       end
@@ -605,7 +621,7 @@ module fha_tb;
       count_port(port, PORT_DESC_DROPPED, 0, frame.csections.size());
       return;
     end
-    errored = frame.tuser || !complete || frame.section_type != 1;
+    errored = frame.tuser || !complete || frame.section_type != 1 || frame.cut_bytes > 0;
     foreach (frame.csections[i]) begin
       if (frame.csections[i].extension) begin
         errored = 1;
@@ -1448,6 +1464,9 @@ module fha_tb;
         vd_tready = 1;
       end else if (tready_mode == 2) begin
         vd_tready = 0;
+      end else if (tready_mode == 3) begin
+        vd_tready = tready_pulse;
+        tready_pulse = 0;
       end else if (run == 0) begin
         vd_tready = !vd_tready;
         run = vd_tready ? random_between(1, 12) : random_between(1, 24);
@@ -1554,6 +1573,7 @@ module fha_tb;
     logic [23:0] base;
     logic [23:0] symbols [8];
     logic [31:0] value;
+    fh_frame frame;
     fh_frame first_beat;
     longint release_cycle;
     configure(11, 0, 2);
@@ -1587,6 +1607,29 @@ module fha_tb;
     strobe_after(1, symbols[2], 0);
     wait_sweeps();
     check_counters("after the rx resets", COUNT_FRAMES | COUNT_ERRORED | COUNT_RESET_DROPPED, 8'hff);
+
+    // every port counter moves, so that the core reset has something to clear
+    step = "traffic for every counter";
+    for (int p = 0; p < PORTS; p++) begin
+      frame = uplane_frame(p, symbols[3], 0, 1, 9, PATTERN_RANDOM);
+      frame.rtcid = port_rtcid[p] + 1;
+      frame.build();
+      send(p, frame, -1, -1);
+      send(p, uplane_frame(p, symbols[0], 0, 0, 9, PATTERN_RANDOM), -1, -1);
+      frame = cplane_frame(p, symbols[3], 0, 1, 12'hfff, 1);
+      frame.tuser = 1;
+      send(p, frame, -1, -1);
+      frame = cplane_frame(p, symbols[3], 0, 1, 12'hfff, 1);
+      for (int k = 1; k < 40; k++) begin
+        frame.csections.push_back(frame.csections[0]);
+      end
+      frame.build();
+      frame.uncertain = 1;
+      send(p, frame, -1, -1);
+      send(p, overflow_frame(p, symbols[3]), -1, -1);
+    end
+    wait_ports_idle();
+    wait_core(STROBE_PIPELINE);
 
     // core reset in a stalled sweep and in the middle of frames
     for (int p = 0; p < PORTS; p++) begin
@@ -1649,7 +1692,7 @@ module fha_tb;
     reg_expect(TOP_STATUS, 0, "TOP_STATUS after the clearing pass");
     wait_ports_idle();
     port_low[0][PORT_RESET_DROPPED - PORT_FRAMES] += first_beat.beats() - 8;
-    check_counters("after the core reset", COUNT_ALL, 8'h21);
+    check_counters("after the core reset", COUNT_ALL, 8'hff);
 
     // no record or map word of before the reset survives it
     configure(11, 0, 2);
@@ -1943,6 +1986,85 @@ module fha_tb;
     wait_core(40);
     count_top(TOP_STALL_CYCLES, 1, stall_bound - bound_start);
     check_counters("end", COUNT_FRAMES, 8'h03);
+    stall_count_wrap();
+  endtask
+
+  // the stall counter runs in every cycle of a held sweep, and a one-cycle vd_tready pulse takes one cycle off.
+  // Requests a whole phase period of cfg_clk and core_clk apart are snapshot exactly that many cycles apart, which
+  // places the last read in the cycle in which the lower half wraps.
+  task automatic stall_count_wrap();
+    longint phase_ps;
+    longint core_ps;
+    longint phase_cycles;
+    longint periods;
+    longint deficit;
+    longint pulses;
+    int calibration;
+    realtime first_request;
+    logic [31:0] first;
+    logic [31:0] value;
+    step = "stall counter past 16 bits";
+    core_ps = longint'(core_period * 1000.0);
+    phase_ps = core_ps;
+    while (phase_ps % longint'(CFG_PERIOD * 1000.0) != 0) begin
+      phase_ps += core_ps;
+    end
+    phase_cycles = phase_ps / core_ps;
+    configure(MAX_RB, 0, 2);
+    resync(symbol_of(77, 3, 0, 4));
+    reg_read_word(TOP_STALL_CYCLES, value);
+    periods = (65536 + STALL_MARGIN - longint'(value) - 100) / phase_cycles;
+    if (periods < 3 || periods > 20) begin
+      fail($sformatf("core_clk and cfg_clk share a phase every %0d core cycles, too seldom for the test",
+                     phase_cycles));
+      return;
+    end
+    // the idle rx clocks stop for the 65,536 cycles, which saves most of the simulation time
+    tready_mode = 3;
+    rx_clocks_stopped = 1;
+    strobe(window[0]);
+    wait_core(int'(65536 + STALL_MARGIN - periods * phase_cycles - longint'(value)));
+    @(negedge cfg_clk);
+    first_request = $realtime;
+    reg_access(0, TOP_STALL_CYCLES, 0, first, 1);
+    deficit = longint'(first) + periods * phase_cycles - 65536;
+
+    // pulses before and after a check of their effect
+    calibration = STALL_MARGIN / 2;
+    repeat (calibration) begin
+      tready_pulse = 1;
+      wait_core(8);
+    end
+    request_in_phase(first_request + phase_ps / 1000.0);
+    reg_access(0, TOP_STALL_CYCLES, 0, value, 1);
+    expect_equal(longint'(first) + phase_cycles - value, calibration, "stall cycles taken off by vd_tready pulses");
+    pulses = deficit - calibration;
+    expect_range(pulses, 1, 3 * STALL_MARGIN, "vd_tready pulses needed to reach the wrap");
+    repeat (pulses) begin
+      tready_pulse = 1;
+      wait_core(8);
+    end
+    request_in_phase(first_request + 2 * phase_ps / 1000.0);
+    reg_access(0, TOP_STALL_CYCLES, 0, value, 1);
+    expect_equal(value, longint'(first) + 2 * phase_cycles - deficit, "TOP_STALL_CYCLES after the pulses");
+    request_in_phase(first_request + periods * phase_ps / 1000.0);
+    reg_access(0, TOP_STALL_CYCLES, 0, value, 1);
+    expect_equal(value, 65536, "TOP_STALL_CYCLES read in the cycle in which its lower half wraps");
+    request_in_phase(first_request + (periods + 1) * phase_ps / 1000.0);
+    reg_access(0, TOP_STALL_CYCLES, 0, value, 1);
+    expect_equal(value, 65536 + phase_cycles, "TOP_STALL_CYCLES one phase period after the wrap");
+    rx_clocks_stopped = 0;
+    tready_mode = 0;
+    wait_sweeps();
+  endtask
+
+  // the time goes through a variable, because Verilator rounds $realtime to whole units inside an expression
+  task automatic request_in_phase(realtime request);
+    realtime now;
+    #(request - $realtime - CFG_PERIOD / 4.0);
+    @(negedge cfg_clk);
+    now = $realtime;
+    expect_equal(longint'(now * 1000.0), longint'(request * 1000.0), "time of a request in phase, in ps");
   endtask
 
   task automatic expect_port_defaults(int port, bit full);
@@ -2179,8 +2301,68 @@ module fha_tb;
       wait_sweeps();
       index++;
     end
+    strobe_in_expansion();
     check_counters("end", COUNT_FRAMES | COUNT_SECTIONS, 8'h47);
   endtask
+
+  // strobes that come while the expander writes a section of their symbol. The blocks written before the strobe
+  // stay allocated and the rest are not, while port 1 keeps its own allocation of every fourth block. The two
+  // strobes are two cycles apart, so that the last blocks read before one of them lie in every map bank.
+  task automatic strobe_in_expansion();
+    logic [23:0] symbol;
+    cplane_section descriptors [$];
+    cplane_section descriptor;
+    fh_frame frames [$];
+    int wait_cycles;
+    step = "strobe in an expansion";
+    resync(symbol_of(30, 2, 0, 0));
+    for (int attempt = 0; attempt < 2; attempt++) begin
+      symbol = window[0];
+      descriptors.delete();
+      frames.delete();
+      wait_cycles = STROBE_PIPELINE;
+      for (int rb = EXPANSION_CUT_FIRST + 2; rb < EXPANSION_CUT_LAST; rb += 4) begin
+        descriptor = new(rb, rb, 1, 12'h0f0, 1);
+        descriptors.push_back(descriptor);
+        wait_cycles += expansion_cycles(descriptor);
+      end
+      pack_cplane(symbol, descriptors, port_rtcid[1], frames);
+      send(1, frames[0], -1, -1);
+      wait_ports_idle();
+      wait_core(wait_cycles);
+
+      send(0, cplane_frame(0, symbol, 0, 0, 12'hfff, 1), -1, -1);
+      wait_ports_idle();
+      wait_core(EXPANSION_CUT_DELAY + 2 * attempt);
+      strobe(symbol);
+      foreach (sweeps[i]) begin
+        if (sweeps[i].symbol == symbol) begin
+          allow_unallocated(sweeps[i], 0);
+        end
+      end
+      top_low[TOP_DESC_TAKEN]--;
+      top_high[TOP_DESC_DROPPED]++;
+      wait_sweeps();
+    end
+
+    // a resynchronization to an older symbol leaves the section ahead of the window, and it is dropped
+    symbol = window[0];
+    send(0, cplane_frame(0, symbol, 0, 0, 12'hfff, 1), -1, -1);
+    wait_ports_idle();
+    wait_core(EXPANSION_CUT_DELAY);
+    strobe(symbol_of(29, 0, 0, 0));
+    count_top(TOP_DESC_TAKEN, -1, -1);
+    count_top(TOP_DESC_DROPPED, 1, 1);
+    wait_sweeps();
+    wait_window();
+  endtask
+
+  // through a handle, because Verilator cannot write an array element of a queue entry in place
+  function automatic void allow_unallocated(sweep_expect sweep, int port);
+    for (int rb = 0; rb < num_rb; rb++) begin
+      sweep.alternative[port][rb] = 16'h0000;
+    end
+  endfunction
 
   // mantissa widths, exponents and saturation
   task automatic test_widths();
@@ -2218,6 +2400,16 @@ module fha_tb;
       strobe_after(s, symbol, 0);
       wait_sweeps();
     end
+
+    // narrow sections whose widths alternate, while the parser runs several sections ahead
+    symbol = symbol_next(symbol, mu);
+    for (int p = 0; p < PORTS; p++) begin
+      send(p, cplane_frame(p, symbol, 0, 0, 12'hfff, 1), 3, -1);
+      send(p, narrow_frame(p, symbol, 1, 3), 3, -1);
+      send(p, narrow_frame(p, symbol, 3, 1), 3, -1);
+    end
+    strobe_after(3, symbol, 0);
+    wait_sweeps();
     check_counters("end", COUNT_SECTIONS | COUNT_ERRORED, 8'hff);
   endtask
 
@@ -2349,14 +2541,14 @@ module fha_tb;
     logic [23:0] base;
     logic [23:0] s1;
     logic [23:0] s2;
+    logic [23:0] s3;
     uplane_section sections [$];
-    uplane_section per_rb [$];
     cplane_section descriptors [$];
     cplane_section descriptor;
     fh_frame frames [$];
     fh_frame frame;
     logic [31:0] value;
-    configure(11, 0, 2);
+    configure(11, 0, HYPOTHESES);
     prime_ports();
     base = symbol_of(40, 1, 0, 3);
     resync(base);
@@ -2380,17 +2572,7 @@ module fha_tb;
 
     // port 3: one-bit sections at line rate fill the buffer
     send(3, cplane_frame(3, s1, 0, 0, 12'hfff, 1), 0, -1);
-    for (int rb = 0; rb < num_rb; rb++) begin
-      per_rb.push_back(make_section(3, s1, rb, 1, 1, 1, PATTERN_PILOT, 5));
-    end
-    sections.delete();
-    for (int i = 0; i < 147; i++) begin
-      sections.push_back(per_rb[i % num_rb]);
-    end
-    frames.delete();
-    pack_uplane(3, s1, sections, port_rtcid[3], frames);
-    frames[0].overflow = 1;
-    send(3, frames[0], 0, -1);
+    send(3, overflow_frame(3, s1), 0, -1);
 
     // port 5: a section with ef set ends its C-plane frame as errored
     descriptors.delete();
@@ -2422,11 +2604,146 @@ module fha_tb;
     expect_range(value, PEAK_LIMIT + 1, 64, "port 3 PORT_PEAK after the full rule");
     reg_write_word(port_address(3, PORT_PEAK), 0);
 
+    // MAC errors next to section boundaries on every port
+    step = "errors at section boundaries";
+    for (int p = 0; p < PORTS; p++) begin
+      send(p, cplane_frame(p, s2, 0, 0, 12'hfff, 1), 1, -1);
+      send(p, narrow_frame(p, s2, 2, 2), 1, -1);
+      frame = uplane_frame(p, s2, 0, 10, 9, PATTERN_RANDOM);
+      frame.tuser = 1;
+      send(p, frame, 1, -1);
+      send(p, uplane_frame(p, symbol_next(s2, mu), 10, 10, 9, PATTERN_PILOT), 1, -1);
+      send(p, header_before_error(p, s2), 1, -1);
+      send(p, element_into_error(p, s2), 1, -1);
+    end
+    strobe_after(1, s2, 0);
+    wait_sweeps();
+
+    // frames cut short, one byte before their message ends or inside a section header, and unsupported sections
+    step = "malformed frames";
+    s3 = symbol_next(s2, mu);
+    for (int p = 0; p < PORTS; p++) begin
+      send(p, cut_cplane(p, s3), 2, -1);
+      send(p, uplane_frame(p, s3, 0, 2, 9, PATTERN_RANDOM), 2, -1);
+      send(p, cut_uplane(p, s3), 2, -1);
+      send(p, malformed_uplane(p, s3, 0), 2, -1);
+      send(p, malformed_uplane(p, s3, 1), 2, -1);
+      send(p, malformed_uplane(p, s3, 2), 2, -1);
+      frame = cplane_frame(p, s3, 8, 2, 12'hfff, 1);
+      frame.section_type = 3;
+      frame.build();
+      send(p, frame, 2, -1);
+    end
+    strobe_after(2, s3, 0);
+    wait_sweeps();
+
     // every port recovers in the next symbol
-    run_symbol(s2, 1, 0, 10, 9, PATTERN_PILOT);
+    run_symbol(symbol_next(s3, mu), 3, 0, 10, 9, PATTERN_PILOT);
     check_counters("end", COUNT_FRAMES | COUNT_ERRORED | COUNT_DROPPED | COUNT_DESC_CANCELLED | COUNT_SECTIONS |
-                   COUNT_RESET_DROPPED, 8'h7e);
+                   COUNT_RESET_DROPPED, 8'hff);
   endtask
+
+  // one-block sections of two alternating widths, which the decompressor takes slower than they arrive
+  function automatic fh_frame narrow_frame(int port, logic [23:0] symbol, int first_width, int second_width);
+    uplane_section sections [$];
+    fh_frame frames [$];
+    for (int rb = 0; rb < num_rb; rb++) begin
+      sections.push_back(make_section(port, symbol, rb, 1, rb % 2 == 0 ? first_width : second_width, 1,
+                                      PATTERN_RANDOM, -1));
+    end
+    pack_uplane(port, symbol, sections, port_rtcid[port], frames);
+    return frames[0];
+  endfunction
+
+  // one 11-bit block on block 10, whose last element starts in the beat before the errored one
+  function automatic fh_frame element_into_error(int port, logic [23:0] symbol);
+    uplane_section sections [$];
+    fh_frame frames [$];
+    sections.push_back(make_section(port, symbol, 10, 1, 11, 1, PATTERN_PILOT, -1));
+    pack_uplane(port, symbol, sections, port_rtcid[port], frames);
+    frames[0].tuser = 1;
+    expect_equal(frames[0].bytes.size(), UPLANE_HEADER_BYTES + 6 + 34, "bytes of the frame with its last element cut");
+    return frames[0];
+  endfunction
+
+  // one-bit sections at line rate, more than the buffer takes
+  function automatic fh_frame overflow_frame(int port, logic [23:0] symbol);
+    uplane_section per_rb [$];
+    uplane_section sections [$];
+    fh_frame frames [$];
+    for (int rb = 0; rb < num_rb; rb++) begin
+      per_rb.push_back(make_section(port, symbol, rb, 1, 1, 1, PATTERN_PILOT, 5));
+    end
+    for (int i = 0; i < 147; i++) begin
+      sections.push_back(per_rb[i % num_rb]);
+    end
+    pack_uplane(port, symbol, sections, port_rtcid[port], frames);
+    frames[0].overflow = 1;
+    return frames[0];
+  endfunction
+
+  // the last section header ends with the beat before the errored one, so that section has no element
+  function automatic fh_frame header_before_error(int port, logic [23:0] symbol);
+    uplane_section sections [$];
+    fh_frame frames [$];
+    sections.push_back(make_section(port, symbol, 4, 1, 9, 1, PATTERN_RANDOM, -1));
+    sections.push_back(make_section(port, symbol, 5, 1, 9, 1, PATTERN_RANDOM, -1));
+    sections.push_back(make_section(port, symbol, 6, 1, 7, 1, PATTERN_RANDOM, -1));
+    sections.push_back(make_section(port, symbol, 7, 1, 1, 1, PATTERN_RANDOM, -1));
+    pack_uplane(port, symbol, sections, port_rtcid[port], frames);
+    frames[0].tuser = 1;
+    expect_equal(8 * (frames[0].beats() - 1), frames[0].byte_length() - sections[3].byte_length() + 6,
+                 "end of the last section header");
+    return frames[0];
+  endfunction
+
+  // four sections behind a VLAN tag, 65 of 66 bytes
+  function automatic fh_frame cut_cplane(int port, logic [23:0] symbol);
+    cplane_section descriptors [$];
+    cplane_section descriptor;
+    fh_frame frames [$];
+    for (int k = 0; k < 4; k++) begin
+      descriptor = new(k, 2 * k, 1, 12'hfff, 1);
+      descriptors.push_back(descriptor);
+    end
+    pack_cplane(symbol, descriptors, port_rtcid[port], frames);
+    frames[0].vlan = 1;
+    frames[0].cut_bytes = 1;
+    frames[0].build();
+    expect_equal(frames[0].bytes.size() % 8, 1, "bytes in the last beat of the C-plane frame cut short");
+    return frames[0];
+  endfunction
+
+  // one 11-bit block, whose payload starts on a beat boundary, 65 of 66 bytes. The frame before it has only
+  // full beats, and the parser takes every beat of this one as it comes.
+  function automatic fh_frame cut_uplane(int port, logic [23:0] symbol);
+    uplane_section sections [$];
+    fh_frame frames [$];
+    sections.push_back(make_section(port, symbol, 9, 1, 11, 1, PATTERN_PILOT, -1));
+    pack_uplane(port, symbol, sections, port_rtcid[port], frames);
+    frames[0].cut_bytes = 1;
+    frames[0].build();
+    expect_equal(frames[0].bytes.size() % 8, 1, "bytes in the last beat of the U-plane frame cut short");
+    return frames[0];
+  endfunction
+
+  // a good section on blocks 0 and 1, then one with symInc set (kind 0), one with udCompMeth 2 (kind 1), or the
+  // frame ends inside the next section header (kind 2)
+  function automatic fh_frame malformed_uplane(int port, logic [23:0] symbol, int kind);
+    uplane_section sections [$];
+    fh_frame frames [$];
+    sections.push_back(make_section(port, symbol, 0, 2, 9, 1, PATTERN_RANDOM, -1));
+    sections.push_back(make_section(port, symbol, 10, 1, 9, kind == 1 ? 2 : 1, PATTERN_RANDOM, -1));
+    sections[1].sym_inc = kind == 0;
+    pack_uplane(port, symbol, sections, port_rtcid[port], frames);
+    if (kind == 2) begin
+      frames[0].cut_bytes = sections[1].byte_length() - 3;
+    end else begin
+      frames[0].bad_section = 1;
+    end
+    frames[0].build();
+    return frames[0];
+  endfunction
 
   // back-to-back C-plane frames of eight-byte sections on every port
   task automatic burst(logic [23:0] symbol, int frames_per_port, int sections, int frames_known,
@@ -2546,7 +2863,7 @@ module fha_tb;
       h.scrambling = 1;
       set.push_back(h);
       h.offset = 4;
-      h.nid = 1007;
+      h.nid = 16'hc3ef;
       set.push_back(h);
       h.family = 2;
       h.offset = 0;
@@ -2734,6 +3051,7 @@ module fha_tb;
     core_clk = 0;
     cfg_clk = 0;
     scan_clk = 0;
+    rx_clocks_stopped = 0;
     for (int p = 0; p < PORTS; p++) begin
       rx_clk[p] = 0;
       rx_phase[p] = 0.1 + 0.29 * p;

@@ -12,6 +12,7 @@ package fha_tb_frames;
     int rb_count;
     int iq_width;
     int method;
+    bit sym_inc;
     int exponent [$];
     int mantissa_i [$];
     int mantissa_q [$];
@@ -23,6 +24,7 @@ package fha_tb_frames;
       rb_count = count;
       iq_width = width;
       method = compression;
+      sym_inc = 0;
     endfunction
 
     function int bits();
@@ -84,6 +86,8 @@ package fha_tb_frames;
     bit reset_dropped;
     bit uncertain;
     bit overflow;
+    int cut_bytes;
+    int bad_section;
 
     function new(int kind, int stream, logic [23:0] symbol_number);
       message_type = kind;
@@ -103,6 +107,8 @@ package fha_tb_frames;
       reset_dropped = 0;
       uncertain = 0;
       overflow = 0;
+      cut_bytes = 0;
+      bad_section = -1;
     endfunction
 
     function int beats();
@@ -203,12 +209,17 @@ package fha_tb_frames;
       while (bytes.size() < MIN_FRAME_BYTES) begin
         bytes.push_back(8'h00);
       end
+
+      // a frame cut short keeps the length fields of the whole message
+      repeat (cut_bytes) begin
+        void'(bytes.pop_back());
+      end
     endfunction
 
     function void put_uplane_section(uplane_section u);
       int values [$];
       bytes.push_back(8'(u.section_id >> 4));
-      bytes.push_back(8'(((u.section_id & 15) << 4) | ((u.start_prb >> 8) & 3)));
+      bytes.push_back(8'(((u.section_id & 15) << 4) | (u.sym_inc ? 4 : 0) | ((u.start_prb >> 8) & 3)));
       bytes.push_back(8'(u.start_prb));
       bytes.push_back(8'(u.num_prb));
       bytes.push_back(8'((u.iq_width << 4) | u.method));
