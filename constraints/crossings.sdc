@@ -28,10 +28,15 @@ foreach port [dict keys $domains] {
   }
 }
 foreach port [dict keys $domains] {
-  dict set domains $port [lmap cell [dict get $domains $port] {
+  set members [lmap cell [dict get $domains $port] {
     if {[dict get $seen [get_full_name $cell]] > 1} continue
     set cell
   }]
+  if {[llength $members]} {
+    dict set domains $port $members
+  } else {
+    dict unset domains $port
+  }
 }
 
 # crossings between domains

@@ -79,3 +79,11 @@ set_false_path -hold -from [get_ports scan_in*]
 set_max_delay 3000 -ignore_clock_latency -to [get_ports scan_out*]
 # No capturing clock exists for scan_out here, so hold is not checked.
 set_false_path -hold -to [get_ports scan_out*]
+
+# chain links through the partitions in functional mode
+# With scan_en low a partition's scan inputs reach no register, as its equivalence proof shows (scan_in left free,
+# scan_en held at 0), and nothing samples its scan outputs. The links between the top's lockup latches and the
+# partitions are bounded as the partition bounds its own scan ports, and shift mode times them in full.
+set partition_scan [get_pins {u_port*/scan_in* u_port*/scan_out*}]
+set_max_delay 600 -ignore_clock_latency -through $partition_scan
+set_false_path -hold -through $partition_scan
