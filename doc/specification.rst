@@ -567,6 +567,35 @@ fits.
 At floorplanning the outlines are snapped to whole rows (0.27 um) and sites
 (0.054 um), which moves the utilization by less than 0.2%.
 
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen. The synthesized partition holds 35,910 cells with
+8,492 um2 of cells and SRAMs (9,167 um2 once every register is its scan
+twin), more than the 0.12 um2 a cell assumed above, so the outline follows
+the netlist by the same rules: 62% starting utilization of each partition's
+core, 12 um channels and a die three times as tall as wide. The partition's
+core is inset 20 sites and 8 rows from its edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size
+     - area
+   * - partition
+     - 187.92 x 83.97 um
+     - 15,779.6 um2 (core 185.76 x 79.65 um, 61.95% at the start)
+   * - column
+     - 8 partitions and 9 channels of 12 um, 779.76 um tall
+     -
+   * - die
+     - 260.118 x 780.3 um
+     - 202,970.1 um2
+
+Any later change to the RTL must carry its reason from a report, a review or
+a failing test.
+
 Placement of units
 ~~~~~~~~~~~~~~~~~~
 
