@@ -79,3 +79,23 @@ means the stage did not produce the figure.
      - \-
      - \-
      - ``s2_unit_timing.rst``
+   * - r1
+     - fha_port
+     - GDS, whole sign-off
+     - +25.8
+     - 0
+     - +8.1 (shift, fast)
+     - 0
+     - 0 (router and deck)
+     - 6,961
+     - ``r1_first_route.rst``
+   * - r1
+     - fha_top
+     - GDS
+     - -10.6
+     - -48.9
+     - -143.6 (shift, slow)
+     - 1 edge at global route, 0 after detailed routing
+     - 0 (router)
+     - \-
+     - ``r1_first_route.rst``
