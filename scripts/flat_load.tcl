@@ -76,6 +76,19 @@ proc partition_exceptions {mode} {
       }
       dict set domains $pin $members
     }
+    # the register file takes both clocks and joins neither domain, as in the partition's constraints
+    set seen {}
+    foreach pin {core_clk rx_clk} {
+      foreach cell [dict get $domains $pin] {
+        dict incr seen [get_full_name $cell]
+      }
+    }
+    foreach pin {core_clk rx_clk} {
+      dict set domains $pin [lmap cell [dict get $domains $pin] {
+        if {[dict get $seen [get_full_name $cell]] > 1} continue
+        set cell
+      }]
+    }
     foreach {launch capture} {core_clk rx_clk rx_clk core_clk} {
       set_max_delay $crossing_bound -ignore_clock_latency -from [dict get $domains $launch] -to [dict get $domains $capture]
       set_false_path -hold -from [dict get $domains $launch] -to [dict get $domains $capture]

@@ -28,6 +28,21 @@ foreach corner $corners {
       }
       say [format "%-10s %-6s %-6s %10.1f %12.1f %9d %8s" $clock $corner $check $worst $total $failing [judge [expr {$failing == 0}]]]
     }
+
+    # every endpoint, so that bounded paths between clocks and from ports are judged too
+    set worst 0.0
+    set total 0.0
+    set failing 0
+    foreach path [find_timing_paths -corner $corner -path_delay $delay \
+        -group_path_count 1000000 -endpoint_path_count 1 -sort_by_slack] {
+      set slack [get_property $path slack]
+      set worst [expr {min($worst, $slack)}]
+      if {$slack < 0} {
+        set total [expr {$total + $slack}]
+        incr failing
+      }
+    }
+    say [format "%-10s %-6s %-6s %10.1f %12.1f %9d %8s" "all" $corner $check $worst $total $failing [judge [expr {$failing == 0}]]]
   }
 }
 
