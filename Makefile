@@ -68,13 +68,13 @@ $(PLACED_fha_port): build/signoff-ci/place-fha_port.sha256
 $(PLACED_fha_top): build/signoff-ci/place-fha_top.sha256 $(ROUTED_fha_port)
 	$(MAKE) flow-fha_top flow-fha_top-def STAGE=3_place
 
-# clock tree, routing, GDS and, for the partition, its views
+# clock tree, routing, the top's timing ECO, GDS and, for the partition, its views
 $(ROUTED_fha_port): $(PLACED_fha_port)
 	$(MAKE) flow-fha_port-cts flow-fha_port-route flow-fha_port-gds
 	$(MAKE) flow-fha_port-abstract
 
 $(ROUTED_fha_top): $(PLACED_fha_top)
-	$(MAKE) flow-fha_top-cts flow-fha_top-route flow-fha_top-gds
+	$(MAKE) flow-fha_top-cts flow-fha_top-route flow-fha_top-eco flow-fha_top-gds
 
 # sign-off checks that CI runs
 define level_checks

@@ -25,7 +25,7 @@ flow_script = FLOW_LEVEL=$(1) FLOW_RESULTS=$(call flow_results,$(1)) $(call flow
 # stages, each started from the database that the one before saved
 define flow_level
 .PHONY: flow-$(1)-synth flow-$(1)-floorplan flow-$(1)-place flow-$(1)-cts flow-$(1)-grt \
-  flow-$(1)-route flow-$(1)-gds flow-$(1)-timing flow-$(1)-def flow-$(1)-picture flow-$(1)-check flow-$(1)
+  flow-$(1)-route flow-$(1)-eco flow-$(1)-gds flow-$(1)-timing flow-$(1)-def flow-$(1)-picture flow-$(1)-check flow-$(1)
 
 # The SDC sources its neighbours from its own folder, and the flow reads a copy in
 # the results folder, so the neighbours go there too.
@@ -48,6 +48,13 @@ flow-$(1)-grt:
 
 flow-$(1)-route:
 	$$(call flow_make,$(1)) do-route
+
+# The timing ECO reads the router's database with its fillers and saves its own,
+# which then stands in for the routed database, so that a rerun starts from the
+# router's result again.
+flow-$(1)-eco:
+	$$(call flow_make,$(1)) run RUN_SCRIPT=$(FLOW_ROOT)/flow/$(1)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	cp $(call flow_results,$(1))/5_4_eco.odb $(call flow_results,$(1))/5_route.odb
 
 # The final report writes 6_final.odb and 6_final.def ahead of extraction.
 flow-$(1)-gds:

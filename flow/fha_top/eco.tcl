@@ -1,0 +1,336 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_route.sdc
+source $::env(FLOW_ROOT)/flow/lib/clock.tcl
+if {[info exists ::env(LAYOUT_TOOL_TCL)]} {
+  source $::env(LAYOUT_TOOL_TCL)
+}
+
+# both modes, from the committed constraints
+# Sign-off holds scan_en low in functional mode, so the flow's free scan_en is
+# dropped here to judge the same paths.
+unset -nocomplain ::env(SCAN_EN_FREE)
+set ::clock_tree_built 1
+set_mode func
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+add_shift_mode $::env(SHIFT_SDC)
+
+proc extract_routed {name} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(OBJECTS_DIR)/eco_$name.spef
+  write_spef $spef
+  read_spef $spef
+}
+
+proc report_scene_slack {label} {
+  foreach scene [get_scenes] {
+    set name [get_name $scene]
+    utl::info FLW 780 [format "%s %-12s setup %7.1f ps  hold %7.1f ps" $label $name \
+      [worst_slack -max -scene $name] [worst_slack -min -scene $name]]
+  }
+}
+
+extract_routed before
+report_scene_slack before
+
+# hold ends under the margin, each with its worst path over the scenes
+proc hold_misses {margin} {
+  set misses [dict create]
+  foreach scene [get_scenes] {
+    foreach path [find_timing_paths -path_delay min -scenes [get_name $scene] -group_path_count 10000 \
+      -endpoint_path_count 1 -slack_max $margin -sort_by_slack] {
+      set endpoint [get_full_name [get_property $path endpoint]]
+      set slack [get_property $path slack]
+      if {![dict exists $misses $endpoint] || $slack < [lindex [dict get $misses $endpoint] 0]} {
+        dict set misses $endpoint [list $slack $path]
+      }
+    }
+  }
+  return $misses
+}
+
+# the input pin on a hold path with the most setup slack, nearest the end on a tie
+# Delay placed there slows only the paths through that one branch.
+proc hold_branch {path refused} {
+  set best ""
+  set best_slack 0
+  foreach point [lreverse [get_property $path points]] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] != "input" || ![string match */* [get_full_name $pin]]} {
+      continue
+    }
+    if {[dict exists $refused [get_full_name $pin]]} {
+      continue
+    }
+    set slack [get_property $pin slack_max]
+    if {$slack == "INF" || $slack == ""} {
+      continue
+    }
+    if {$best == "" || $slack > $best_slack} {
+      set best $pin
+      set best_slack $slack
+    }
+  }
+  return [list $best $best_slack]
+}
+
+# delay cells by their delay at the fast corner, longest last
+# The slow corner takes two to four times these, so each cell is checked once
+# placed and made smaller or taken out where it costs setup.
+set delay_cells {
+  {HB1xp67_ASAP7_75t_R 13}
+  {HB2xp67_ASAP7_75t_R 20}
+  {HB3xp67_ASAP7_75t_R 28}
+  {HB4xp67_ASAP7_75t_R 36}
+}
+
+proc delay_cell_for {need delay_cells} {
+  foreach entry $delay_cells {
+    lassign $entry cell delay
+    if {$delay >= $need} {
+      return $entry
+    }
+  }
+  return [lindex $delay_cells end]
+}
+
+# masters and connections as routed, to tell the changes afterwards
+proc net_pins {net} {
+  lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+}
+
+set block [ord::get_db_block]
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set connections [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set connections [$net getName] [net_pins $net]
+  }
+}
+
+remove_fillers
+global_route -start_incremental
+
+# setup by sizing and buffering
+# Cell moves and the tree's last-gasp changes would move cells that the
+# locked placement below keeps in place.
+set setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -skip_last_gasp -skip_gate_cloning -verbose
+
+# repeaters on long wires that still miss setup
+# The spine SRAMs face a column of logic up to 330 um away, and a wire of that
+# length took up to 380 ps at the slow corner, more than sizing can win back.
+# A repeater at the middle of the wire roughly halves its delay.
+proc long_wires {threshold} {
+  set wires [dict create]
+  foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 \
+    -slack_max 0 -sort_by_slack] {
+    set driver ""
+    set longest ""
+    set longest_delay $threshold
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      if {[get_property $pin direction] == "output"} {
+        set driver [list $pin $arrival]
+      } elseif {$driver != ""} {
+        set delay [expr {$arrival - [lindex $driver 1]}]
+        if {$delay > $longest_delay} {
+          set longest [list [get_full_name [lindex $driver 0]] [get_full_name $pin]]
+          set longest_delay $delay
+        }
+      }
+    }
+    if {$longest != ""} {
+      dict set wires [lindex $longest 1] [list [lindex $longest 0] $longest_delay]
+    }
+  }
+  return $wires
+}
+
+proc pin_center {block pin_name} {
+  set iterm [$block findITerm $pin_name]
+  if {$iterm == "NULL"} {
+    return {}
+  }
+  return [lrange [$iterm getAvgXY] 1 2]
+}
+
+set repeater_count 0
+dict for {load_name wire} [long_wires 100] {
+  lassign $wire driver_name delay
+  set driver_center [pin_center $block $driver_name]
+  set load_center [pin_center $block $load_name]
+  if {$driver_center == {} || $load_center == {}} {
+    continue
+  }
+  set x [expr {([lindex $driver_center 0] + [lindex $load_center 0]) / 2.0 / [$block getDbUnitsPerMicron]}]
+  set y [expr {([lindex $driver_center 1] + [lindex $load_center 1]) / 2.0 / [$block getDbUnitsPerMicron]}]
+  insert_buffer -buffer_cell BUFx8_ASAP7_75t_R -load_pins [get_pins $load_name] -location [list $x $y] \
+    -buffer_name eco_repeater -net_name eco_repeater_net
+  incr repeater_count
+  utl::info FLW 788 [format "repeater at (%.1f, %.1f) um between %s and %s (wire %.1f ps)" \
+    $x $y $driver_name $load_name $delay]
+}
+if {$repeater_count > 0} {
+  repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -skip_last_gasp -skip_gate_cloning -verbose
+}
+
+# hold delay on single branches
+# Blanket hold repair pads the vd_tready paths, whose functional setup slack is
+# small, and setup repair then takes the buffers out again. Each end here gets
+# one delay cell a round, ahead of the pin on its path with the most setup slack.
+set hold_margin 5
+set setup_guard 15
+set delay_count 0
+set refused [dict create]
+for {set round 1} {$round <= 4} {incr round} {
+  set misses [hold_misses $hold_margin]
+  if {[dict size $misses] == 0} {
+    break
+  }
+  set wanted [dict create]
+  dict for {endpoint miss} $misses {
+    lassign $miss slack path
+    lassign [hold_branch $path $refused] pin pin_slack
+    set need [expr {$hold_margin - $slack}]
+    lassign [delay_cell_for $need $delay_cells] cell delay
+    if {$pin == "" || $pin_slack - 2 * $delay < $setup_margin} {
+      utl::warn FLW 781 [format "%s: hold %.1f ps, no branch with setup slack for %s" $endpoint $slack $cell]
+      continue
+    }
+    set pin_name [get_full_name $pin]
+    if {![dict exists $wanted $pin_name] || $delay > [lindex [dict get $wanted $pin_name] 1]} {
+      dict set wanted $pin_name [list $cell $delay $endpoint $slack]
+    }
+  }
+  if {[dict size $wanted] == 0} {
+    break
+  }
+  foreach pin_name [lsort [dict keys $wanted]] {
+    lassign [dict get $wanted $pin_name] cell delay endpoint slack
+    set buffer [get_full_name [insert_buffer -buffer_cell $cell -load_pins [get_pins $pin_name] \
+      -buffer_name eco_hold -net_name eco_hold_net]]
+    set smaller {}
+    foreach entry $delay_cells {
+      if {[lindex $entry 1] < $delay} {
+        set smaller [linsert $smaller 0 $entry]
+      }
+    }
+    while {[get_property [get_pins $buffer/A] slack_max] < $setup_margin + $setup_guard && [llength $smaller]} {
+      set cell [lindex $smaller 0 0]
+      set smaller [lrange $smaller 1 end]
+      replace_cell [get_cells $buffer] $cell
+    }
+    set setup_slack [get_property [get_pins $buffer/A] slack_max]
+    if {$setup_slack < $setup_margin + $setup_guard} {
+      remove_buffers [list $buffer]
+      dict set refused $pin_name 1
+      utl::info FLW 789 [format "round %d: no delay ahead of %s, setup %.1f ps" $round $pin_name $setup_slack]
+      continue
+    }
+    set_dont_touch $buffer
+    incr delay_count
+    utl::info FLW 782 [format "round %d: %s ahead of %s for %s (hold %.1f ps, setup %.1f ps)" \
+      $round $cell $pin_name $endpoint $slack $setup_slack]
+  }
+}
+utl::info FLW 783 "$delay_count delay cells placed"
+
+# the few ends left, by the repair itself
+# It keeps the same setup reserve as the delay cells, so it sizes or pads only
+# where setup allows.
+if {[dict size [hold_misses 0]] > 0} {
+  repair_timing -hold -hold_margin $hold_margin -setup_margin [expr {$setup_margin + $setup_guard}] \
+    -skip_cell_moves -verbose
+}
+
+# legalize new and resized cells only
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name]} {
+    if {[dict get $masters $name] == [[$inst getMaster] getName]} {
+      if {[$inst getPlacementStatus] == "PLACED"} {
+        $inst setPlacementStatus LOCKED
+      }
+      continue
+    }
+  }
+  lappend changed $inst
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] == "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+utl::info FLW 784 "[llength $changed] cells new or resized"
+
+# new wires for every net whose pins changed or moved
+set touched [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net != "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net isSpecial] || [dict exists $touched $name]} {
+    continue
+  }
+  if {![dict exists $connections $name] || [dict get $connections $name] != [net_pins $net]} {
+    dict set touched $name $net
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] != "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+utl::info FLW 785 "[dict size $touched] nets rerouted"
+
+global_route -end_incremental
+
+# detailed routing
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1]
+if {[info exists ::env(OR_SEED)]} {
+  lappend route_args -or_seed $::env(OR_SEED)
+}
+# A pin without an access point (DRT-1231) can stop the router on a net that
+# the ECO did not touch. Its wires are destroyed too and the router runs again.
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route {*}$route_args} message]} {
+    break
+  }
+  if {$attempt > 3 || ![regexp {No access point for (\S+?)\.? } $message -> pin_name]} {
+    error $message
+  }
+  set iterm [$block findITerm $pin_name]
+  if {$iterm == "NULL" || [$iterm getNet] == "NULL" || [[$iterm getNet] getWire] == "NULL"} {
+    error $message
+  }
+  utl::warn FLW 787 "no access point for $pin_name, its net [[$iterm getNet] getName] is routed again"
+  odb::dbWire_destroy [[$iterm getNet] getWire]
+}
+set violations [detailed_route_num_drvs]
+if {$violations > 0} {
+  utl::error FLW 786 "$violations router DRC violations after the ECO, see $::env(REPORTS_DIR)/5_route_drc.rpt"
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+extract_routed after
+report_scene_slack after
+
+write_db $::env(RESULTS_DIR)/5_4_eco.odb
