@@ -123,3 +123,17 @@ check-reset-x:
 flow_reports = $(FLOW_BUILD)/$(1)/reports/asap7/$(1)/base
 check-router-%:
 	@$(PYTHON) scripts/router_drc.py $* $(call check_results,$*) $(call flow_reports,$*)
+
+# the bench on both final netlists together, from random and all-ones starts
+GATESIM_TOP_NETLIST ?= $(call flow_results,fha_top)/6_final.v
+GATESIM_PORT_NETLIST ?= $(call flow_results,fha_port)/6_final.v
+GATESIM_WORK ?= $(FLOW_ROOT)/build/gatesim/final
+GATESIM_SEEDS ?= 1
+GATESIM_RUNS ?=
+GATESIM_TIMEOUT ?= 1800
+GATESIM_OPTIMIZE ?=
+.PHONY: check-gatesim
+check-gatesim:
+	@$(PYTHON) scripts/gate_sim.py --top-netlist $(GATESIM_TOP_NETLIST) --port-netlist $(GATESIM_PORT_NETLIST) \
+	  --work $(GATESIM_WORK) --seeds '$(GATESIM_SEEDS)' --runs '$(GATESIM_RUNS)' --optimize='$(GATESIM_OPTIMIZE)' \
+	  --threads 2 --timeout $(GATESIM_TIMEOUT)
