@@ -673,7 +673,7 @@ partition.
      - skew
    * - core_clk
      - 650 ps
-     - about 270 ps to the taps and 230 ps in a partition (slow corner)
+     - about 270 ps to the taps and 250 to 280 ps in a partition (slow corner, 483 to 547 ps in all in run r2)
      - 120 ps across the hierarchy, 60 ps in a partition
    * - rx_clk<p>
      - 380 ps
