@@ -570,8 +570,8 @@ At floorplanning the outlines are snapped to whole rows (0.27 um) and sites
 Outline at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~
 
-The RTL is frozen. The synthesized partition holds 35,910 cells with
-8,492 um2 of cells and SRAMs (9,167 um2 once every register is its scan
+The RTL is frozen. The synthesized partition of run r2 holds 36,220 cells
+with 8,485 um2 of cells and SRAMs (9,160 um2 once every register is its scan
 twin), more than the 0.12 um2 a cell assumed above, so the outline follows
 the netlist by the same rules: 62% starting utilization of each partition's
 core, 12 um channels and a die three times as tall as wide. The partition's
@@ -585,7 +585,7 @@ core is inset 20 sites and 8 rows from its edge.
      - area
    * - partition
      - 187.92 x 83.97 um
-     - 15,779.6 um2 (core 185.76 x 79.65 um, 61.95% at the start)
+     - 15,779.6 um2 (core 185.76 x 79.65 um, 61.91% at the start)
    * - column
      - 8 partitions and 9 channels of 12 um, 779.76 um tall
      -

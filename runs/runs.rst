@@ -99,3 +99,23 @@ means the stage did not produce the figure.
      - 0 (router)
      - \-
      - ``r1_first_route.rst``
+   * - r2
+     - fha_port
+     - GDS, whole sign-off
+     - +25.0
+     - 0
+     - +11.4
+     - 0
+     - 0 (router and deck)
+     - 7,018
+     - ``r2_final_route.rst``
+   * - r2
+     - fha_top
+     - GDS after ECO, whole sign-off without the deck result
+     - +9.1
+     - 0
+     - +2.9 (shift, fast)
+     - 1 edge at global route, 0 after detailed routing
+     - 0 (router); deck not finished
+     - \-
+     - ``r2_final_route.rst``

@@ -9,46 +9,62 @@ expected-allocation map and, at each window-close strobe, sweeps one resource bl
 and streams eight 16-bit verdicts on a 128-bit AXI4-Stream. It is built on the ASAP7 PDK with a 1.47456 GHz core
 clock and 46 SRAM macros.
 
-<img src="runs/pictures/fha_top_placed_r1.png" alt="fha_top placed, run p1" height="360">
+<img src="runs/pictures/fha_top_routed_r2.png" alt="fha_top routed, run r2" height="360">
 
-The picture is the placed top of run p1: the eight partitions in one column on the west, `u_port0` at the north,
+The picture is the routed top of run r2: the eight partitions in one column on the west, `u_port0` at the north,
 and the spine with the top's SRAMs at mid-height on the east.
 
-**The design is not signed off.** Both levels route to GDS with zero router DRC and no overflow, but no whole sign-off run has been made. What
-is open is listed in `signoff/pending` and below.
+**The design is not signed off.** Both levels are routed to GDS and have had a whole sign-off run, the top's without its deck DRC result yet; the items that
+still fail are listed in `signoff/pending` and below. The RTL is frozen, and the outline that follows from it is a
+die of 260.118 x 780.3 um (202,970.1 um2) with partitions of 187.92 x 83.97 um (chapter Specification, section
+Outline at RTL freeze).
 
 ## Targets and measured results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core_clk period | 678 ps, slow corner | placed WNS -2.7 ps (fha_port), -246.9 ps (fha_top), ideal clocks | p1 |
-| core_clk insertion and skew | at most 650 ps; 120 ps across the hierarchy, 60 ps in a partition | not measured, no clock tree yet | |
-| rx_clk insertion and skew | at most 380 ps; 60 ps | not measured, no clock tree yet | |
-| Gray pointer buses (16) | at most 600 ps delay, 100 ps bit-to-bit skew | not measured | |
-| elastic-buffer peak occupancy, sustained run | at most 48 of 64 words | 1 word | b1 |
-| words dropped, sustained run | 0 | 0 | b1 |
-| verdict latency of block k | at most 13 + k cycles | 11 + k, the same for every block | b1 |
-| SLVT share | at most 35% of cells | 5.9% (fha_port), 4.1% (fha_top), synthesized | s1 |
-| static IR drop | 3% per rail (0.5% partition, 2.5% top) | not measured | |
-| partition starting utilization | 62% | 62.8% at the floorplan, 64.3% placed | p1 |
-| cells | about 310,000 | 8 x 35,515 + 16,412 = 300,532 synthesized with HYPOTHESES = 8 | s1 |
+| core_clk period, slow corner | 678 ps | setup slack +25.0 ps (fha_port), +9.1 ps (fha_top); hold +11.4 ps and +2.9 ps at the worst mode and corner | r2 |
+| flat timing across the hierarchy | no negative slack | setup -57.1 ps (partition read-back into the spine), output hold -18.3 ps on `vd_tdata` (fast), shift hold -10.7 ps | r2 |
+| core_clk insertion and skew | at most 650 ps; 120 ps across the hierarchy, 60 ps in a partition | 483 to 547 ps, 63.8 ps flat (slow); 25.3 ps in a partition | r2 |
+| rx_clk insertion and skew | at most 380 ps; 60 ps | 208 to 213 ps, 4.8 ps (slow) | r2 |
+| verdict port skew | at most 33.9 ps from the mean arrival | 9.9 ps (slow), 10.8 ps (typical), 11.3 ps (fast) | r2 |
+| Gray pointer buses (16) | at most 600 ps delay, 100 ps bit-to-bit skew | at most 68.4 ps, 48.0 ps skew (slow) | r2 |
+| elastic-buffer peak occupancy, sustained run | at most 48 of 64 words | 1 word | r2 |
+| words dropped, sustained run | 0 | 0 | r2 |
+| verdict latency of block k | at most 13 + k cycles | 11 + k, the same for every block | r2 |
+| SLVT share | at most 35% of cells | 8.23% (fha_port), 7.15% (fha_top), 8.13% chip | r2 |
+| static IR drop | 3% per rail (0.5% partition, 2.5% top) | 0.334% (fha_port), 1.32% VDD and 1.33% VSS (fha_top, at the 75 bumps of each rail) | r2 |
+| partition starting utilization | 62% | 61.91% from the netlist, 62.62% at the floorplan, 68.30% routed | r2 |
+| router and deck DRC | none | 0 and 0 (fha_port); 0 from the router for fha_top, whose deck run had not finished when this table was written | r2 |
+| coverage | 90% of lines and branches | 98.0% and 96.9% (fha_port), 98.4% and 97.3% (fha_top) | r2 |
+| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30 and 18 of 20 (fha_port), 30 of 30 and 19 of 20 (fha_top) | r2 |
+| cells | about 310,000 | 8 x 36,220 + 19,449 = 309,209 synthesized with HYPOTHESES = 8 | r2 |
 
 Runs are described in `runs/runs.rst`. The sizing parameter `HYPOTHESES` is 8 (run s1).
 
 ## Status
 
-Closed: the specification and interface (`doc/`), the reference model (`model/`), the RTL of every unit, the
-self-checking testbench with its twelve runs, constraints by mode, synthesis and placement of both levels at
-full size, and CI.
+Closed: the specification and interface (`doc/`), the reference model (`model/`), the frozen RTL, the
+self-checking testbench with its twelve runs, constraints by mode, both levels through synthesis, scan, clock
+trees, routing, a timing ECO at the top and GDS, the partition's views, the partition's whole sign-off run, the
+own checks, equivalence of both final netlists with the RTL, and CI through detailed routing.
 
-Open:
+The partition's whole run passes every check but gate simulation. Open, each with its figure in
+`signoff/pending` or in run r2:
 
-* All twelve bench runs pass on the last bench round; coverage is not yet measured and mutants are not yet in CI.
-* Routed: the partition meets setup (+25.8 ps) and hold (+10.8 ps); the top misses setup by 10.6 ps, shift-mode
-  hold on `reg_*` and `scan_out`, and port skew at the verdict outputs. Flat core_clk skew is 214.5 ps against 120 ps.
-* IR drop, DRC, LVS, equivalence and a whole sign-off run have not been done. Figures in the table above are
-  from the runs named there; the routed figures are not yet in runs/.
-* RTL freeze has not been declared, so the outline is not yet fixed.
+* Gate simulation (both levels) stops on RTL assertions at time 0, before any reset has acted; this is listed as
+  a limit of the sign-off command, and `make check-gatesim` stands in. Only the workload run of that check has
+  been run on the netlists, and one injected netlist fault of two was caught.
+* The top's equivalence and RTL checks cannot be told about the 32 partition `scan_in` pins that chain
+  stitching rewires; `make equiv` stands in.
+* Flat timing across the hierarchy still fails by 57.1 ps of setup on the partitions' register read-back into the
+  spine and by 18.3 ps of output hold on `vd_tdata` at the fast corner, which the top's own run with the
+  partition's views does not see.
+* The top's whole run (r2) passes every check that has reported except the two tool rows above; its deck DRC
+  had not finished when this README was written, and the top cannot pass while the partition's run is open
+  (`levels`).
+* The sign-off command's scan-pin and gate-simulation limits are `tool:` rows, where the own checks named in each
+  row stand in.
 
 ## Required tools
 
@@ -64,7 +80,10 @@ The test command, which CI runs, is:
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off lock, design and bench checks of both levels, model tests, the flow at full size as far as it goes, the floorplan check and the early sign-off run |
+| `make ci` | the test command: sign-off lock, design and bench checks of both levels, model tests, both levels through detailed routing and GDS, the early sign-off run on the placed layouts, the router's DRC count, the sign-off checks of constraints, macros, supplies, open nets and slack on the routed layouts, equivalence of both final netlists with the RTL, and the mutants of both levels |
+| `make route-fha_port`, `make route-fha_top` | one level from synthesis to GDS (the partition with its views) |
+| `make checks` | the own checks: Gray buses, SLVT share, utilization, clock insertion and skew, flat timing, scan shift and four-state reset simulation |
+| `make equiv` | equivalence of both levels' final netlists with the RTL |
 | `make synth` | synthesis of both levels into `build/synth/` |
 | `make place` | floorplan, scan and placement of both levels into `build/flow/` |
 | `make bench` | the twelve testbench runs in Verilator |
