@@ -89,22 +89,24 @@ Top
 ---
 
 The top's whole run (``signoff run signoff/fha_top.toml -j 4 --record``)
-gave these verdicts before its deck DRC, which had run for more than two
-hours on a loaded machine when this record was committed:
+took 2 hours 31 minutes on a loaded machine, most of it in the deck DRC.
 
 .. code-block:: text
 
-   PASS lock, design, size, structure, placement, crossings, lvs, bench,
-        parasitics, electrical, slack, corners, grid, coverage, power,
-        constrained, clocks, exceptions, sdc, macros, routing, ir, mutants
-   OPEN equiv, rtl   (the partitions' 32 scan_in pins, a tool row)
-   OPEN gatesim      (RTL assertion a_count_range at time 0, a tool row)
-   not yet reported: drc, levels, goals, faults, record
+   PASS  drc          3 of 3 items passed, 9085 s
+   OPEN  levels       0 of 1 items passed, 0 s
+           fail fha_port: build/signoff/fha_port/report.json says FAIL
+   FAIL  record       0 of 1 items passed, 0 s
+           fail pending/*: nothing fails under the pending row fha_top:record: remove the row
+   SIGNOFF FAIL fha_top (not signed off): 25 passed; failed: record; open: gatesim, equiv, rtl, levels
 
+The record item failed only on the pending row that the run made obsolete
+by writing its figures to ``runs/signoff.csv``; the row is gone. The other
+open items are the two tool rows (the partitions' scan_in pins, gate
+simulation at time 0) and ``levels``, which waits for the partition's run.
 Setup +9.1 ps and hold +2.9 ps at the worst mode and corner, IR drop 1.32%
-(VDD) and 1.33% (VSS) at the 75 bumps of each rail, lines 98.4% and
-branches 97.3%. The deck DRC result, the level and goal checks and the
-top's line in ``runs/signoff.csv`` are still to come from this run.
+(VDD) and 1.33% (VSS) at the 75 bumps of each rail, power 431.6 mW, lines
+98.4% and branches 97.3%.
 
 Mutant survivors
 ----------------

@@ -111,11 +111,11 @@ means the stage did not produce the figure.
      - ``r2_final_route.rst``
    * - r2
      - fha_top
-     - GDS after ECO, whole sign-off without the deck result
+     - GDS after ECO, whole sign-off
      - +9.1
      - 0
      - +2.9 (shift, fast)
      - 1 edge at global route, 0 after detailed routing
-     - 0 (router); deck not finished
+     - 0 (router and deck)
      - \-
      - ``r2_final_route.rst``

@@ -14,7 +14,7 @@ clock and 46 SRAM macros.
 The picture is the routed top of run r2: the eight partitions in one column on the west, `u_port0` at the north,
 and the spine with the top's SRAMs at mid-height on the east.
 
-**The design is not signed off.** Both levels are routed to GDS and have had a whole sign-off run, the top's without its deck DRC result yet; the items that
+**The design is not signed off.** Both levels are routed to GDS and have had a whole sign-off run; the items that
 still fail are listed in `signoff/pending` and below. The RTL is frozen, and the outline that follows from it is a
 die of 260.118 x 780.3 um (202,970.1 um2) with partitions of 187.92 x 83.97 um (chapter Specification, section
 Outline at RTL freeze).
@@ -35,7 +35,7 @@ Outline at RTL freeze).
 | SLVT share | at most 35% of cells | 8.23% (fha_port), 7.15% (fha_top), 8.13% chip | r2 |
 | static IR drop | 3% per rail (0.5% partition, 2.5% top) | 0.334% (fha_port), 1.32% VDD and 1.33% VSS (fha_top, at the 75 bumps of each rail) | r2 |
 | partition starting utilization | 62% | 61.91% from the netlist, 62.62% at the floorplan, 68.30% routed | r2 |
-| router and deck DRC | none | 0 and 0 (fha_port); 0 from the router for fha_top, whose deck run had not finished when this table was written | r2 |
+| router and deck DRC | none | 0 and 0 at both levels | r2 |
 | coverage | 90% of lines and branches | 98.0% and 96.9% (fha_port), 98.4% and 97.3% (fha_top) | r2 |
 | mutants caught | 26 of 30, 14 of 20 in control | 30 of 30 and 18 of 20 (fha_port), 30 of 30 and 19 of 20 (fha_top) | r2 |
 | cells | about 310,000 | 8 x 36,220 + 19,449 = 309,209 synthesized with HYPOTHESES = 8 | r2 |
@@ -46,7 +46,7 @@ Runs are described in `runs/runs.rst`. The sizing parameter `HYPOTHESES` is 8 (r
 
 Closed: the specification and interface (`doc/`), the reference model (`model/`), the frozen RTL, the
 self-checking testbench with its twelve runs, constraints by mode, both levels through synthesis, scan, clock
-trees, routing, a timing ECO at the top and GDS, the partition's views, the partition's whole sign-off run, the
+trees, routing, a timing ECO at the top and GDS, the partition's views, whole sign-off runs of both levels, the
 own checks, equivalence of both final netlists with the RTL, and CI through detailed routing.
 
 The partition's whole run passes every check but gate simulation. Open, each with its figure in
@@ -60,9 +60,8 @@ The partition's whole run passes every check but gate simulation. Open, each wit
 * Flat timing across the hierarchy still fails by 57.1 ps of setup on the partitions' register read-back into the
   spine and by 18.3 ps of output hold on `vd_tdata` at the fast corner, which the top's own run with the
   partition's views does not see.
-* The top's whole run (r2) passes every check that has reported except the two tool rows above; its deck DRC
-  had not finished when this README was written, and the top cannot pass while the partition's run is open
-  (`levels`).
+* The top's whole run (r2) passes 25 checks, DRC and LVS included, and is open on the two tool rows above and on
+  `levels`, because the partition's run is not a pass.
 * The sign-off command's scan-pin and gate-simulation limits are `tool:` rows, where the own checks named in each
   row stand in.
 
