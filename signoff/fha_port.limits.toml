@@ -38,3 +38,8 @@ uncertainty_ns = [0.010, 0.300]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# partition outline at RTL freeze: 187.92 x 83.97 um, 62% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 15780

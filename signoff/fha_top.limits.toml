@@ -90,3 +90,8 @@ max = 13
 [[goal]]
 figure = "bench_dropped_words"
 max = 0
+
+# outline at RTL freeze: 260.118 x 780.3 um, three times as tall as wide
+[[goal]]
+figure = "die_area_um2"
+max = 202971
