@@ -208,3 +208,14 @@ Found during implementation
        per-section term, and the burst table was measured again on the real
        descriptor FIFOs.
      - ``cplane_burst``
+   * - ``PORT_PEAK`` showed the read side's view of the elastic buffer (the
+       synchronized write pointer minus the read pointer), so it left out
+       the words written and not yet seen by the reader. The sustained run
+       reported 1 word against about 2 in the sizing table.
+     - moderate
+     - The write side keeps the largest write pointer minus synchronized
+       read pointer, the figure that the full rule judges, and hands it to
+       core_clk by a request and acknowledge. The sustained run now reports
+       3 words, and a buffer that met the full rule reads exactly 63.
+     - ``workload`` (``eb_peak_words``), ``errors`` (full rule), unit bench
+       of the elastic buffer

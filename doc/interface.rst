@@ -542,7 +542,7 @@ reset.
      - ``PORT_PEAK``
      - RO, write clears
      - 0
-     - highest elastic-buffer occupancy in words
+     - highest elastic-buffer occupancy in words, as the write side sees it
    * - 0x48
      - ``PORT_SECTIONS``
      - RO
@@ -553,6 +553,15 @@ reset.
      - RO
      - 0
      - beats dropped after an rx or core reset, up to the first ``tlast``
+
+``PORT_PEAK`` counts the words that the buffer holds as the full rule judges
+them: the write pointer minus the read pointer as synchronized to rx_clk. This
+includes the words written and not yet seen by the read side, and the words
+already read whose pointer has not yet reached the write side. The write side
+keeps the largest value between two transfers and hands it to core_clk by a
+request and acknowledge, so the register lags the buffer by about 12 core_clk
+cycles. A write restarts the figure from the words held when the clear reaches
+the write side. A buffer that has met the full rule reads exactly 63.
 
 A hypothesis change takes effect at the next U-plane message. Writes to
 ``PORT_CARRIER`` and ``TOP_CONFIG`` take effect at once and should be made

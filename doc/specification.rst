@@ -380,8 +380,9 @@ Elastic buffer sizing
 
 The buffer holds 64 words. The write side drops the rest of a frame when the
 buffer holds 63 words and writes an error mark with the last word that it
-keeps. The peak occupancy must stay at or below 48 words in the sustained run
-at line rate with minimum-size sections.
+keeps. The peak occupancy, counted as the write side sees it (``PORT_PEAK``),
+must stay at or below 48 words in the sustained run at line rate with
+minimum-size sections.
 
 .. list-table::
    :header-rows: 1

@@ -22,7 +22,8 @@ module fha_eb (
   output logic        eb_abort,
 
   // status in the core domain
-  output logic [6:0]  eb_level,
+  output logic [6:0]  eb_peak,
+  input  logic        eb_peak_clear,
   output logic        ev_dropped,
   output logic        ev_reset_dropped,
 
@@ -153,6 +154,80 @@ module fha_eb (
 
   assign write_fill = write_pointer - read_pointer_rx;
 
+  // write side peak
+  // The largest write_fill of each window between two requests is held in
+  // peak_hold and taken across by a toggle request and acknowledge. A request
+  // that carries a clear reports the fill at that moment and starts afresh.
+  logic       peak_request;
+  logic       peak_request_clear;
+  logic       peak_request_rx;
+  logic       peak_acknowledge;
+  logic       peak_acknowledge_core;
+  logic       peak_serve;
+  logic       peak_done;
+  logic       peak_clear_pending;
+  logic [6:0] window_peak;
+  logic [6:0] window_next;
+  logic [6:0] peak_hold;
+
+  fha_sync #(.WIDTH(1)) u_peak_request_sync (
+    .clk      (rx_clk),
+    .rst_n    (write_rst_n),
+    .async_in (peak_request),
+    .sync_out (peak_request_rx)
+  );
+
+  assign peak_serve = peak_request_rx != peak_acknowledge;
+  assign window_next = write_fill > window_peak ? write_fill : window_peak;
+
+  always_ff @(posedge rx_clk) begin
+    if (!write_rst_n) begin
+      peak_acknowledge <= 1'b0;
+      window_peak <= '0;
+      peak_hold <= '0;
+    end else if (peak_serve) begin
+      peak_acknowledge <= peak_request_rx;
+      peak_hold <= peak_request_clear ? write_fill : window_next;
+      window_peak <= write_fill;
+    end else begin
+      window_peak <= window_next;
+    end
+  end
+
+  fha_sync #(.WIDTH(1)) u_peak_acknowledge_sync (
+    .clk      (core_clk),
+    .rst_n    (read_rst_n),
+    .async_in (peak_acknowledge),
+    .sync_out (peak_acknowledge_core)
+  );
+
+  // A window that began before a clear reached the write side is not counted.
+  assign peak_done = peak_acknowledge_core == peak_request;
+
+  always_ff @(posedge core_clk) begin
+    if (!read_rst_n) begin
+      peak_request <= 1'b0;
+      peak_request_clear <= 1'b1;
+      peak_clear_pending <= 1'b0;
+      eb_peak <= '0;
+    end else begin
+      if (eb_peak_clear) begin
+        eb_peak <= '0;
+      end else if (peak_done & ~peak_clear_pending) begin
+        if (peak_request_clear || peak_hold > eb_peak) begin
+          eb_peak <= peak_hold;
+        end
+      end
+      if (peak_done) begin
+        peak_request <= ~peak_request;
+        peak_request_clear <= peak_clear_pending | eb_peak_clear;
+        peak_clear_pending <= 1'b0;
+      end else if (eb_peak_clear) begin
+        peak_clear_pending <= 1'b1;
+      end
+    end
+  end
+
   // write decision
   logic discard;
   logic overflow;
@@ -265,10 +340,8 @@ module fha_eb (
   always_ff @(posedge core_clk) begin
     if (!read_rst_n) begin
       write_pointer_core <= '0;
-      eb_level <= '0;
     end else begin
       write_pointer_core <= write_binary_core;
-      eb_level <= write_pointer_core - read_pointer;
     end
   end
 

@@ -106,7 +106,8 @@ module fha_port
   logic        eb_last;
   logic        eb_error;
   logic        eb_abort;
-  logic [6:0]  eb_level;
+  logic [6:0]  eb_peak;
+  logic        eb_peak_clear;
   logic        ev_dropped;
   logic        ev_reset_dropped;
 
@@ -127,7 +128,8 @@ module fha_port
     .eb_last          (eb_last),
     .eb_error         (eb_error),
     .eb_abort         (eb_abort),
-    .eb_level         (eb_level),
+    .eb_peak          (eb_peak),
+    .eb_peak_clear    (eb_peak_clear),
     .ev_dropped       (ev_dropped),
     .ev_reset_dropped (ev_reset_dropped),
     .scan_en          (scan_en)
@@ -348,7 +350,8 @@ module fha_port
     .cfg_num_rb        (cfg_num_rb),
     .cfg_hyp           (cfg_hyp),
     .cfg_mu            (cfg_mu),
-    .eb_level          (eb_level),
+    .eb_peak           (eb_peak),
+    .eb_peak_clear     (eb_peak_clear),
     .ev_frame          (ev_frame),
     .ev_errored        (ev_errored),
     .ev_dropped        (ev_dropped),

@@ -25,7 +25,8 @@ module fha_port_regs
   output logic [2:0]  cfg_mu,
 
   // occupancy and counter events
-  input  logic [6:0]  eb_level,
+  input  logic [6:0]  eb_peak,
+  output logic        eb_peak_clear,
   input  logic        ev_frame,
   input  logic        ev_errored,
   input  logic        ev_dropped,
@@ -157,23 +158,8 @@ module fha_port_regs
     end
   end
 
-  // peak occupancy
-  logic [6:0] level;
-  logic [6:0] peak;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      level <= '0;
-      peak <= '0;
-    end else begin
-      level <= eb_level;
-      if (write_hit[PEAK_INDEX]) begin
-        peak <= '0;
-      end else if (level > peak) begin
-        peak <= level;
-      end
-    end
-  end
+  // peak occupancy, kept by the elastic buffer
+  assign eb_peak_clear = write_hit[PEAK_INDEX];
 
   // read return, decode in the first cycle and data in the second
   logic [31:0]          read_value [REGISTERS];
@@ -190,7 +176,7 @@ module fha_port_regs
     for (int c = 0; c < COUNTERS; c++) begin
       read_value[COUNTER_BASE + c] = counter[c];
     end
-    read_value[PEAK_INDEX] = {25'd0, peak};
+    read_value[PEAK_INDEX] = {25'd0, eb_peak};
   end
 
   always_ff @(posedge clk) begin

@@ -78,14 +78,19 @@ reason = "the registered core reset, and the reset requests and acknowledges bet
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_eb.write_gray", "u_eb.read_gray", "u_eb.dropped_gray", "u_eb.reset_dropped_gray"]
+from = ["u_eb.write_gray", "u_eb.read_gray", "u_eb.dropped_gray", "u_eb.reset_dropped_gray", "u_eb.peak_request", "u_eb.peak_acknowledge"]
 gated_by = ["u_eb.read_reset_n", "u_eb.write_reset_n", "u_eb.u_read_ack.stage2", "u_eb.u_write_ack.stage2"]
-reason = "Gray write and read pointers and Gray drop counts, each through a two-stage synchronizer that is cleared only while the other side is in reset"
+reason = "Gray write and read pointers, Gray drop counts and the toggles that request and acknowledge the write side's peak, each through a two-stage synchronizer that is cleared only while the other side is in reset"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_eb.marks*"]
 reason = "frame marks, read on core_clk only below the write pointer that u_eb.u_write_sync brings across"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_eb.peak_hold*", "u_eb.peak_request_clear"]
+reason = "the write side's peak, taken on core_clk only once the acknowledge through u_eb.u_peak_acknowledge_sync has arrived, and the clear flag, taken on rx_clk only with the request through u_eb.u_peak_request_sync"
 
 [[inserted]]
 hold = { scan_en = 0 }

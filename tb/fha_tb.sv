@@ -2601,7 +2601,7 @@ module fha_tb;
     wait_sweeps();
     reg_read_word(port_address(3, PORT_PEAK), value);
     $display("port 3 buffer peak after the full rule: %0d words", value);
-    expect_range(value, PEAK_LIMIT + 1, 64, "port 3 PORT_PEAK after the full rule");
+    expect_range(value, 63, 63, "port 3 PORT_PEAK after the full rule");
     reg_write_word(port_address(3, PORT_PEAK), 0);
 
     // MAC errors next to section boundaries on every port

@@ -23,7 +23,8 @@ module fha_eb_tb;
   logic        eb_last;
   logic        eb_error;
   logic        eb_abort;
-  logic [6:0]  eb_level;
+  logic [6:0]  eb_peak;
+  logic        eb_peak_clear = 1'b0;
   logic        ev_dropped;
   logic        ev_reset_dropped;
 
@@ -44,11 +45,19 @@ module fha_eb_tb;
     .eb_last          (eb_last),
     .eb_error         (eb_error),
     .eb_abort         (eb_abort),
-    .eb_level         (eb_level),
+    .eb_peak          (eb_peak),
+    .eb_peak_clear    (eb_peak_clear),
     .ev_dropped       (ev_dropped),
     .ev_reset_dropped (ev_reset_dropped),
     .scan_en          (1'b0)
   );
+
+  // the read side's view of the buffer, for draining and for comparison
+  logic [6:0] eb_level = '0;
+
+  always @(posedge core_clk) begin
+    eb_level <= dut.read_rst_n ? dut.write_pointer_core - dut.read_pointer : '0;
+  end
 
   // clocks, the rx clock slipping one picosecond every 50 cycles
   int unsigned rx_cycles = 0;
@@ -84,6 +93,8 @@ module fha_eb_tb;
   int cut_frames = 0;
   int peak_level = 0;
   int ready_percent = 100;
+  int peak_after_clear = 0;
+  int level_at_clear = 0;
 
   function automatic logic [63:0] beat_word(int frame, int index);
     logic [23:0] check;
@@ -294,6 +305,13 @@ module fha_eb_tb;
     core_rst_n = 1'b1;
   endtask
 
+  task automatic clear_peak();
+    @(negedge core_clk);
+    eb_peak_clear = 1'b1;
+    @(negedge core_clk);
+    eb_peak_clear = 1'b0;
+  endtask
+
   task automatic drain();
     int quiet;
     quiet = 0;
@@ -368,7 +386,10 @@ module fha_eb_tb;
     if (peak_level > 8) begin
       report($sformatf("peak level %0d at line rate", peak_level));
     end
-    $display("line rate: %0d beats, peak level %0d", sent, peak_level);
+    $display("line rate: %0d beats, peak level %0d, write side peak %0d", sent, peak_level, eb_peak);
+    if (eb_peak < 7'(peak_level) || eb_peak > 7'(peak_level + 4)) begin
+      report($sformatf("write side peak %0d against a read side peak of %0d", eb_peak, peak_level));
+    end
 
     // full rule with the reader stopped; three words wait in the output
     // slots, so the buffer proper takes 63 more
@@ -383,9 +404,57 @@ module fha_eb_tb;
     if (eb_level != 7'd63) begin
       report($sformatf("level %0d with a full buffer", eb_level));
     end
+    if (eb_peak != 7'd63) begin
+      report($sformatf("write side peak %0d with a full buffer", eb_peak));
+    end
+
+    // a clear restarts the peak from the words held
+    clear_peak();
+    if (eb_peak != 7'd0) begin
+      report($sformatf("write side peak %0d just after a clear", eb_peak));
+    end
+    repeat (40) begin
+      @(posedge core_clk);
+    end
+    if (eb_peak != 7'd63) begin
+      report($sformatf("write side peak %0d after a clear with a full buffer", eb_peak));
+    end
+    // a clear as the reader starts again counts only what the write side
+    // still holds once the clear has reached it, which is no more than the
+    // read side held at the clear, since nothing is written meanwhile and the
+    // clear takes longer to cross than the read pointer (two words of slack)
     ready_percent = 100;
-    drain();
+    peak_after_clear = 0;
+    fork
+      begin
+        repeat (16) begin
+          @(posedge core_clk);
+        end
+        level_at_clear = int'(eb_level);
+        clear_peak();
+      end
+      drain();
+      while (eb_valid || eb_level != 0) begin
+        @(posedge core_clk);
+        if (eb_peak_clear) begin
+          peak_after_clear = 0;
+        end else if (int'(eb_peak) > peak_after_clear) begin
+          peak_after_clear = int'(eb_peak);
+        end
+      end
+    join
+    $display("full rule: write side peak %0d after a clear while draining, %0d words at the clear", peak_after_clear, level_at_clear);
+    if (peak_after_clear == 0 || peak_after_clear > level_at_clear + 2) begin
+      report($sformatf("write side peak %0d after a clear while draining", peak_after_clear));
+    end
     expect_counts("full rule", base_delivered + 66, base_dropped + 19, base_reset_dropped);
+    clear_peak();
+    repeat (40) begin
+      @(posedge core_clk);
+    end
+    if (eb_peak != 7'd0) begin
+      report($sformatf("write side peak %0d after a clear with an empty buffer", eb_peak));
+    end
     if (seen[next_frame - 2] != 66 || seen.exists(next_frame - 1)) begin
       report("full rule kept the wrong beats");
     end

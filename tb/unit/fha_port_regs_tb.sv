@@ -21,7 +21,8 @@ module fha_port_regs_tb;
   logic [8:0]               cfg_num_rb;
   logic [HYPOTHESES*32-1:0] cfg_hyp;
   logic [2:0]               cfg_mu;
-  logic [6:0]               eb_level = '0;
+  logic [6:0]               eb_peak = '0;
+  logic                     eb_peak_clear;
   logic [COUNTERS-1:0]      events = '0;
 
   fha_port_regs dut (
@@ -38,7 +39,8 @@ module fha_port_regs_tb;
     .cfg_num_rb        (cfg_num_rb),
     .cfg_hyp           (cfg_hyp),
     .cfg_mu            (cfg_mu),
-    .eb_level          (eb_level),
+    .eb_peak           (eb_peak),
+    .eb_peak_clear     (eb_peak_clear),
     .ev_frame          (events[0]),
     .ev_errored        (events[1]),
     .ev_dropped        (events[2]),
@@ -114,6 +116,7 @@ module fha_port_regs_tb;
 
   initial begin
     int counts [COUNTERS];
+    int clears;
 
     repeat (4) begin
       @(negedge clk);
@@ -176,13 +179,29 @@ module fha_port_regs_tb;
       expect_read(COUNTER_ADDRESS[c], 32'(counts[c] + 5));
     end
 
-    // peak occupancy, cleared by a write
+    // peak occupancy as the elastic buffer keeps it, and the clear strobe of a write
     @(negedge clk);
-    eb_level = 7'd37;
-    @(negedge clk);
-    eb_level = 7'd12;
+    eb_peak = 7'd37;
     expect_read(8'h47, 32'd37);
-    write(8'h47, '0);
+    if (eb_peak_clear) begin
+      $display("ERROR: peak clear on a read");
+      errors++;
+    end
+    fork
+      write(8'h47, '0);
+      begin
+        clears = 0;
+        repeat (4) begin
+          @(posedge clk);
+          clears += int'(eb_peak_clear);
+        end
+      end
+    join
+    if (clears != 1) begin
+      $display("ERROR: %0d peak clear strobes for one write", clears);
+      errors++;
+    end
+    eb_peak = 7'd12;
     expect_read(8'h47, 32'd12);
 
     // unmapped addresses read 0 and ignore writes
