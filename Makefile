@@ -30,8 +30,10 @@ CONSTRAINTS := $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl
 # content stamps
 # A stamp is rewritten only when the hash of its inputs changes, so that make redoes a stage
 # for new content and never for a new date alone.
-stamp = mkdir -p $(dir $(1)) && { sha256sum $(2); echo '$(3)'; } | sha256sum > $(1).new && \
-  if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+# The scratch file carries the shell's process number, since CI steps that run side by side check the
+# same stamps.
+stamp = mkdir -p $(dir $(1)) && { sha256sum $(2); echo '$(3)'; } | sha256sum > $(1).new.$$$$ && \
+  if cmp -s $(1).new.$$$$ $(1); then rm $(1).new.$$$$; else mv $(1).new.$$$$ $(1); fi
 
 .PHONY: all synth place signoff lint bench ci model FORCE
 .PHONY: $(addprefix checks-,$(LEVELS)) $(addprefix early-,$(LEVELS)) $(addprefix place-,$(LEVELS)) \
@@ -100,16 +102,39 @@ $(foreach level,$(LEVELS),$(eval $(call level_checks,$(level))))
 model:
 	$(PYTHON) -m pytest -q model/tests
 
-# Every step runs even after a failure, so that one CI run reports all of them.
-CI_STEPS = checks-fha_port checks-fha_top model place early-fha_port early-fha_top \
-  route-fha_port route-fha_top check-router-fha_port check-router-fha_top routed-fha_port routed-fha_top \
-  equiv-fha_port equiv-fha_top mutants-fha_port mutants-fha_top
+# CI steps run side by side, CI_JOBS at a time with CORES threads each, in the order of their
+# dependencies. Every step runs unless a step that it needs has failed, so that one CI run reports all
+# of them, and each step's time goes into build/ci/times.txt.
+CI_JOBS = 4
+CI_STEPS = place-fha_port route-fha_port synth-fha_top place-fha_top route-fha_top \
+  early-fha_port early-fha_top check-router-fha_port check-router-fha_top routed-fha_port routed-fha_top \
+  equiv-fha_port equiv-fha_top checks-fha_port checks-fha_top model mutants-fha_port mutants-fha_top
+.PHONY: synth-fha_port synth-fha_top $(addprefix ci-,$(CI_STEPS))
+synth-fha_port: $(SYNTH_NETLIST_fha_port)
+synth-fha_top: $(SYNTH_NETLIST_fha_top)
+
 ci:
-	@failed=""; \
-	for step in $(CI_STEPS); do \
-	  $(MAKE) $$step || failed="$$failed $$step"; \
-	done; \
+	@mkdir -p build/ci && rm -f build/ci/*.ok build/ci/times.txt
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -k -j $(CI_JOBS) --output-sync=target $(addprefix ci-,$(CI_STEPS)); \
+	echo "make ci: $$(( $$(date +%s) - start )) s" >> build/ci/times.txt; \
+	cat build/ci/times.txt; \
+	failed=""; \
+	for step in $(CI_STEPS); do [ -f build/ci/$$step.ok ] || failed="$$failed $$step"; done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+$(addprefix ci-,$(CI_STEPS)): ci-%:
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory $*; status=$$?; \
+	echo "$* $$(( $$(date +%s) - start )) s, exit $$status" >> build/ci/times.txt; \
+	[ $$status -eq 0 ] && touch build/ci/$*.ok
+
+# what each CI step needs built first
+ci-route-fha_port ci-early-fha_port: ci-place-fha_port
+ci-place-fha_top: ci-route-fha_port ci-synth-fha_top
+ci-route-fha_top ci-early-fha_top: ci-place-fha_top
+ci-check-router-fha_port ci-routed-fha_port ci-equiv-fha_port: ci-route-fha_port
+ci-check-router-fha_top ci-routed-fha_top ci-equiv-fha_top: ci-route-fha_top
 
 # whole sign-off, one level at a time, on the routed layouts, then the own checks
 # Every step runs even after a failure, so that one call reports all of them.
