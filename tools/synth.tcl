@@ -28,6 +28,11 @@ foreach vt {L R SL} {
 set_dont_use {DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL DFFHQx4* DFFLQx4* DFFASRHQNx1* DHLx* DLLx* SDF* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* *x1p*_ASAP7* *xp*_ASAP7*}
 set_thread_count 4
 
+# the top's scan lockup latches, written in its RTL
+if {$level eq "fha_top"} {
+  unset_dont_use DLLx1_ASAP7_75t_R
+}
+
 # clock gate and clock mux on kit cells
 # The wrappers' models are for simulation. Here each becomes fixed cells, so that case analysis on its select
 # or test enable stops the other clock, and no consensus term of a logic mapping can join the two clocks.
