@@ -134,15 +134,42 @@ module fha_top
     .rst_out_n (cfg_rst_sync_n)
   );
 
-  // test
-  // chains are stitched after placement, so the scan ports stay open here
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [11:0]     scan_in_unused;
-  logic [7:0][3:0] port_scan_out;
-  /* verilator lint_on UNUSEDSIGNAL */
+  // scan chains
+  // Each chain runs from scan_in through its partition segments to scan_out. The top's
+  // own scan flops are stitched in after placement, just ahead of scan_out.
+  logic [PORTS-1:0][3:0] port_scan_in;
+  logic [PORTS-1:0][3:0] port_scan_out;
+  logic [2:0][PORTS-1:0] scan_lockup;
 
-  assign scan_in_unused = scan_in;
-  assign scan_out = 12'd0;
+  // rx chain p through partition p
+  for (genvar p = 0; p < PORTS; p++) begin : g_rx_chain
+    assign port_scan_in[p][0] = scan_in[p];
+    assign scan_out[p] = port_scan_out[p][0];
+  end
+
+  // core chains through every partition, north to south
+  // A lockup latch on core_clk, open while the clock is low, follows every partition
+  // segment, so that the next segment's first flop meets hold in shift.
+  always_latch begin
+    if (!core_clk_root) begin
+      for (int c = 0; c < 3; c++) begin
+        for (int p = 0; p < PORTS; p++) begin
+          scan_lockup[c][p] = port_scan_out[p][c+1];
+        end
+      end
+    end
+  end
+
+  for (genvar c = 0; c < 3; c++) begin : g_core_chain
+    assign port_scan_in[0][c+1] = scan_in[PORTS+c];
+    for (genvar p = 1; p < PORTS; p++) begin : g_link
+      assign port_scan_in[p][c+1] = scan_lockup[c][p-1];
+    end
+    assign scan_out[PORTS+c] = scan_lockup[c][PORTS-1];
+  end
+
+  // register port chain, of the top's own flops alone
+  assign scan_out[11] = scan_in[11];
 
   // unit connections
   logic [8:0]       num_rb;
@@ -519,7 +546,7 @@ module fha_top
     .gr_rvalid   (port_gr_rvalid[0]),
     .gr_rdata    (port_gr_rdata[0]),
     .scan_en     (scan_en),
-    .scan_in     (4'd0),
+    .scan_in     (port_scan_in[0]),
     .scan_out    (port_scan_out[0])
   );
 
@@ -554,7 +581,7 @@ module fha_top
     .gr_rvalid   (port_gr_rvalid[1]),
     .gr_rdata    (port_gr_rdata[1]),
     .scan_en     (scan_en),
-    .scan_in     (4'd0),
+    .scan_in     (port_scan_in[1]),
     .scan_out    (port_scan_out[1])
   );
 
@@ -589,7 +616,7 @@ module fha_top
     .gr_rvalid   (port_gr_rvalid[2]),
     .gr_rdata    (port_gr_rdata[2]),
     .scan_en     (scan_en),
-    .scan_in     (4'd0),
+    .scan_in     (port_scan_in[2]),
     .scan_out    (port_scan_out[2])
   );
 
@@ -624,7 +651,7 @@ module fha_top
     .gr_rvalid   (port_gr_rvalid[3]),
     .gr_rdata    (port_gr_rdata[3]),
     .scan_en     (scan_en),
-    .scan_in     (4'd0),
+    .scan_in     (port_scan_in[3]),
     .scan_out    (port_scan_out[3])
   );
 
@@ -659,7 +686,7 @@ module fha_top
     .gr_rvalid   (port_gr_rvalid[4]),
     .gr_rdata    (port_gr_rdata[4]),
     .scan_en     (scan_en),
-    .scan_in     (4'd0),
+    .scan_in     (port_scan_in[4]),
     .scan_out    (port_scan_out[4])
   );
 
@@ -694,7 +721,7 @@ module fha_top
     .gr_rvalid   (port_gr_rvalid[5]),
     .gr_rdata    (port_gr_rdata[5]),
     .scan_en     (scan_en),
-    .scan_in     (4'd0),
+    .scan_in     (port_scan_in[5]),
     .scan_out    (port_scan_out[5])
   );
 
@@ -729,7 +756,7 @@ module fha_top
     .gr_rvalid   (port_gr_rvalid[6]),
     .gr_rdata    (port_gr_rdata[6]),
     .scan_en     (scan_en),
-    .scan_in     (4'd0),
+    .scan_in     (port_scan_in[6]),
     .scan_out    (port_scan_out[6])
   );
 
@@ -764,7 +791,7 @@ module fha_top
     .gr_rvalid   (port_gr_rvalid[7]),
     .gr_rdata    (port_gr_rdata[7]),
     .scan_en     (scan_en),
-    .scan_in     (4'd0),
+    .scan_in     (port_scan_in[7]),
     .scan_out    (port_scan_out[7])
   );
 

@@ -68,9 +68,9 @@ reason = "scan inputs, which reach the partitions' chains and matter only in shi
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops replace the functional ones after the floorplan, and chains are stitched by placement"
+reason = "the RTL wires the chains through the partitions, and the top's own flops become scan flops after the floorplan and are stitched ahead of scan_out by placement"
 
 [[allow]]
 what = "latch"
-names = ["scan_lockup_*"]
-reason = "lockup latches where a scan chain passes from one clock domain or partition to the next, open while the clock is low so that the next flop's hold is met in shift"
+names = ["scan_lockup*"]
+reason = "lockup latches where a scan chain passes from one partition to the next, open while the clock is low so that the next flop's hold is met in shift"
