@@ -60,7 +60,8 @@ proc hold_branch {path refused} {
     if {[get_property $pin direction] != "input" || ![string match */* [get_full_name $pin]]} {
       continue
     }
-    if {[dict exists $refused [get_full_name $pin]]} {
+    # A delay cell of an earlier round is dont_touch, so no cell can go ahead of it.
+    if {[dict exists $refused [get_full_name $pin]] || [string match eco_hold*/* [get_full_name $pin]]} {
       continue
     }
     set slack [get_property $pin slack_max]
