@@ -49,7 +49,7 @@ def read_netlist(path):
     return modules
 
 
-# each chain's length in flops and its inversions, traced from scan_in to scan_out
+# each chain's length in flops, its inversions and what it passes, traced from scan_in to scan_out
 def trace_chains(module, chains_of):
     ports, instances = module
     sinks = {}
@@ -58,21 +58,21 @@ def trace_chains(module, chains_of):
             sinks.setdefault(net, []).append((inst, cell, pin))
     count = int(re.match(r"\[(\d+):0\]", ports["scan_in"][1]).group(1)) + 1
 
-    # links after a net: cycles added, the next net and the inversion so far
+    # links after a net: cycles added, the next net, the inversion so far and the kind of link
     def next_links(net, inverted, depth):
         if net == f"scan_out[{chain}]":
-            return [(None, None, inverted)]
+            return [(None, None, inverted, None)]
         found = []
         for inst, cell, pin in sinks.get(net, []):
             pins = instances[inst][1]
             if cell.startswith("SDFH") and pin == "SI":
-                found.append((1, pins["QN"], not inverted))
+                found.append((1, pins["QN"], not inverted, "flop"))
             elif cell.startswith("DLL") and pin == "D":
-                found.append((0, pins["Q"], inverted))
+                found.append((0, pins["Q"], inverted, "latch"))
             elif pin.startswith("scan_in[") and cell in chains_of:
                 inner = int(pin[8:-1])
-                length, inner_inverted = chains_of[cell][inner]
-                found.append((length, pins[f"scan_out[{inner}]"], inverted ^ inner_inverted))
+                length, inner_inverted, _ = chains_of[cell][inner]
+                found.append((length, pins[f"scan_out[{inner}]"], inverted ^ inner_inverted, (inst, inner)))
             elif depth < 64 and re.match(r"(BUF|HB|CKBUF|ASSIGN)", cell) and pin == "A":
                 found += next_links(pins["Y"], inverted, depth + 1)
             elif depth < 64 and re.match(r"(INV|CKINV)", cell) and pin == "A":
@@ -82,18 +82,38 @@ def trace_chains(module, chains_of):
     chains = []
     for chain in range(count):
         net, inverted, length = f"scan_in[{chain}]", False, 0
+        passed = {"flop": 0, "latch": 0, "segments": []}
         while True:
             links = next_links(net, inverted, 0)
             if len(links) != 1:
                 return chains, f"chain {chain} splits or breaks after {length} flops at net {net}"
-            cycles, net, inverted = links[0]
+            cycles, net, inverted, kind = links[0]
             if cycles is None:
                 break
+            if kind in ("flop", "latch"):
+                passed[kind] += 1
+            else:
+                passed["segments"].append(kind)
             length += cycles
             if length > 1000000:
                 return chains, f"chain {chain} loops"
-        chains.append((length, inverted))
+        chains.append((length, inverted, passed))
     return chains, None
+
+
+# every partition chain must lie in exactly one chain of the top
+def check_segments(module, chains, chains_of):
+    instances = module[1]
+    expected = {(inst, inner) for inst, (cell, _) in instances.items() if cell in chains_of
+                for inner in range(len(chains_of[cell]))}
+    seen = [segment for _, _, passed in chains for segment in passed["segments"]]
+    missing = sorted(expected - set(seen))
+    repeated = sorted({segment for segment in seen if seen.count(segment) > 1})
+    if missing:
+        return f"no chain passes {len(missing)} partition chains, such as {missing[0][0]} chain {missing[0][1]}"
+    if repeated:
+        return f"{repeated[0][0]} chain {repeated[0][1]} lies in more than one chain"
+    return None
 
 
 def cell_models(work):
@@ -168,9 +188,13 @@ def main():
     chains, problem = trace_chains(modules[level], chains_of)
     if problem:
         fail(level, problem)
+    if chains_of:
+        problem = check_segments(modules[level], chains, chains_of)
+        if problem:
+            fail(level, problem)
 
     ports = modules[level][0]
-    cycles = max(length for length, _ in chains) + len(PATTERN)
+    cycles = max(length for length, _, _ in chains) + len(PATTERN)
     (work / "scan_shift_tb.sv").write_text(bench(level, ports, cycles))
     macros = sorted(str(path) for path in Path(os.environ["FLOW_ROOT"], "tb", "macros").glob("*.sv"))
     build = ["verilator", "--binary", "--timing", "-j", os.environ.get("CHECK_THREADS", "4"), "-Wno-fatal", "-Wno-lint",
@@ -193,17 +217,21 @@ def main():
     # The chain's output at cycle t is the input of cycle t - length + 1, inverted if its flops invert it.
     print(f"Scan shift, {level}, netlist {' '.join(netlists)}")
     print(f"pattern {HEADER} and runs, {len(PATTERN)} bits, {cycles} cycles of scan_en = scan_mode = 1")
-    print(f"{'chain':>5} {'length':>8} {'inverted':>9} {'seen_after':>11} {'seen_as':>10} {'result':>8}")
+    print(f"{'chain':>5} {'length':>8} {'own_flops':>10} {'latches':>8} {'segments':>9} {'inverted':>9} {'seen_after':>11} {'seen_as':>10} {'result':>8}")
     inverse = PATTERN.translate(str.maketrans("01", "10"))
     failures = 0
-    for chain, (length, inverted) in enumerate(chains):
+    for chain, (length, inverted, passed) in enumerate(chains):
         output = "".join(samples[cycle][chain] for cycle in range(cycles))
         found = {"inverted": output.find(inverse), "true": output.find(PATTERN)}
         seen_as = min((at, kind) for kind, at in found.items() if at >= 0)[1] if max(found.values()) >= 0 else "lost"
         seen_after = found[seen_as] + 1 if seen_as != "lost" else None
         ok = seen_as == ("inverted" if inverted else "true") and seen_after == max(length, 1)
         failures += not ok
-        print(f"{chain:>5} {length:>8} {'yes' if inverted else 'no':>9} {str(seen_after):>11} {seen_as:>10} {'pass' if ok else 'FAIL':>8}")
+        print(f"{chain:>5} {length:>8} {passed['flop']:>10} {passed['latch']:>8} {len(passed['segments']):>9} "
+              f"{'yes' if inverted else 'no':>9} {str(seen_after):>11} {seen_as:>10} {'pass' if ok else 'FAIL':>8}")
+    for chain, (_, _, passed) in enumerate(chains):
+        if passed["segments"]:
+            print(f"chain {chain} passes " + ", ".join(f"{inst}[{inner}]" for inst, inner in passed["segments"]))
     print("a chain passes when every pattern bit leaves it exactly its length of cycles later, inverted only if its flops invert it")
     if failures:
         print(f"FAIL scan_shift {level}: {failures} chain(s) lost or changed the pattern")
