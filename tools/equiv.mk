@@ -20,7 +20,6 @@ EQUIV_LIBS = $(foreach vt,LVT RVT SLVT, \
 EQUIV_CLOCKS_fha_port = core_clk rx_clk
 EQUIV_CLOCKS_fha_top = core_clk cfg_clk scan_clk $(addprefix rx_clk,0 1 2 3 4 5 6 7)
 EQUIV_REF_fha_top = --blackbox fha_port
-EQUIV_TIES_fha_top = --boxes in/ref.v.boxes --tie-box-pin fha_port/scan_in=0
 EQUIV_PAIRED_fha_port = --paired
 
 # At the top the checker finds no partner for the clock gate's latch behind a clock mux. There the
@@ -30,8 +29,9 @@ EQUIV_CLOCK_CELLS_fha_top = yes
 equiv_rtl = $(abspath $(if $(EQUIV_CLOCK_CELLS_$(1)), \
   $(filter-out %/fha_icg.sv %/fha_clkmux.sv,$(RTL_$(1))) $(dir $(SYNTH_NETLIST_$(1)))clock_cells.v,$(RTL_$(1))))
 
-# Scan outputs carry the chains in the netlists and are tied off in the RTL, so they are left out of
-# both sides, and scan_en is held at 0 so that the scan muxes pass functional data.
+# Scan outputs follow the top's own flops in the netlists but not in the RTL, so they are left out of both sides,
+# and scan_en is held at 0 so that the scan muxes pass functional data. The partitions' scan inputs
+# are wired in the RTL as in the netlists and are compared with the other box pins.
 equiv_job = $(PYTHON) $(FLOW_ROOT)/tools/equiv_job.py job --top $(1) --boxes in/ref.v.boxes \
   $(addprefix --lib ,$(EQUIV_LIBS)) $(addprefix --clock ,$(EQUIV_CLOCKS_$(1))) --constant scan_en=0 \
   --threads $(EQUIV_THREADS)
@@ -61,7 +61,7 @@ equiv-fha_port equiv-fha_top: equiv-%:
 	  $(call equiv_rtl,$*) > ref.log 2>&1 || { echo "FAIL equiv $*: no reference, see $$PWD/ref.log"; exit 1; }; \
 	cp -r $(abspath $(dir $(SYNTH_NETLIST_$*))stages) in/stages && \
 	$(call equiv_copy,$*) --netlist $(abspath $(SYNTH_NETLIST_$*)) --copy in/synth.v && \
-	$(call equiv_copy,$*) --netlist $(abspath $(EQUIV_FINAL_$*)) --copy in/final.v $(EQUIV_TIES_$*) && \
+	$(call equiv_copy,$*) --netlist $(abspath $(EQUIV_FINAL_$*)) --copy in/final.v && \
 	$(call equiv_job,$*) --name rtl --golden in/ref.v --reference --candidate in/synth.v --hints in/stages \
 	  --budget-wall-s $(EQUIV_BUDGET_RTL) && \
 	$(call equiv_job,$*) --name final --golden in/synth.v --candidate in/final.v $(EQUIV_PAIRED_$*) \

@@ -38,42 +38,6 @@ def remove_output(text, top, port):
     return text[:header.start()] + new_header + body + text[end:]
 
 
-def box_pin_width(boxes, cell, pin):
-    module = re.search(r"\bmodule\s+" + re.escape(cell) + r"\s*\(.*?\)\s*;(.*?)endmodule", open(boxes).read(), re.S)
-    if not module:
-        fail(f"{boxes} has no box {cell}")
-    declaration = re.search(r"\binput\s+(?:\[(\d+):(\d+)\]\s*)?" + re.escape(pin) + r"\s*;", module.group(1))
-    if not declaration:
-        fail(f"box {cell} has no input {pin}")
-    if declaration.group(1) is None:
-        return 1
-    return abs(int(declaration.group(1)) - int(declaration.group(2))) + 1
-
-
-# Box pins that the RTL ties get the same constant in the copy. Their drivers are scan logic, which the
-# partition's own proof shows to be unread while scan_en is 0.
-def tie_box_pin(text, top, cell, pin, value, width):
-    header, end = split_top(text, top)
-    body = text[header.end():end]
-    instance = re.compile(r"^(\s*" + re.escape(cell) + r"\s+\S+\s*\()(.*?)(\)\s*;)", re.M | re.S)
-    connection = re.compile(r"\.\s*" + re.escape(pin) + r"\s*\((\s*\{[^{}]*\}\s*|[^(){}]*)\)")
-    count = 0
-
-    def tie(match):
-        nonlocal count
-        found = connection.search(match.group(2))
-        if not found:
-            fail(f"an instance of {cell} has no pin {pin}")
-        count += 1
-        pins = match.group(2)[:found.start()] + f".{pin}({width}'d{value})" + match.group(2)[found.end():]
-        return match.group(1) + pins + match.group(3)
-
-    body = instance.sub(tie, body)
-    if count == 0:
-        fail(f"no instance of {cell} in {top}")
-    return text[:header.end()] + body + text[end:], count
-
-
 def copy_netlist(arguments):
     try:
         text = open(arguments.netlist).read()
@@ -81,12 +45,6 @@ def copy_netlist(arguments):
         fail(str(error))
     for port in arguments.remove_port:
         text = remove_output(text, arguments.top, port)
-    for rule in arguments.tie_box_pin:
-        box_pin, value = rule.split("=")
-        cell, pin = box_pin.split("/")
-        width = box_pin_width(arguments.boxes, cell, pin)
-        text, count = tie_box_pin(text, arguments.top, cell, pin, int(value), width)
-        print(f"{arguments.copy}: {pin} of {count} instances of {cell} tied to {value}")
     with open(arguments.copy, "w") as output:
         output.write(text)
 
@@ -142,9 +100,7 @@ def main():
     copy.add_argument("--top", required=True)
     copy.add_argument("--netlist", required=True)
     copy.add_argument("--copy", required=True)
-    copy.add_argument("--boxes")
     copy.add_argument("--remove-port", action="append", default=[])
-    copy.add_argument("--tie-box-pin", action="append", default=[])
 
     job = commands.add_parser("job")
     job.add_argument("--name", required=True)
@@ -163,8 +119,6 @@ def main():
 
     arguments = parser.parse_args()
     if arguments.command == "copy":
-        if arguments.tie_box_pin and not arguments.boxes:
-            fail("--tie-box-pin needs --boxes")
         copy_netlist(arguments)
     else:
         write_job(arguments)
