@@ -189,7 +189,7 @@ set hold_margin 5
 set setup_guard 15
 set delay_count 0
 set refused [dict create]
-for {set round 1} {$round <= 4} {incr round} {
+for {set round 1} {$round <= 6} {incr round} {
   set misses [hold_misses $hold_margin]
   if {[dict size $misses] == 0} {
     break
@@ -200,6 +200,13 @@ for {set round 1} {$round <= 4} {incr round} {
     lassign [hold_branch $path $refused] pin pin_slack
     set need [expr {$hold_margin - $slack}]
     lassign [delay_cell_for $need $delay_cells] cell delay
+    # A branch without setup slack for the cell that the miss needs takes a
+    # smaller one, and the next round adds to it.
+    set index [lsearch -index 0 $delay_cells $cell]
+    while {$pin != "" && $pin_slack - 2 * $delay < $setup_margin && $index > 0} {
+      incr index -1
+      lassign [lindex $delay_cells $index] cell delay
+    }
     if {$pin == "" || $pin_slack - 2 * $delay < $setup_margin} {
       utl::warn FLW 781 [format "%s: hold %.1f ps, no branch with setup slack for %s" $endpoint $slack $cell]
       continue
