@@ -729,27 +729,39 @@ own, so the whole design holds it too.
 Test
 ----
 
-Scan flops replace every functional flop after the floorplan, and the chains
-are stitched by placement.
+Scan flops replace every functional flop after the floorplan. A partition
+has four scan inputs and outputs: its rx chain and one segment of each core
+chain. The top's RTL wires these segments into the top's twelve chains,
+with a lockup latch after every core segment, and placement then stitches
+the top's own scan flops into each chain between its last link and its
+``scan_out``. No partition pin is rewired in the layout.
 
 .. list-table::
    :header-rows: 1
 
    * - chain
-     - ``scan_in`` bit
+     - ``scan_in`` and ``scan_out`` bit
+     - order from ``scan_in``
      - flops
    * - rx chain of port p
      - p (0 to 7)
-     - the rx_clk<p> flops of partition p
-   * - core chains
-     - 10:8
-     - core_clk flops of the top and of every partition, in series
+     - rx segment of partition p (435 flops)
+     - 435
+   * - core chain c
+     - 8 + c (c = 0 to 2)
+     - core segment c + 1 of ``u_port0`` to ``u_port7`` (2,939 flops each),
+       each followed by a lockup latch, then a third of the top's core_clk
+       flops (2,028)
+     - 25,540
    * - cfg chain
      - 11
-     - cfg_clk flops of the register port
+     - the top's cfg_clk flops
+     - 86
 
-A partition has four scan inputs and outputs: its rx chain and one segment
-of each core chain. A chain never mixes clock domains, and core segments of
-different partitions join in the top through lockup latches. No chain ends
-on the first stage of a synchronizer. The clock gates (``fha_icg``) take
-``scan_en`` on their test enable.
+The top has no rx_clk flops, so each rx chain is its partition's segment
+alone. The top's core_clk flops are split by position into three shares of
+equal count, so the three core chains have the same length. A chain never
+mixes clock domains. The lockup latches take core_clk and are open while it
+is low, so that the first flop of the next segment meets hold in shift. No
+chain ends on the first stage of a synchronizer. The clock gates
+(``fha_icg``) take ``scan_en`` on their test enable.
