@@ -208,3 +208,14 @@ Found during implementation
        per-section term, and the burst table was measured again on the real
        descriptor FIFOs.
      - ``cplane_burst``
+   * - The top's RTL tied the partitions' 32 ``scan_in`` pins to 0, and
+       chain stitching rewired them in the layout. Sign-off compares the
+       final netlist with the RTL at macro pins, so the top's equivalence
+       and RTL checks could not pass.
+     - moderate
+     - The top's RTL wires every chain through the partitions' segments and
+       the lockup latches between them. Placement stitches only the top's
+       own flops, ahead of each ``scan_out``, and the stitcher stops if a
+       partition pin would change net.
+     - sign-off ``equiv`` and ``rtl`` on the routed top, and the scan shift
+       simulation through every chain

@@ -119,3 +119,13 @@ means the stage did not produce the figure.
      - 0 (router and deck)
      - \-
      - ``r2_final_route.rst``
+   * - c1
+     - fha_top
+     - GDS after ECO, sign-off checks equiv, rtl, logic, macros and slack
+     - -11.4
+     - -11.4
+     - -22.4 (shift, slow)
+     - 1 edge at global route, 0 after detailed routing
+     - 0 (router)
+     - \-
+     - ``c1_scan_ports.rst``

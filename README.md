@@ -55,15 +55,16 @@ The partition's whole run passes every check but gate simulation. Open, each wit
 * Gate simulation (both levels) stops on RTL assertions at time 0, before any reset has acted; this is listed as
   a limit of the sign-off command, and `make check-gatesim` stands in. Only the workload run of that check has
   been run on the netlists, and one injected netlist fault of two was caught.
-* The top's equivalence and RTL checks cannot be told about the 32 partition `scan_in` pins that chain
-  stitching rewires; `make equiv` stands in.
+* The top's RTL now wires the partitions' scan ports into its chains (run c1), and its equivalence and RTL
+  checks pass on the rebuilt top. That layout misses setup by 11.4 ps (`win_symbol` into `u_sweep`) and shift
+  hold by 22.4 ps (`win_strobe`, `win_symbol` and `vd_tready` into `u_sweep` and `u_vout`), while every scan
+  path meets hold. The table above gives run r2.
 * Flat timing across the hierarchy still fails by 57.1 ps of setup on the partitions' register read-back into the
   spine and by 18.3 ps of output hold on `vd_tdata` at the fast corner, which the top's own run with the
   partition's views does not see.
-* The top's whole run (r2) passes 25 checks, DRC and LVS included, and is open on the two tool rows above and on
-  `levels`, because the partition's run is not a pass.
-* The sign-off command's scan-pin and gate-simulation limits are `tool:` rows, where the own checks named in each
-  row stand in.
+* The top's whole run (r2) passes 25 checks, DRC and LVS included, and is open on gate simulation, on the
+  partitions' scan pins, which run c1 has since closed, and on `levels`, because the partition's run is not a pass.
+* The sign-off command's gate-simulation limit is a `tool:` row, where `make check-gatesim` stands in.
 
 ## Required tools
 
