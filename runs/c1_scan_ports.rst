@@ -51,9 +51,11 @@ Commands
 
    make route-fha_top                     # 4 min 29 s, floorplan to GDS
    make flow-fha_top-eco flow-fha_top-gds # 1 min 7 s, the ECO and GDS again
-   make check-scan                        # 5 min 3 s, both levels
+   make check-scan                        # 5 min 10 s, both levels
    make equiv-fha_top                     # 15 s
+   make check-reset-x                     # 1 s
    signoff run signoff/fha_top.toml --only equiv,rtl,logic,macros,slack --out build/so-scan -j 4   # 3 min 55 s
+   signoff run signoff/fha_top.toml --only design,bench --out build/so-scan-bench -j 4             # 9 min 29 s
 
 Results
 -------
@@ -92,7 +94,10 @@ Results
 
 Each core chain holds 8 x 2,939 partition flops and 2,028 of the top's, and
 its eight lockup latches. The scan shift simulation passes on every chain,
-each bit leaving it exactly its length of cycles later.
+each bit leaving it exactly its length of cycles later. Sign-off passes
+``design`` (14 items), ``bench`` (25 items), ``structure`` (24 latches
+listed), ``crossings`` and ``macros``, and the four-state reset simulation
+passes.
 
 .. code-block:: text
 
@@ -110,6 +115,8 @@ functional D paths from input ports do not. The shift hold misses run from
 ``vd_tready`` into ``u_vout`` (6 ends), and the functional setup miss is
 ``win_symbol[22]`` into ``u_sweep.symbol_q[22]``. These branches have no
 setup slack for a delay cell, so the ECO cannot pad them. Run r2 met the
-same paths on its netlist, and this run did not trace the difference. The
-other sign-off checks, flat timing and the whole runs were not run on this
-layout, and the partition was not touched.
+same paths on its netlist, and this run did not trace the difference. Mutants,
+coverage, gate simulation, flat timing, the other sign-off checks and the
+whole runs were not run on this layout. New mutants in the scan wiring of
+the top would show only on ``scan_out``, which no bench run reads. The
+partition was not touched.
