@@ -49,7 +49,7 @@ Commands
 
 .. code-block:: text
 
-   make route-fha_top                     # 4 min 29 s, floorplan to GDS
+   make route-fha_top                     # 4 min 45 s, floorplan to GDS, the same final netlist as below
    make flow-fha_top-eco flow-fha_top-gds # 1 min 7 s, the ECO and GDS again
    make check-scan                        # 5 min 10 s, both levels
    make equiv-fha_top                     # 15 s
