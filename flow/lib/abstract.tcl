@@ -7,8 +7,12 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
 read_db $::env(FLOW_RESULTS)/6_final.odb
 read_sdc $out/$::env(DESIGN_NAME).sdc
 set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+
+# routed parasitics, as flat timing reads them
+# An extraction alone reaches the timer only through a SPEF. Without one the
+# views were written from bare wires, and their clock paths came out 70 to
+# 90 ps short of what the registers see.
+read_spef $::env(FLOW_RESULTS)/6_final.spef
 
 # the top adds its own source latency
 set_clock_latency -source 0 [all_clocks]
