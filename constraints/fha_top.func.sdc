@@ -84,6 +84,11 @@ set_false_path -hold -to [get_ports scan_out*]
 # With scan_en low a partition's scan inputs reach no register, as its equivalence proof shows (scan_in left free,
 # scan_en held at 0), and nothing samples its scan outputs. The links between the top's lockup latches and the
 # partitions are bounded as the partition bounds its own scan ports, and shift mode times them in full.
-set partition_scan [get_pins {u_port*/scan_in* u_port*/scan_out*}]
-set_max_delay 600 -ignore_clock_latency -through $partition_scan
-set_false_path -hold -through $partition_scan
+set partition_scan_in [get_pins u_port*/scan_in*]
+set_max_delay 600 -ignore_clock_latency -through $partition_scan_in
+set_false_path -hold -through $partition_scan_in
+# A partition's timing view counts its own clock tree, up to 300 ps at the slow corner, into every arc from its clock
+# pin, and -ignore_clock_latency cannot take that part out, so the links out of the partitions get 300 ps more.
+set partition_scan_out [get_pins u_port*/scan_out*]
+set_max_delay 900 -ignore_clock_latency -through $partition_scan_out
+set_false_path -hold -through $partition_scan_out
