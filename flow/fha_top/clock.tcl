@@ -72,16 +72,16 @@ foreach node $trunk {
 }
 
 # spine against partitions
-# The partition's registers sit 222 to 240 ps behind its clock pin at the slow
-# corner, in flat timing and in its own report alike, while its view gives a
-# clock tree path of only 164 ps, so the tree builder cannot balance the two
-# levels. The spine's registers aim at 245 ps behind the taps, a little past
-# the partition's middle, because the routed trunk comes out slower than its
-# estimate. Pad buffers delay whichever side is early. Insertion is compared
-# without the OCV derates, and the repair reads the constraints again.
+# The partition's pins are off the tree, so the tree builder cannot balance
+# the two levels. The partition's registers sit 244 to 269 ps (mean 252)
+# behind its clock pin at the slow corner. The taps come out 25 ps later once
+# routed than this estimate gives, and the spine's own tree 7 ps later, so the
+# spine aims 18 ps past the partition's mean to land level with it. Pad
+# buffers delay whichever side is early. Insertion is compared without the
+# OCV derates, and the repair reads the constraints again.
 unset_timing_derate
 estimate_parasitics -placement
-set partition_insertion 245
+set partition_insertion [expr {252 + 18}]
 set tap_pins [lmap iterm $partition_clocks {get_pins [[$iterm getInst] getName]/core_clk}]
 set taps [lmap pin $tap_pins {get_property $pin arrival_max_rise}]
 set gap [expr {[mean $taps] + $partition_insertion - [mean [register_arrivals core_clk]]}]

@@ -162,16 +162,8 @@ proc report_clock_figures {} {
   }
 }
 
-# a clock gate moved to the tree branch that clocks its registers at the target
-# The tree builder balances a gated branch only coarsely, and the registers
-# behind the verdict gate are port registers, held near the mean arrival.
-proc move_clock_gate {gate_name clock target} {
-  set gate [[ord::get_db_block] findInst $gate_name]
-  if {$gate == "NULL"} {
-    utl::error FLW 764 "no clock gate $gate_name"
-  }
-  set gate_clock [$gate findITerm CLK]
-  set gate_pin [get_pins [$gate getName]/CLK]
+# mean arrival of the registers behind a clock gate
+proc gated_register_mean {gate} {
   set arrivals {}
   foreach leaf [leaf_nets [[$gate findITerm GCLK] getNet]] {
     foreach iterm [$leaf getITerms] {
@@ -185,12 +177,27 @@ proc move_clock_gate {gate_name clock target} {
     }
   }
   if {[llength $arrivals] == 0} {
-    utl::error FLW 767 "no timed register behind $gate_name"
+    utl::error FLW 767 "no timed register behind [$gate getName]"
   }
-  set behind [expr {[mean $arrivals] - [get_property $gate_pin arrival_max_rise]}]
+  return [mean $arrivals]
+}
+
+# a clock gate moved to the tree branch that clocks its registers at the target
+# The tree builder balances a gated branch only coarsely, and the registers
+# behind the verdict gate are port registers, held near the mean arrival.
+# A branch far from the gate adds a long wire, so the nearest candidates by
+# arrival are tried in turn and the one whose registers land nearest the
+# target is kept.
+proc move_clock_gate {gate_name clock target {tries 8}} {
+  set gate [[ord::get_db_block] findInst $gate_name]
+  if {$gate == "NULL"} {
+    utl::error FLW 764 "no clock gate $gate_name"
+  }
+  set gate_clock [$gate findITerm CLK]
+  set gate_pin [get_pins [$gate getName]/CLK]
+  set behind [expr {[gated_register_mean $gate] - [get_property $gate_pin arrival_max_rise]}]
   set wanted [expr {$target - $behind}]
-  set best "NULL"
-  set best_gap 0
+  set candidates {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![string match clkbuf_* [$inst getName]] || [string match clkbuf_memory_* [$inst getName]]} {
       continue
@@ -206,18 +213,30 @@ proc move_clock_gate {gate_name clock target} {
     if {[lsearch -exact [get_name [get_property $pin clocks]] $clock] < 0} {
       continue
     }
-    set gap [expr {abs([get_property $pin arrival_max_rise] - $wanted)}]
-    if {$best == "NULL" || $gap < $best_gap} {
-      set best [$output getNet]
-      set best_gap $gap
-    }
+    lappend candidates [list [expr {abs([get_property $pin arrival_max_rise] - $wanted)}] [$output getNet]]
   }
-  if {$best == "NULL"} {
+  if {[llength $candidates] == 0} {
     utl::error FLW 765 "no branch of $clock near $wanted ps for $gate_name"
+  }
+  set original [$gate_clock getNet]
+  set best "NULL"
+  set best_error 0
+  foreach candidate [lrange [lsort -real -index 0 $candidates] 0 [expr {$tries - 1}]] {
+    set net [lindex $candidate 1]
+    $gate_clock disconnect
+    $gate_clock connect $net
+    estimate_parasitics -placement
+    set error [expr {abs([gated_register_mean $gate] - $target)}]
+    if {$best == "NULL" || $error < $best_error} {
+      set best $net
+      set best_error $error
+    }
   }
   $gate_clock disconnect
   $gate_clock connect $best
-  utl::info FLW 766 [format "%s on %s, registers %.1f ps behind it, target %.1f ps" $gate_name [$best getName] $behind $target]
+  estimate_parasitics -placement
+  utl::info FLW 766 [format "%s on %s, registers %.1f ps behind it, %.1f ps from the target %.1f ps (was on %s)" \
+    $gate_name [$best getName] $behind $best_error $target [$original getName]]
 }
 
 # clock pins of every instance of a block, taken off their nets for a trunk of their own
