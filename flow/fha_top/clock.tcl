@@ -73,15 +73,20 @@ foreach node $trunk {
 
 # spine against partitions
 # The partition's pins are off the tree, so the tree builder cannot balance
-# the two levels. The partition's registers sit 244 to 269 ps (mean 252)
-# behind its clock pin at the slow corner. The taps come out 25 ps later once
-# routed than this estimate gives, and the spine's own tree 7 ps later, so the
-# spine aims 18 ps past the partition's mean to land level with it. Pad
-# buffers delay whichever side is early. Insertion is compared without the
-# OCV derates, and the repair reads the constraints again.
+# the two levels. The partition's views come with the mean insertion of its
+# registers at the slow corner, read from its routed layout with an ideal
+# clock edge at the pin. The tap's edge is slower, and the taps come out
+# 25 ps later once routed than this estimate gives, the spine's own tree 7 ps
+# later, so the spine aims 30 ps past that mean to land level with the
+# partitions' registers, as measured in flat timing. Pad buffers delay whichever side is early. Insertion is
+# compared without the OCV derates, and the repair reads the constraints
+# again.
 unset_timing_derate
 estimate_parasitics -placement
-set partition_insertion [expr {252 + 18}]
+set file [open $::env(PARTITION_VIEWS)/${::partition_master}_insertion_slow.txt]
+set partition_insertion [expr {[string trim [read $file]] + 30}]
+close $file
+utl::info FLW 774 [format "partition insertion %.1f ps with the routing allowance" $partition_insertion]
 set tap_pins [lmap iterm $partition_clocks {get_pins [[$iterm getInst] getName]/core_clk}]
 set taps [lmap pin $tap_pins {get_property $pin arrival_max_rise}]
 set gap [expr {[mean $taps] + $partition_insertion - [mean [register_arrivals core_clk]]}]

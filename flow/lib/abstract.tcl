@@ -17,6 +17,29 @@ read_spef $::env(FLOW_RESULTS)/6_final.spef
 # the top adds its own source latency
 set_clock_latency -source 0 [all_clocks]
 write_timing_model $out/$::env(DESIGN_NAME)_$corner.lib
+
+# mean core_clk insertion of the registers, for the top's tree
+# The view gives only the earliest and latest clock path, and the top balances
+# its spine against the mean. Derates are off, as the top compares insertion.
+if {$corner == "slow"} {
+  unset_timing_derate
+  set arrivals {}
+  foreach pin [all_registers -clock core_clk -clock_pins] {
+    if {![string match */CLK [get_full_name $pin]]} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival != "" && $arrival != "INF"} {
+      lappend arrivals $arrival
+    }
+  }
+  if {![llength $arrivals]} {
+    error "no core_clk register arrivals in $::env(DESIGN_NAME)"
+  }
+  set file [open $out/$::env(DESIGN_NAME)_insertion_slow.txt w]
+  puts $file [format "%.1f" [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
+  close $file
+}
 if {$corner == "slow"} {
   write_abstract_lef -bloat_occupied_layers $out/$::env(DESIGN_NAME).lef
 }
