@@ -48,9 +48,14 @@ set core_outside [at_mean_arrival core_clk]
 set east_inputs [get_ports {core_rst_n rb_valid rb_write rb_addr* rb_wdata* cs_grant gr_rd gr_slot* gr_rb* gr_clear gr_tab_*}]
 set_input_delay {*}$core_outside -max $half_period $east_inputs
 set_input_delay {*}$core_outside -min 0 $east_inputs
-set east_outputs [get_ports {rb_rvalid rb_rdata* cs_pending cs_valid cs_data* gr_rvalid gr_rdata*}]
+set east_outputs [get_ports {cs_pending cs_valid cs_data* gr_rvalid gr_rdata*}]
 set_output_delay {*}$core_outside -max $half_period $east_outputs
 set_output_delay {*}$core_outside -min 0 $east_outputs
+# The read-back passes the spine's read-back chain and its hold delay before the spine's register, so the top takes
+# 390 ps of the period and the partition 268 ps.
+set readback_outputs [get_ports {rb_rvalid rb_rdata*}]
+set_output_delay {*}$core_outside -max 390 $readback_outputs
+set_output_delay {*}$core_outside -min 0 $readback_outputs
 
 # scan ports in functional mode
 # Chains are stitched after placement and only shift uses them, so in this mode their ports are bounded, not timed.

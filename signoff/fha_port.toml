@@ -45,7 +45,7 @@ input_ns = [0.0, 0.339]
 name = "rb_*"
 modes = ["func"]
 input_ns = [0.0, 0.339]
-output_ns = [0.0, 0.339]
+output_ns = [0.0, 0.390]
 
 [[timing.port]]
 name = "cs_*"
