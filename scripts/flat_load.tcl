@@ -54,9 +54,18 @@ proc load_flat {corners mode} {
 # The top's constraints find each domain by tracing from a clock port, and that trace ends at a partition's
 # boundary, so the Gray pointers and reset handshakes inside a copy would be timed as same-period paths. Each copy's
 # domains are traced from its own clock pins, through closed muxes too, and get the bounds of the partition's own
-# constraints. In functional mode the copy's scan ports are bounded as the partition bounds them.
+# constraints. In functional mode the chain links through a copy's scan ports are bounded below.
 proc partition_exceptions {mode} {
   set crossing_bound 600
+
+  # chain links through the copies
+  # The top bounds each link between a lockup latch and a partition's scan pin, and the partition bounds its own part
+  # from the pin to its flop, each at 600 ps, so the whole link across the boundary is held to the sum.
+  if {$mode eq "func"} {
+    unset_path_exceptions -through [get_pins u_port*/scan_in*]
+    unset_path_exceptions -through [get_pins u_port*/scan_out*]
+  }
+
   set registers {}
   foreach cell [all_registers -cells] {
     dict set registers [get_full_name $cell] 1
@@ -95,7 +104,7 @@ proc partition_exceptions {mode} {
     }
     if {$mode eq "func"} {
       foreach pins [list [get_pins $name/scan_in*] [get_pins $name/scan_out*]] {
-        set_max_delay $crossing_bound -ignore_clock_latency -through $pins
+        set_max_delay [expr {2 * $crossing_bound}] -ignore_clock_latency -through $pins
         set_false_path -hold -through $pins
       }
     }
