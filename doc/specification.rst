@@ -673,7 +673,7 @@ partition.
      - skew
    * - core_clk
      - 650 ps
-     - about 270 ps to the taps and 250 to 280 ps in a partition (slow corner, 483 to 547 ps in all in run r2)
+     - about 270 ps to the taps and 250 to 280 ps in a partition (slow corner, 492 to 527 ps in all in run f1)
      - 120 ps across the hierarchy, 60 ps in a partition
    * - rx_clk<p>
      - 380 ps
@@ -689,9 +689,13 @@ arrival to the pin whatever the insertion. The ``vd_`` registers are
 therefore clocked at the mean arrival, behind their own clock gate, and
 placed beside the east pins. The sign-off holds every port register within
 34 ps of the mean, so an early branch for these registers would not help.
-The partition's timing view gives a shorter clock path (164 ps) than its
-registers see (222 to 240 ps at the slow corner), so the flow balances the
-spine against the registers' real insertion and not against the view.
+The partition's timing view carries the clock path that its registers see
+(218 to 246 ps, mean 226 ps at the slow corner in run f1), because it is
+written from the routed parasitics. The trunk's taps are off the tree builder's net, so
+the flow pads the spine's root until the spine's registers land level with
+the partitions' registers. The partitions hold 92% of all core_clk
+registers, so their mean is also the mean arrival that flat timing counts
+the ``vd_`` budgets from.
 
 The inputs with short delays see the opposite effect at the fast corner. A
 capture register clocked after the mean holds its input only if the input
@@ -702,6 +706,76 @@ its own.
 
 The sixteen Gray pointer buses, a write and a read pointer per port, are each
 bounded to 600 ps of delay with a bit-to-bit skew of at most 100 ps.
+
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every east pin of a partition has a register behind it in the partition and
+a spine register at the partition's height in the top, so each path across
+the boundary has one core_clk period. Less the 20 ps setup uncertainty,
+658 ps are shared between the partition's part (mean arrival to pin, or pin
+to register for an input) and the top's part (the rest of the path to or
+from the spine register). Both levels count from the mean arrival, which is the
+same for both once the spine is level with the partitions. The 5% derate is
+carried by each level's own share, as every figure below is taken with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - partition's part
+     - top's part
+     - partition constraint
+   * - ``rb_rvalid``, ``rb_rdata``
+     - 268 ps
+     - 390 ps
+     - output delay 390 ps
+   * - ``cs_pending``, ``cs_valid``, ``cs_data``
+     - 319 ps
+     - 339 ps
+     - output delay 339 ps
+   * - ``gr_rvalid``, ``gr_rdata``
+     - 319 ps
+     - 339 ps
+     - output delay 339 ps
+   * - ``rb_valid``, ``rb_write``, ``rb_addr``, ``rb_wdata``, ``cs_grant``,
+       ``gr_*`` inputs, ``core_rst_n``
+     - 319 ps
+     - 339 ps
+     - input delay 339 ps
+
+The read-back output passes the spine's read-back chain, which joins the
+other ports' read-back, and the hold delay that the chain needs before the
+spine's register, so the top takes the larger part. The shares follow from
+flat timing of the routed levels at the slow corner (run f1), taken on the
+worst path of each output group:
+
+.. list-table::
+   :header-rows: 1
+
+   * - output group
+     - partition's register to pin
+     - pin to the spine register, with setup
+     - slack
+   * - ``rb_``
+     - 137 ps
+     - 437 ps
+     - +54.2 ps
+   * - ``cs_``
+     - 150 ps
+     - 256 ps
+     - +218.6 ps
+   * - ``gr_``
+     - 137 ps
+     - 255 ps
+     - +232.0 ps
+
+The rest of each period goes to the 20 ps uncertainty and to the capture
+register's clock, which arrives 30 to 34 ps ahead of the launching one once
+reconvergence pessimism is removed. The partition's own timing reads its
+part up to 100 ps longer than flat timing, mainly because its constraints
+load every output with 10 fF beyond the pin's own wire, so its share is set
+above the flat figure.
 
 Power
 -----
