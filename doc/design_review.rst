@@ -208,3 +208,18 @@ Found during implementation
        per-section term, and the burst table was measured again on the real
        descriptor FIFOs.
      - ``cplane_burst``
+   * - Flat timing missed setup by 57.1 ps from the partitions' read-back
+       into the spine and output hold on ``vd_tdata`` by 18.3 ps (fast) and
+       10.7 ps (shift), where the top's own run passed. The partition's
+       views had been written without parasitics, so they gave a clock path
+       of 192 ps against the registers' 252 ps: the top saw every partition
+       output up to 100 ps early and padded the transport paths for hold.
+       The spine also sat 31 ps ahead of the partitions, whose registers set
+       the flat mean arrival that the ``vd_`` budgets count from.
+     - serious
+     - Views written from the routed parasitics, with the partition's mean
+       insertion beside them; spine padded level with the partitions'
+       registers; verdict gate placed where its registers land at the mean;
+       read-back output budget of 390 ps (chapter Specification, section
+       Partition port budgets).
+     - flat timing (``make check-flat``) in both modes, run f1

@@ -119,3 +119,23 @@ means the stage did not produce the figure.
      - 0 (router and deck)
      - \-
      - ``r2_final_route.rst``
+   * - f1
+     - fha_port
+     - GDS, sign-off slack and electrical
+     - +22.0
+     - 0
+     - +12.5
+     - \-
+     - 0 (router)
+     - \-
+     - ``f1_flat_timing.rst``
+   * - f1
+     - fha_top
+     - GDS after ECO, sign-off slack and electrical
+     - +6.7
+     - 0
+     - -6.6 (shift, slow)
+     - \-
+     - 0 (router)
+     - \-
+     - ``f1_flat_timing.rst``

@@ -24,7 +24,7 @@ Outline at RTL freeze).
 | target | specification | measured | run |
 |---|---|---|---|
 | core_clk period, slow corner | 678 ps | setup slack +25.0 ps (fha_port), +9.1 ps (fha_top); hold +11.4 ps and +2.9 ps at the worst mode and corner | r2 |
-| flat timing across the hierarchy | no negative slack | setup -57.1 ps (partition read-back into the spine), output hold -18.3 ps on `vd_tdata` (fast), shift hold -10.7 ps | r2 |
+| flat timing across the hierarchy | no negative slack | setup -4.6 ps (one path inside `u_port2`), shift hold -19.9 ps on the window inputs (slow); the rest met | f1 |
 | core_clk insertion and skew | at most 650 ps; 120 ps across the hierarchy, 60 ps in a partition | 483 to 547 ps, 63.8 ps flat (slow); 25.3 ps in a partition | r2 |
 | rx_clk insertion and skew | at most 380 ps; 60 ps | 208 to 213 ps, 4.8 ps (slow) | r2 |
 | verdict port skew | at most 33.9 ps from the mean arrival | 9.9 ps (slow), 10.8 ps (typical), 11.3 ps (fast) | r2 |
@@ -57,9 +57,9 @@ The partition's whole run passes every check but gate simulation. Open, each wit
   been run on the netlists, and one injected netlist fault of two was caught.
 * The top's equivalence and RTL checks cannot be told about the 32 partition `scan_in` pins that chain
   stitching rewires; `make equiv` stands in.
-* Flat timing across the hierarchy still fails by 57.1 ps of setup on the partitions' register read-back into the
-  spine and by 18.3 ps of output hold on `vd_tdata` at the fast corner, which the top's own run with the
-  partition's views does not see.
+* Flat timing across the hierarchy (run f1) still fails by 4.6 ps of setup on one path inside `u_port2` and by
+  19.9 ps of shift-mode hold on the window inputs at the slow corner. The top's own run misses shift hold by
+  6.6 ps on the same inputs. The read-back setup and `vd_tdata` hold misses of r2 are closed.
 * The top's whole run (r2) passes 25 checks, DRC and LVS included, and is open on the two tool rows above and on
   `levels`, because the partition's run is not a pass.
 * The sign-off command's scan-pin and gate-simulation limits are `tool:` rows, where the own checks named in each
