@@ -25,7 +25,7 @@ Outline at RTL freeze).
 |---|---|---|---|
 | core_clk period, slow corner | 678 ps | setup slack +25.0 ps (fha_port), +9.1 ps (fha_top); hold +11.4 ps and +2.9 ps at the worst mode and corner | r2 |
 | flat timing across the hierarchy | no negative slack | setup -4.6 ps (one path inside `u_port2`), shift hold -19.9 ps on the window inputs (slow); the rest met | f1 |
-| core_clk insertion and skew | at most 650 ps; 120 ps across the hierarchy, 60 ps in a partition | 483 to 547 ps, 63.8 ps flat (slow); 25.3 ps in a partition | r2 |
+| core_clk insertion and skew | at most 650 ps; 120 ps across the hierarchy, 60 ps in a partition | 492 to 527 ps, 35.2 ps flat (slow); 27.9 ps in a partition | f1 |
 | rx_clk insertion and skew | at most 380 ps; 60 ps | 208 to 213 ps, 4.8 ps (slow) | r2 |
 | verdict port skew | at most 33.9 ps from the mean arrival | 9.9 ps (slow), 10.8 ps (typical), 11.3 ps (fast) | r2 |
 | Gray pointer buses (16) | at most 600 ps delay, 100 ps bit-to-bit skew | at most 68.4 ps, 48.0 ps skew (slow) | r2 |
