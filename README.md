@@ -23,7 +23,7 @@ Outline at RTL freeze).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core_clk period, slow corner | 678 ps | setup slack +25.0 ps (fha_port), +9.1 ps (fha_top); hold +11.4 ps and +2.9 ps at the worst mode and corner | r2 |
+| core_clk period, slow corner | 678 ps | setup slack +22.0 ps (fha_port), +6.7 ps (fha_top); hold +12.5 ps (fha_port) and -6.6 ps (fha_top, shift, slow) at the worst mode and corner | f1 |
 | flat timing across the hierarchy | no negative slack | setup -4.6 ps (one path inside `u_port2`), shift hold -19.9 ps on the window inputs (slow); the rest met | f1 |
 | core_clk insertion and skew | at most 650 ps; 120 ps across the hierarchy, 60 ps in a partition | 492 to 527 ps, 35.2 ps flat (slow); 27.9 ps in a partition | f1 |
 | rx_clk insertion and skew | at most 380 ps; 60 ps | 208 to 213 ps, 4.8 ps (slow) | r2 |
