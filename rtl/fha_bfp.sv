@@ -386,8 +386,14 @@ module fha_bfp
     end
   end
 
+  // checks start at the first reset, since gate-level runs begin from random state. The flag is
+  // written only by an assertion's action, which synthesis drops with the assertions.
+  bit reset_seen = 1'b0;
+
+  a_reset_seen: assert property (@(posedge clk) 1'b1) if (rst_n === 1'b0) reset_seen = 1'b1;
+
   // the section length comes from the context, so the chunk marks are only checked
-  a_abort_ends: assert property (@(posedge clk) disable iff (!rst_n) pl_valid && pl_abort |-> pl_end);
-  a_count_range: assert property (@(posedge clk) disable iff (!rst_n) pl_valid |-> pl_count != 4'd0 && pl_count <= 4'd8);
+  a_abort_ends: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) pl_valid && pl_abort |-> pl_end);
+  a_count_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) pl_valid |-> pl_count != 4'd0 && pl_count <= 4'd8);
 
 endmodule

@@ -195,8 +195,14 @@ module fha_cstore
     end
   end
 
+  // checks start at the first reset, since gate-level runs begin from random state. The flag is
+  // written only by an assertion's action, which synthesis drops with the assertions.
+  bit reset_seen = 1'b0;
+
+  a_reset_seen: assert property (@(posedge clk) 1'b1) if (rst_n === 1'b0) reset_seen = 1'b1;
+
   property requeue_spacing;
-    @(posedge clk) disable iff (rst_n !== 1'b1) requeue_valid |-> !hold_valid;
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) requeue_valid |-> !hold_valid;
   endproperty
 
   assert property (requeue_spacing);

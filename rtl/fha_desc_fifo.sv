@@ -46,8 +46,14 @@ module fha_desc_fifo (
   assign read_next = read_pointer + (INDEX_BITS + 1)'(pop);
   assign cancelled = write_next - commit_pointer;
 
+  // checks start at the first reset, since gate-level runs begin from random state. The flag is
+  // written only by an assertion's action, which synthesis drops with the assertions.
+  bit reset_seen = 1'b0;
+
+  a_reset_seen: assert property (@(posedge clk) 1'b1) if (rst_n === 1'b0) reset_seen = 1'b1;
+
   property commit_or_cancel;
-    @(posedge clk) disable iff (rst_n !== 1'b1) !(desc_commit & desc_cancel);
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(desc_commit & desc_cancel);
   endproperty
 
   assert property (commit_or_cancel);

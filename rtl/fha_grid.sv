@@ -127,10 +127,16 @@ module fha_grid
     end
   end
 
+  // checks start at the first reset, since gate-level runs begin from random state. The flag is
+  // written only by an assertion's action, which synthesis drops with the assertions.
+  bit reset_seen = 1'b0;
+
+  a_reset_seen: assert property (@(posedge clk) 1'b1) if (rst_n === 1'b0) reset_seen = 1'b1;
+
   // the sweep reads blocks in ascending order, so the word read in one
   // cycle is never in the bank read in the next
   property wipe_bank_free;
-    @(posedge clk) disable iff (rst_n !== 1'b1) !(wipe_pending & sweep_access & (gr_rb[1:0] == read_bank));
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(wipe_pending & sweep_access & (gr_rb[1:0] == read_bank));
   endproperty
 
   assert property (wipe_bank_free);

@@ -207,7 +207,8 @@ module fha_tb;
   bit garbage;
   int tready_mode;
   bit tready_pulse;
-  bit setup_done;
+  // set here, because gate-level runs fill uninitialised variables before the port processes wait on it
+  bit setup_done = 1'b0;
 
   // register port
   bit reg_abort;
