@@ -119,7 +119,7 @@ module fha_cstore_tb;
       end
       last_arrival = cycle;
     end
-    if (head_pop) begin
+    if (rst_n && head_pop) begin
       int port;
       port = int'(head_data[2:0]);
       received++;

@@ -237,6 +237,16 @@ module fha_sweep_tb;
   int          records_dropped = 0;
   int          clears_seen = 0;
 
+  // Clears and verdict beats are judged from the fifth edge of the first reset on. The design and this
+  // partition model can start from random state, and the partitions' reset is registered on the way.
+  int reset_edges = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n && reset_edges < 4) begin
+      reset_edges <= reset_edges + 1;
+    end
+  end
+
   logic [7:0]       in_rd;
   logic [7:0][1:0]  in_slot;
   logic [7:0][8:0]  in_rb;
@@ -272,7 +282,7 @@ module fha_sweep_tb;
         table_open[p][in_tab_slot[p]] = in_tab_open[p];
         table_tag[p][in_tab_slot[p]] = in_tab_tag[p];
       end
-      if (in_clear[p]) begin
+      if (in_clear[p] && reset_edges == 4) begin
         clears_seen++;
         for (int s = 0; s < 3; s++) begin
           table_open[p][s] = 1'b0;
@@ -461,7 +471,7 @@ module fha_sweep_tb;
   endtask
 
   always @(posedge clk) begin
-    if (vd_tvalid && vd_tready) begin
+    if (reset_edges == 4 && vd_tvalid && vd_tready) begin
       beat_t b;
       beats_seen++;
       if (expected.size() == 0) begin
