@@ -125,15 +125,26 @@ check-router-%:
 	@$(PYTHON) scripts/router_drc.py $* $(call check_results,$*) $(call flow_reports,$*)
 
 # the bench on both final netlists together, from random and all-ones starts
+# Every bench run goes by default, one simulation thread each and GATESIM_JOBS side by side. GATESIM_FAULT
+# (INSTANCE=CELL) builds a copy with one cell swapped, and then some run must fail.
 GATESIM_TOP_NETLIST ?= $(call flow_results,fha_top)/6_final.v
 GATESIM_PORT_NETLIST ?= $(call flow_results,fha_port)/6_final.v
 GATESIM_WORK ?= $(FLOW_ROOT)/build/gatesim/final
 GATESIM_SEEDS ?= 1
 GATESIM_RUNS ?=
+GATESIM_JOBS ?= $(CORES)
 GATESIM_TIMEOUT ?= 1800
 GATESIM_OPTIMIZE ?=
-.PHONY: check-gatesim
+GATESIM_FAULT ?=
+gate_sim = $(PYTHON) scripts/gate_sim.py --top-netlist $(GATESIM_TOP_NETLIST) --port-netlist $(GATESIM_PORT_NETLIST) \
+  --work $(GATESIM_WORK) --seeds '$(GATESIM_SEEDS)' --runs '$(GATESIM_RUNS)' --optimize='$(GATESIM_OPTIMIZE)' \
+  --threads 1 --jobs $(GATESIM_JOBS) --timeout $(GATESIM_TIMEOUT)
+.PHONY: check-gatesim check-gatesim-faults
 check-gatesim:
-	@$(PYTHON) scripts/gate_sim.py --top-netlist $(GATESIM_TOP_NETLIST) --port-netlist $(GATESIM_PORT_NETLIST) \
-	  --work $(GATESIM_WORK) --seeds '$(GATESIM_SEEDS)' --runs '$(GATESIM_RUNS)' --optimize='$(GATESIM_OPTIMIZE)' \
-	  --threads 2 --timeout $(GATESIM_TIMEOUT)
+	@$(gate_sim) --fault '$(GATESIM_FAULT)'
+
+# netlist faults that the bench must catch, named as in the routed netlists of run r2: the output buffer of
+# vd_tdata[9] made an inverter, and the clock-gate enable of descriptor entry 5 in the partition made an OR
+GATESIM_FAULTS = output869=INVx2_ASAP7_75t_R _37967_=OR3x1_ASAP7_75t_R
+check-gatesim-faults:
+	@for fault in $(GATESIM_FAULTS); do $(gate_sim) --fault $$fault || failed=1; done; exit $${failed:-0}

@@ -9,6 +9,7 @@ import subprocess
 import sys
 import threading
 import time
+from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -41,10 +42,12 @@ def arguments():
     parser.add_argument("--port-netlist", required=True)
     parser.add_argument("--work", required=True)
     parser.add_argument("--seeds", default="1", help="comma-separated seeds of the random starts")
-    parser.add_argument("--threads", type=int, default=2)
+    parser.add_argument("--threads", type=int, default=1, help="simulation threads of one run")
+    parser.add_argument("--jobs", type=int, default=1, help="runs side by side, and compile jobs of the build")
     parser.add_argument("--timeout", type=int, default=1800, help="wall seconds allowed to one run")
     parser.add_argument("--optimize", default="", help="C++ optimization flag in place of the simulator's default")
     parser.add_argument("--runs", default="", help="run names to keep, separated by semicolons, default every run")
+    parser.add_argument("--fault", default="", help="INSTANCE=CELL: one netlist cell swapped for another, which some run must catch")
     return parser.parse_args()
 
 
@@ -92,6 +95,31 @@ def check_scan_ties(bench_files):
             fail(f"the bench does not hold {port} at 0 (assignments: {values or 'none'})")
 
 
+# The instance is found in whichever netlist holds it, and only its cell name changes, so the new cell must
+# have the same pins.
+def inject_fault(work, netlists, fault):
+    instance, _, cell = fault.partition("=")
+    if not instance or not cell:
+        fail(f"a fault is INSTANCE=CELL, not {fault}")
+    pattern = re.compile(rf"^(\s*)(\w+)(\s+){re.escape(instance)}(\s*\()", re.MULTILINE)
+    copies = []
+    found = None
+    for index, netlist in enumerate(netlists):
+        text = Path(netlist).read_text()
+        matches = pattern.findall(text)
+        if matches:
+            if found or len(matches) > 1:
+                fail(f"instance {instance} is not unique")
+            found = (netlist, matches[0][1])
+            text = pattern.sub(lambda match: f"{match.group(1)}{cell}{match.group(3)}{instance}{match.group(4)}", text)
+        copy = work / f"faulty_{index}_{Path(netlist).name}"
+        copy.write_text(text)
+        copies.append(str(copy))
+    if not found:
+        fail(f"no instance {instance} in the netlists")
+    return copies, found
+
+
 def digest(paths, command):
     hashed = hashlib.sha256()
     for path in paths:
@@ -100,7 +128,7 @@ def digest(paths, command):
     return hashed.hexdigest()
 
 
-def build(work, design, netlists, threads, optimize):
+def build(work, design, netlists, threads, jobs, optimize):
     bench = design["bench"]
     bench_files = [str(ROOT / name) for name in bench["files"]]
     macros = sorted(str(path) for path in (ROOT / "tb" / "macros").glob("*.sv"))
@@ -120,7 +148,7 @@ def build(work, design, netlists, threads, optimize):
 
     binary = work / "Vgatesim"
     command = ["verilator", "--binary", "--timing", "--timescale", bench.get("timescale", "1ns/1ps"),
-               "-j", str(threads), "--threads", str(threads), "--x-initial", "unique", "--x-assign", "unique",
+               "-j", str(jobs), "--threads", str(threads), "--x-initial", "unique", "--x-assign", "unique",
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "--top-module", bench["top"],
                *(["-CFLAGS", optimize] if optimize else []), "-Mdir", str(work / "obj"), "-o", "../Vgatesim",
                *map(str, models), *macros, *netlists, *bench_files]
@@ -203,9 +231,17 @@ def main():
     global REPORT_FILE
     options = arguments()
     work = Path(options.work)
+    if options.fault:
+        work = work / ("fault_" + re.sub(r"\W+", "_", options.fault).strip("_"))
     (work / "runs").mkdir(parents=True, exist_ok=True)
     REPORT_FILE = work / "gatesim.txt"
     netlists = [str(Path(options.top_netlist).resolve()), str(Path(options.port_netlist).resolve())]
+    for netlist in netlists:
+        if not Path(netlist).is_file():
+            fail(f"no netlist {netlist}")
+    fault = None
+    if options.fault:
+        netlists, fault = inject_fault(work, netlists, options.fault)
 
     design_file = ROOT / "designs" / "fha_top.json"
     if not design_file.is_file():
@@ -219,28 +255,44 @@ def main():
             fail(f"no bench run named {options.runs}")
     starts = [seed for seed in options.seeds.split(",") if seed] + ["ones"]
 
-    build_seconds, physical, reused = build(work, design, netlists, options.threads, options.optimize)
+    build_seconds, physical, reused = build(work, design, netlists, options.threads, options.jobs, options.optimize)
 
     show("Gate-level simulation of the bench on the final netlists")
     show(f"top netlist       {netlists[0]}")
     show(f"partition netlist {netlists[1]}")
+    if fault:
+        show(f"fault             {Path(fault[0]).name}: {options.fault.partition('=')[0]} changed from {fault[1]} "
+             f"to {options.fault.partition('=')[2]}")
     show(f"build             {'reused, inputs unchanged' if reused else f'{build_seconds:.0f} s'}, "
-         f"{options.threads} threads, {len(physical)} physical-only cell types given empty models")
+         f"{options.threads} simulation thread(s) a run, {options.jobs} runs side by side, "
+         f"{len(physical)} physical-only cell types given empty models")
     show(f"{'run':<24} {'start':<8} {'result':<12} {'seconds':>8}")
-    failures = []
-    total = 0.0
-    for name, plusargs in runs:
-        for start in starts:
-            result, seconds = run_one(work, work / "Vgatesim", name, plusargs, start, options.timeout)
+
+    # Runs go side by side, and lines are printed in the order of the run list as they complete.
+    jobs = [(name, plusargs, start) for name, plusargs in runs for start in starts]
+    began = time.monotonic()
+    with ThreadPoolExecutor(max_workers=max(1, options.jobs)) as pool:
+        futures = [pool.submit(run_one, work, work / "Vgatesim", name, plusargs, start, options.timeout)
+                   for name, plusargs, start in jobs]
+        failures = []
+        total = 0.0
+        for (name, plusargs, start), future in zip(jobs, futures):
+            result, seconds = future.result()
             total += seconds
             label = "ones" if start == "ones" else f"seed {start}"
             show(f"{name:<24} {label:<8} {result:<12} {seconds:>8.1f}")
             if result != "pass":
                 failures.append(f"{name} ({label})")
-    show(f"{len(runs) * len(starts)} runs in {total:.0f} s, logs and commands in {work / 'runs'}")
-    if failures:
-        fail(f"{len(failures)} run(s) failed: {', '.join(failures)}")
-    show("PASS gatesim")
+    show(f"{len(jobs)} runs, {total:.0f} s of run time in {time.monotonic() - began:.0f} s, "
+         f"logs and commands in {work / 'runs'}")
+    if fault:
+        if not failures:
+            fail(f"the fault was not caught by any of {len(jobs)} runs")
+        show(f"PASS gatesim fault: caught by {len(failures)} of {len(jobs)} runs: {', '.join(failures)}")
+    else:
+        if failures:
+            fail(f"{len(failures)} run(s) failed: {', '.join(failures)}")
+        show("PASS gatesim")
     REPORT_FILE.write_text("\n".join(REPORT) + "\n")
 
 
