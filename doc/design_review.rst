@@ -208,3 +208,15 @@ Found during implementation
        per-section term, and the burst table was measured again on the real
        descriptor FIFOs.
      - ``cplane_burst``
+   * - Gate simulation stopped at the first clock edge on RTL assertions
+       (``requeue_spacing`` at the partition's level, ``a_count_range`` at
+       the top's). They were disabled only while the domain's synchronized
+       reset was low, and that reset is a register, which reads high from
+       an all-ones or random start before any reset has reached it.
+     - moderate
+     - Each module with assertions keeps a flag with a declared initial
+       value, set by an assertion's action when its reset is seen low, and
+       its assertions wait for it. Synthesis drops both, and the netlists
+       are unchanged.
+     - gate simulation of both levels and the unit benches of the four
+       modules (run g1)

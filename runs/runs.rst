@@ -119,3 +119,13 @@ means the stage did not produce the figure.
      - 0 (router and deck)
      - \-
      - ``r2_final_route.rst``
+   * - g1
+     - both
+     - gate simulation of the layouts of r2
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``g1_gate_simulation.rst``

@@ -49,21 +49,22 @@ self-checking testbench with its twelve runs, constraints by mode, both levels t
 trees, routing, a timing ECO at the top and GDS, the partition's views, whole sign-off runs of both levels, the
 own checks, equivalence of both final netlists with the RTL, and CI through detailed routing.
 
-The partition's whole run passes every check but gate simulation. Open, each with its figure in
+The partition's whole run of r2 passed every check but gate simulation, which now passes on the same layout at
+both levels (run g1). Open, each with its figure in
 `signoff/pending` or in run r2:
 
-* Gate simulation (both levels) stops on RTL assertions at time 0, before any reset has acted; this is listed as
-  a limit of the sign-off command, and `make check-gatesim` stands in. Only the workload run of that check has
-  been run on the netlists, and one injected netlist fault of two was caught.
+* The whole runs have not been repeated since the RTL assertions were made to wait for the first reset, so the
+  top's `levels` still reads the partition's run of r2, which failed on gate simulation. The synthesized
+  netlists did not change, and `make check-gatesim` passes all twelve runs from seed 1 and from all ones on both
+  final netlists together.
 * The top's equivalence and RTL checks cannot be told about the 32 partition `scan_in` pins that chain
   stitching rewires; `make equiv` stands in.
 * Flat timing across the hierarchy still fails by 57.1 ps of setup on the partitions' register read-back into the
   spine and by 18.3 ps of output hold on `vd_tdata` at the fast corner, which the top's own run with the
   partition's views does not see.
 * The top's whole run (r2) passes 25 checks, DRC and LVS included, and is open on the two tool rows above and on
-  `levels`, because the partition's run is not a pass.
-* The sign-off command's scan-pin and gate-simulation limits are `tool:` rows, where the own checks named in each
-  row stand in.
+  `levels`.
+* The sign-off command's scan-pin limit is a pair of `tool:` rows, where the own proof named in each row stands in.
 
 ## Required tools
 
@@ -82,6 +83,8 @@ The test command, which CI runs, is:
 | `make ci` | the test command: sign-off lock, design and bench checks of both levels, model tests, both levels through detailed routing and GDS, the early sign-off run on the placed layouts, the router's DRC count, the sign-off checks of constraints, macros, supplies, open nets and slack on the routed layouts, equivalence of both final netlists with the RTL, and the mutants of both levels |
 | `make route-fha_port`, `make route-fha_top` | one level from synthesis to GDS (the partition with its views) |
 | `make checks` | the own checks: Gray buses, SLVT share, utilization, clock insertion and skew, flat timing, scan shift and four-state reset simulation |
+| `make check-gatesim` | the twelve testbench runs on both levels' final netlists together, from a random start and from all ones |
+| `make check-gatesim-faults` | the same runs on copies of the netlists with one cell changed, each of which some run must catch |
 | `make equiv` | equivalence of both levels' final netlists with the RTL |
 | `make synth` | synthesis of both levels into `build/synth/` |
 | `make place` | floorplan, scan and placement of both levels into `build/flow/` |
