@@ -149,3 +149,13 @@ means the stage did not produce the figure.
      - 0 (router)
      - \-
      - ``f1_flat_timing.rst``
+   * - g1
+     - both
+     - gate simulation of the layouts of r2
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``g1_gate_simulation.rst``
