@@ -71,6 +71,27 @@ foreach node $trunk {
   assign_ndr -ndr clock_trunk -net [[[$node findITerm Y] getNet] getName]
 }
 
+# scan_clk feed to the core_clk multiplexer
+# scan_clk enters at the south edge, 400 um from the multiplexer, and
+# placement's repair strings small buffers along it (520 ps at the slow
+# corner). In shift mode that delay lies on the input ports' reference clock
+# and on their capture clock alike, and no pessimism is removed between the
+# two, so the derates count it twice against the window inputs' hold.
+set core_rows [core_box]
+unset_dont_touch [get_cells u_core_clkmux.u_mux_cell]
+set feed [feed_chain scan_clk [port_input_pin u_core_clkmux.u_mux_cell scan_clk] \
+  {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L} 80.0 [expr {[lindex $core_rows 1] + 2.0}]]
+set feed_nets {}
+foreach node $feed {
+  lappend feed_nets [[[[[ord::get_db_block] findInst $node] findITerm Y] getNet] getName]
+}
+foreach net $feed_nets {
+  assign_ndr -ndr clock_trunk -net $net
+}
+set_dont_touch $feed
+set_dont_touch [get_nets $feed_nets]
+set_dont_touch [get_cells u_core_clkmux.u_mux_cell]
+
 # spine against partitions
 # The partition's pins are off the tree, so the tree builder cannot balance
 # the two levels. The partition's views come with the mean insertion of its
@@ -118,6 +139,7 @@ set_dont_touch [concat [list clktrunk] [lmap node $trunk {$node getName}] [lmap 
 # Their output budget counts from the mean arrival of the core_clk registers,
 # and sign-off holds every port register within 34 ps of that mean.
 move_clock_gate u_vout.u_output_icg.u_icg_cell core_clk [mean [register_arrivals core_clk]]
+
 
 global_connect
 estimate_parasitics -placement

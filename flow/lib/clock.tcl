@@ -305,3 +305,93 @@ proc add_shift_mode {sdc} {
   set_mode func
   utl::info FLW 773 "modes func and shift loaded"
 }
+
+# a clock pin taken off a repeated input net and fed by a chain of its own
+# The chain runs from the port along the core's edge and then straight to the
+# pin, one buffer every step um, and later repairs leave it alone. Buffers of
+# the old feed that drive nothing afterwards are removed.
+proc feed_chain {port iterm masters step edge_y} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port]
+  if {$bterm == "NULL"} {
+    utl::error FLW 790 "no port $port"
+  }
+  set old [$iterm getNet]
+  $iterm disconnect
+  set removed 0
+  set queue [list $old]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {$net == "NULL" || [llength [$net getBTerms]] > 0 || [llength [$net getITerms]] != 1} {
+      continue
+    }
+    set driver [lindex [$net getITerms] 0]
+    set inst [$driver getInst]
+    if {![$driver isOutputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    lappend queue [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+  }
+
+  set box [$bterm getBBox]
+  set pin_x [dbu_to_um [expr {([$box xMin] + [$box xMax]) / 2}]]
+  lassign [lmap value [iterm_center $iterm] {dbu_to_um $value}] sink_x sink_y
+  set points [list [list $pin_x $edge_y] [list $sink_x $edge_y] [list $sink_x $sink_y]]
+  set length [expr {abs($sink_x - $pin_x) + abs($sink_y - $edge_y)}]
+  set stages [expr {max(1, int(ceil($length / $step)))}]
+
+  set name [regsub -all {[^A-Za-z0-9]} [[$iterm getInst] getName] _]
+  set net [$bterm getNet]
+  set nodes {}
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set along [expr {$length * $stage / $stages}]
+    if {$along <= abs($sink_x - $pin_x)} {
+      set x [expr {$pin_x + ($sink_x > $pin_x ? $along : -$along)}]
+      set y $edge_y
+    } else {
+      set x $sink_x
+      set y [expr {$edge_y + ($sink_y > $edge_y ? 1 : -1) * ($along - abs($sink_x - $pin_x))}]
+    }
+    set master [lindex $masters [expr {min($stage, [llength $masters] - 1)}]]
+    set net [clock_buffer ${port}_feed_${name}_$stage $master $x $y $net]
+    lappend nodes ${port}_feed_${name}_$stage
+  }
+  $iterm connect $net
+  utl::info FLW 791 [format "%s feed to %s: %d buffers over %.0f um, %d old buffers removed" \
+    $port [[$iterm getInst] getName] $stages $length $removed]
+  return $nodes
+}
+
+# input pin of an instance whose net comes from a port, through buffers only
+proc port_input_pin {inst_name port} {
+  set inst [[ord::get_db_block] findInst $inst_name]
+  if {$inst == "NULL"} {
+    utl::error FLW 792 "no instance $inst_name"
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set net [$iterm getNet]
+    while {$net != "NULL"} {
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getName] == $port} {
+          return $iterm
+        }
+      }
+      set next "NULL"
+      foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal] && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+          set next [[[$driver getInst] findITerm A] getNet]
+        }
+      }
+      set net $next
+    }
+  }
+  utl::error FLW 793 "no input of $inst_name comes from $port"
+}
+
