@@ -261,7 +261,7 @@ def main():
     show(f"top netlist       {netlists[0]}")
     show(f"partition netlist {netlists[1]}")
     if fault:
-        show(f"fault             {Path(fault[0]).name}: {options.fault.partition('=')[0]} changed from {fault[1]} "
+        show(f"fault             {fault[0]}: {options.fault.partition('=')[0]} changed from {fault[1]} "
              f"to {options.fault.partition('=')[2]}")
     show(f"build             {'reused, inputs unchanged' if reused else f'{build_seconds:.0f} s'}, "
          f"{options.threads} simulation thread(s) a run, {options.jobs} runs side by side, "
