@@ -127,6 +127,9 @@ Runs
    * - ``signoff run --only lock`` and ``--only design`` at both levels
      - pass
      - 1 s each
+   * - ``signoff run --only bench -j 1 --out build/so-bench-fha_top signoff/fha_top.toml``
+     - ``PASS bench 25 of 25 items passed``, bench_cycles 39542 as in r2
+     - 862 s
    * - ``signoff run --only gatesim -j 3 --out build/so-gatesim-fha_port signoff/fha_port.toml``
      - ``PASS gatesim 24 of 24 items passed``, every run from seed1, seed2,
        seed3 and ones
@@ -182,7 +185,21 @@ fails two runs and passes the other ten, the workload run among them:
    FAIL +test=carriers: CHECK FAILED at 16083.855 ns, core cycle 23722: sweep 1e2002 block 114 port 1: verdict 0000, expected 8000
    FAIL +test=cplane_burst: CHECK FAILED at 4128.003 ns, core cycle 6088: sweep 800001 block 5 port 0: verdict 0000, expected 8000
 
-The existing runs catch it, so no test was added.
+On the netlists, ``make check-gatesim GATESIM_FAULT=_37967_=OR3x1_ASAP7_75t_R``
+with the runs ``carriers``, ``cplane_burst`` and ``workload`` from all ones
+(build 1,194 s, runs 368 s) gave the same two failures at the same cycles,
+and the workload run passed again:
+
+.. code-block:: text
+
+   test=workload            ones     pass            367.6
+   test=carriers            ones     FAIL            213.3
+   test=cplane_burst        ones     FAIL             53.3
+   PASS gatesim fault: caught by 2 of 3 runs: test=carriers (ones), test=cplane_burst (ones)
+
+The existing runs catch the fault, so no test was added. It had survived
+only because the workload run alone had been run. The inverted
+``vd_tdata[9]`` buffer was not run again here.
 
 Open
 ----
