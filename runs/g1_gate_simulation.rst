@@ -197,8 +197,8 @@ and the workload run passed again:
    test=cplane_burst        ones     FAIL             53.3
    PASS gatesim fault: caught by 2 of 3 runs: test=carriers (ones), test=cplane_burst (ones)
 
-The existing runs catch the fault, so no test was added. It had survived
-only because the workload run alone had been run. The inverted
+The existing runs catch the fault, so no test was added. It survives the
+workload run alone, which was all that had been run before. The inverted
 ``vd_tdata[9]`` buffer was not run again here.
 
 Open
