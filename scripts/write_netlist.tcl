@@ -10,7 +10,12 @@ foreach lib [[ord::get_db] getLibs] {
     }
   }
 }
-set netlist $checks_dir/$level/$stage.v
-write_verilog -remove_cells $physical $netlist
+# The hand-off views name their own netlists, and the one with supply pins keeps every cell.
+set netlist [expr {[info exists ::env(CHECK_NETLIST)] ? $::env(CHECK_NETLIST) : "$checks_dir/$level/$stage.v"}]
+if {[info exists ::env(CHECK_SUPPLY_PINS)]} {
+  write_verilog -include_pwr_gnd $netlist
+} else {
+  write_verilog -remove_cells $physical $netlist
+}
 say "netlist of $level at $stage: $netlist"
 finish "write_netlist $level $stage"
