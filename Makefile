@@ -34,7 +34,7 @@ CONSTRAINTS := $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl
 stamp = mkdir -p $(dir $(1)) && { sha256sum $(2); echo '$(3)'; } | sha256sum > $(1).new && \
   if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 
-.PHONY: all synth place signoff lint bench ci model views FORCE
+.PHONY: all synth place signoff lint bench ci model views reports FORCE
 .PHONY: $(addprefix checks-,$(LEVELS)) $(addprefix early-,$(LEVELS)) $(addprefix place-,$(LEVELS)) \
   $(addprefix route-,$(LEVELS)) $(addprefix routed-,$(LEVELS)) $(addprefix mutants-,$(LEVELS)) \
   $(addprefix coverage-,$(LEVELS))

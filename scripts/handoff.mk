@@ -1,4 +1,4 @@
-# views for chip integration
+# views and reports for chip integration
 VIEWS_BUILD = $(FLOW_ROOT)/build/views
 REPORTS_BUILD = $(FLOW_ROOT)/build/reports
 VIEW_CORNERS = slow typical fast
@@ -74,3 +74,88 @@ $(VIEWS_BUILD)/fha_top/fha_top.lef: $(TOP_ABSTRACT)/fha_top.lef
 $(VIEWS_BUILD)/fha_top/fha_top_%.lib: $(TOP_ABSTRACT)/fha_top_%.lib
 	mkdir -p $(dir $@)
 	cp $< $@
+
+# reports: layout sessions into the own checks' folder, then a table each
+# A session is redone when the layouts, its scripts or the constraints change. Its verdict does not stop make,
+# because a table then refuses any report that ends without one.
+REPORT_NAMES = timing clocks ir gray occupancy cells
+REPORT_RUN ?= $(error name the run that built the layouts, as REPORT_RUN=NAME)
+REPORT_SIGNOFF ?= $(FLOW_ROOT)/build/signoff
+REPORT_BENCH_RUNS = +test=workload +test=errors
+report_table = $(PYTHON) $(FLOW_ROOT)/scripts/reports.py $(1) --run '$(REPORT_RUN)' --checks $(CHECKS_BUILD) \
+  --signoff $(REPORT_SIGNOFF) --bench $(BENCH_BUILD)
+
+scope_level = $(if $(filter flat,$(1)),fha_top,$(1))
+scope_inputs = $(if $(filter flat,$(1)),$(call routed,fha_port) $(call routed,fha_top),$(call routed,$(1)))
+scope_settings = $(if $(filter flat,$(1)),CHECK_FLAT=1 $(flat_settings))
+session_scripts = $(addprefix scripts/,check_setup.tcl flat_load.tcl $(1)) $(wildcard constraints/*.sdc)
+session_stamp = $(CHECKS_BUILD)/sessions/$(1)
+layouts = $(call scope_inputs,flat)
+
+timing_report = $(CHECKS_BUILD)/$(call scope_level,$(1))/timing$(if $(filter flat,$(1)),_flat)_$(2)_$(3).txt
+timing_sessions = $(foreach scope,fha_port fha_top flat,$(foreach mode,$(VIEW_MODES), \
+  $(foreach corner,$(VIEW_CORNERS),$(call timing_report,$(scope),$(mode),$(corner)))))
+report_sessions = $(timing_sessions) $(addprefix $(CHECKS_BUILD)/sessions/,flat clocks gray cells) session-bench
+.PHONY: session-bench $(addprefix report-,$(REPORT_NAMES)) signoff-ir
+
+define timing_session
+$(call timing_report,$(1),$(2),$(3)): $(call scope_inputs,$(1)) $(call session_scripts,timing_summary.tcl)
+	@$$(call check_session,$(call scope_level,$(1)),timing_summary,timing$(if $(filter flat,$(1)),_flat)_$(2)_$(3), \
+	  CHECK_MODE=$(2) CHECK_CORNER=$(3) $(call scope_settings,$(1)),$$(flow_extra_$(call scope_level,$(1)))) | tail -n 1
+endef
+$(foreach scope,fha_port fha_top flat,$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS), \
+  $(eval $(call timing_session,$(scope),$(mode),$(corner))))))
+
+# the own checks, each behind a stamp
+$(call session_stamp,flat): $(layouts) $(call session_scripts,flat_timing.tcl)
+	@$(MAKE) --no-print-directory check-flat FLAT_TIMER=$(OPENROAD_EXE) | grep '^\(PASS\|FAIL\) ' || true
+	@mkdir -p $(dir $@) && touch $@
+
+$(call session_stamp,clocks): $(layouts) $(call session_scripts,clock_tree.tcl)
+	@$(MAKE) --no-print-directory check-clocks | grep '^\(PASS\|FAIL\) ' || true
+	@mkdir -p $(dir $@) && touch $@
+
+$(call session_stamp,gray): $(layouts) $(call session_scripts,gray_buses.tcl)
+	@$(MAKE) --no-print-directory check-gray FLAT_TIMER=$(OPENROAD_EXE) | grep '^\(PASS\|FAIL\) ' || true
+	@mkdir -p $(dir $@) && touch $@
+
+$(call session_stamp,cells): $(layouts) $(call session_scripts,slvt_share.tcl utilization.tcl)
+	@$(MAKE) --no-print-directory check-slvt check-utilization | grep '^\(PASS\|FAIL\) ' || true
+	@$(call check_session,fha_top,utilization,utilization) | tail -n 1
+	@mkdir -p $(dir $@) && touch $@
+
+# the bench's own build decides whether it is redone
+session-bench:
+	@$(MAKE) --no-print-directory bench BENCH_RUNS='$(REPORT_BENCH_RUNS)' || true
+
+$(addprefix report-,$(REPORT_NAMES)): report-%:
+	@mkdir -p $(REPORTS_BUILD) && rm -f $(REPORTS_BUILD)/$*.txt
+	@$(call report_table,$*) > $(REPORTS_BUILD)/$*.txt.new || { rm -f $(REPORTS_BUILD)/$*.txt.new; exit 1; }
+	@mv $(REPORTS_BUILD)/$*.txt.new $(REPORTS_BUILD)/$*.txt && echo "report $*: $(REPORTS_BUILD)/$*.txt"
+
+# Every table is written even after a failure, so that one call reports all of them.
+reports: $(report_sessions)
+	@failed=""; \
+	for name in $(REPORT_NAMES); do \
+	  $(MAKE) --no-print-directory report-$$name || failed="$$failed $$name"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "reports failed:$$failed"; exit 1; fi
+
+# the sign-off command's own IR figures of both levels, a folder each
+signoff-ir: $(call scope_inputs,flat)
+	@for level in $(handoff_levels); do \
+	  signoff run signoff/$$level.toml --only ir --out build/signoff-ir/$$level -j $(CORES) || exit 1; \
+	done
+
+# generated tables of the integration notes, from the top's final layout and abstract and the reports' sessions
+INTEGRATION_TABLES = clocks ports ir scan
+.PHONY: integration-tables
+integration-tables: $(VIEWS_BUILD)/fha_top/fha_top.lef
+	$(PYTHON) scripts/pin_map.py $(call routed,fha_top) $< --macro fha_top --run '$(REPORT_RUN)' \
+	  > doc/integration_pins.inc.new || { rm -f doc/integration_pins.inc.new; exit 1; }
+	mv doc/integration_pins.inc.new doc/integration_pins.inc
+	@for table in $(INTEGRATION_TABLES); do \
+	  $(PYTHON) scripts/integration_tables.py $$table --run '$(REPORT_RUN)' --checks $(CHECKS_BUILD) \
+	    --signoff $(REPORT_SIGNOFF) > doc/integration_$$table.inc.new || { rm -f doc/integration_$$table.inc.new; exit 1; }; \
+	  mv doc/integration_$$table.inc.new doc/integration_$$table.inc; \
+	done
