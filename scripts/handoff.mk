@@ -141,11 +141,11 @@ reports: $(report_sessions)
 	done; \
 	if [ -n "$$failed" ]; then echo "reports failed:$$failed"; exit 1; fi
 
-# the sign-off command's own IR figures of both levels, a folder each
+# the sign-off command's own IR figures of both levels, where its whole runs go
+# The top's run takes each partition copy's power from the partition's run, so that run includes power.
 signoff-ir: $(call scope_inputs,flat)
-	@for level in $(handoff_levels); do \
-	  signoff run signoff/$$level.toml --only ir --out build/signoff-ir/$$level -j $(CORES) || exit 1; \
-	done
+	signoff run signoff/fha_port.toml --only power,ir --out build/signoff/fha_port -j $(CORES)
+	signoff run signoff/fha_top.toml --only ir --out build/signoff/fha_top -j $(CORES)
 
 # generated tables of the integration notes, from the top's final layout and abstract and the reports' sessions
 INTEGRATION_TABLES = clocks ports ir scan

@@ -296,7 +296,35 @@ def signoff_run(path, level, checks):
         raise ReportError(f"missing input {layout}")
     if hashlib.sha256(layout.read_bytes()).hexdigest() != recorded:
         raise ReportError(f"{path} was run on another layout than {layout}")
+    if level == "fha_top":
+        partition_power(path.parent / "power" / "instances.tsv")
     return report, recorded
+
+
+# The top's run takes each partition copy's power from the partition's own run. Without that run the copies draw
+# nothing, and the top's drop would leave out most of the current.
+def partition_power(path):
+    if not path.is_file():
+        raise ReportError(f"missing input {path}")
+    copies = {}
+    with path.open() as file:
+        header = file.readline().rstrip("\n").split("\t")
+        if header[:2] != ["instance", "cell"] or "total_w" not in header:
+            raise ReportError(f"{path}: unparsed header {header!r}")
+        total = header.index("total_w")
+        for line in file:
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != len(header):
+                raise ReportError(f"{path}: unparsed line {line.strip()!r}")
+            if fields[1] == "fha_port":
+                copies[fields[0]] = float(fields[total])
+    if len(copies) != 8:
+        raise ReportError(f"{path}: {len(copies)} partition copies, expected 8")
+    idle = sorted(name for name, watts in copies.items() if watts <= 0.0)
+    if idle:
+        raise ReportError(f"{path}: no power in {', '.join(idle)}; the top's run needs the partition's own power run "
+                          "under build/signoff/fha_port")
+    return copies
 
 
 def ir_figures(report, path):
@@ -327,6 +355,10 @@ def report_ir(arguments):
                    f"routed DEF sha256 {layout_hash[:12]}")
         for note in report["checks"]["ir"].get("notes", []):
             out.append(f"  note: {note}")
+        if level == "fha_top":
+            copies = partition_power(path.parent / "power" / "instances.tsv")
+            out.append(f"  partition copies: {len(copies)}, {min(copies.values()) * 1e3:.2f} to "
+                       f"{max(copies.values()) * 1e3:.2f} mW each, from the partition's run")
     out.append("")
     out.append(f"{'rail':<6} {'level':<9} {'drop_%':>8} {'drop_mV':>8} {'limit_%':>8} {'worst at':<40} {'result':>7}")
     rails = sorted(set(drops["fha_port"]) | set(drops["fha_top"]))
