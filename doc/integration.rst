@@ -2,101 +2,97 @@ Integration
 ===========
 
 Dado-FHA is delivered as one hard block, ``fha_top``, with its eight port
-partitions and 46 SRAM macros inside. The block is 232 x 696 um on the ASAP7
-PDK, routes on M1 to M7 and carries its power mesh on M8 and M9. This chapter
-gives what the chip needs to place, connect, time and test it.
+partitions (``fha_port``) and 46 SRAM macros inside. The die is 260.118 x
+780.3 um on the ASAP7 PDK (chapter Specification, section Outline at RTL
+freeze). Signals route on M2 to M7 in the top and on M2 to M5 in the
+partitions, and M8 and M9 carry only the top's power mesh. This chapter gives
+what the chip needs to place, connect, time and test the block.
+
+Every figure here names the run that produced it. The tables marked as
+generated are written by ``make integration-tables`` from the final layout
+and from the sessions of ``make reports``, so they are refreshed with each
+new run. The figures below are from run r2.
 
 Hand-off views
 --------------
 
+``make views`` writes the views into ``build/views/<level>/`` from the routed
+databases, and builds those first if they are missing or out of date.
+
 .. list-table::
    :header-rows: 1
 
-   * - view
+   * - file
      - content
      - corners or modes
-   * - GDS
-     - ``fha_top`` with the partitions merged in
+   * - ``<level>.gds``
+     - final layout; the top's holds the partition's layout, placed eight
+       times
      - one
-   * - LEF
-     - abstract of ``fha_top``: outline, pins, blockages on M1 to M7, power
-       straps on M8 and M9
+   * - ``<level>.lef``
+     - abstract: outline, pins, obstructions
      - one
-   * - Liberty
-     - timing model of ``fha_top`` at its ports
-     - slow (SS, 0.63 V, 100 C) and fast (FF, 0.77 V, 25 C)
-   * - netlist
-     - Verilog of ``fha_top`` and ``fha_port``, after routing
+   * - ``<level>_<corner>.lib``
+     - timing model at the ports, written from the routed layout and its
+       extraction, one session a corner, from the final constraints without
+       the driving cell of the inputs
+     - slow, typical, fast
+   * - ``<level>.v``
+     - final netlist without supply pins or physical-only cells
      - one
-   * - SPEF
-     - parasitics of each level
-     - slow and fast
-   * - SDC
-     - constraints of ``fha_top``
+   * - ``<level>.pg.v``
+     - final netlist with supply pins and every cell
+     - one
+   * - ``<level>_<corner>.spef``
+     - parasitics of the routed layout
+     - slow, typical, fast
+   * - ``<level>.func.sdc``, ``<level>.shift.sdc``
+     - constraints of each mode as sign-off reads them, with the built clock
+       tree's references resolved
      - functional and shift
 
-The SRAM macros are the kit's fakeram set. They have LEF and typical-only
-Liberty views and no layout, so the GDS holds no SRAM layout, and every
-timing and power figure that rests on them is an estimate. Partition
-abstracts (LEF and Liberty of ``fha_port`` per corner) are delivered with
-the views above for flat timing at the chip level.
+The partition's LEF and Liberty views in ``build/views/fha_port/`` are the
+abstract that the top was placed, routed and timed against. ASAP7 has one set
+of extraction rules, so the three SPEF files of a level hold the same
+extraction. The corners are SS at 0.63 V and 100 C, TT at 0.7 V and 25 C and
+FF at 0.77 V and 0 C, as the kit's libraries define them.
 
-Ports and budgets
------------------
+The SRAM macros are the kit's fakeram set, with LEF and typical-only Liberty
+views and no layout, so the GDS holds no SRAM layout. See Estimates below.
 
-The ports are described in the chapter Interface. Their side of the outline
-and their delays against the clock that samples or launches them are:
+Pins
+----
 
-.. list-table::
-   :header-rows: 1
+The ports are described in the chapter Interface, section Top-level ports.
+Each group of pins enters on the side where the registers behind it are
+placed. The fronthaul ports of port p lie on the west edge at the height of
+partition p, port 0 at the north. The verdict stream, ``core_clk`` and
+``core_rst_n`` are at mid-height on the east edge, the window and register
+ports at the north and the scan ports at the south.
 
-   * - edge
-     - ports
-     - clock
-     - budget
-   * - west
-     - ``fh<p>_*``, ``rx_clk<p>``, ``rx_rst_n<p>``, p = 0 at the north to 7
-       at the south, each group at its partition's height
-     - rx_clk<p>
-     - input delay 1.0 ns
-   * - east, mid-height
-     - ``vd_tdata``, ``vd_tvalid``, ``vd_tlast``
-     - core_clk
-     - output delay 300 ps
-   * - east, mid-height
-     - ``vd_tready``
-     - core_clk
-     - input delay 300 ps
-   * - east, mid-height
-     - ``core_clk``, ``core_rst_n``
-     - 
-     - 
-   * - north
-     - ``win_strobe``, ``win_symbol``
-     - core_clk
-     - input delay 340 ps
-   * - north
-     - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
-     - cfg_clk
-     - input delay 5 ns
-   * - north
-     - ``reg_ack``, ``reg_rdata``
-     - cfg_clk
-     - output delay 5 ns
-   * - north
-     - ``cfg_clk``, ``cfg_rst_n``
-     - 
-     - 
-   * - south
-     - ``scan_clk``, ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
-     - scan_clk
-     - shift only
+.. include:: integration_pins.inc
 
-Each group enters on the side given, where the registers behind it are
-placed.
+Port budgets
+------------
 
-Clocks and resets
------------------
+Every port budget counts from the mean clock arrival at the block's
+registers, not from its clock pin (chapter Specification, section Clock
+tree). A register outside that is clocked at the block's mean arrival
+therefore sees the whole budget. The budgets below are the delays that the
+block allows outside, and the slack is the block's margin against them over
+the slow, typical and fast corners in functional mode, timed flat with the
+partitions' netlists. The reset ports have no budget. The constraints
+set the same delays, and the sign-off command checks them against the
+specification's limits.
+
+.. include:: integration_ports.inc
+
+In shift mode every port has 3 ns outside on either side of ``scan_clk``.
+In functional mode ``scan_in`` and ``scan_out`` are only bounded to 3 ns,
+with no hold check.
+
+Clocks
+------
 
 .. list-table::
    :header-rows: 1
@@ -120,83 +116,202 @@ Clocks and resets
    * - ``scan_clk``
      - 100 MHz
      - tester
-     - used in shift mode only
+     - shift mode only
 
-The block's insertion budgets start at its clock pins: core_clk at most
-650 ps and rx_clk at most 380 ps at the slow corner. The Liberty view
-carries the resulting latencies to the ports. The setup uncertainty assumed
-for the source is 20 ps on core_clk, 60 ps on rx_clk and 300 ps on cfg_clk
-and scan_clk, and the hold uncertainty 10 ps.
+The uncertainties that the block assumes for each clock are given in the
+chapter Specification, section Clocks and modes. The block's insertion
+limits are 650 ps on core_clk and 380 ps on each rx clock at the slow corner,
+counted from its clock pin. The insertion measured at its registers from the
+final layouts is:
 
-Every reset is active low and may be asserted and released asynchronously.
-The block synchronizes both edges on its own clocks. The minimum length of
-each reset and what it clears are given in the chapter Interface, section
-Resets. The resets may be applied alone or together and in any order. While
-``core_rst_n`` is low, or during the 300-cycle clearing pass after it,
-strobes are ignored, so the timing unit should start its strobes after that.
+.. include:: integration_clocks.inc
+
+To balance the block, the chip's clock tree should treat the mean arrival as
+the block's insertion and clock the registers that exchange data with it
+(the verdict stream, the window ports and the register port) that much after
+the clock reaches the block's pin. The Liberty views are meant to carry the
+same latency from the pin to the port registers, but those of run r2 lack
+the wire delays (see Open items). Each rx clock reaches only its own
+partition and the MAC that launches ``fh<p>_*``, so only that pair needs
+balancing. Every crossing between clocks is synchronized inside the block, so
+no other relation between the clocks is needed.
+
+Resets
+------
+
+The block has one reset per clock domain: ``core_rst_n``, ``rx_rst_n0`` to
+``rx_rst_n7`` and ``cfg_rst_n``. Each is active low, may be asserted and
+released asynchronously, and is synchronized on both edges by the block. The
+minimum length of each reset, what it clears and its effect on the other
+domains are given in the chapter Interface, section Resets. Every clock must
+run while any reset is asserted, because each side of an elastic buffer
+clears its pointer only once it sees the other side in reset.
+
+At power-up all resets may be asserted together and released in any order
+once their minimum lengths have passed with the clocks running. After
+``core_rst_n`` is released the block runs a clearing pass of 300 core_clk
+cycles, during which strobes are ignored, so the timing unit should start its
+strobes after it. The first strobe after a reset resynchronizes the window
+and its sweep gives 0xFFFF verdicts.
 
 Window strobe
 -------------
 
 The timing unit drives ``win_strobe`` for one core_clk cycle per symbol, with
-``win_symbol`` naming the symbol that closes. It must meet these rules:
-
-* Every symbol is strobed in order. A skipped or repeated symbol
-  resynchronizes the window and yields 0xFFFF verdicts for one sweep.
-* Symbol s is strobed at least 600 cycles after the last fronthaul beat of
-  s and the last C-plane section for s on every port.
-* It is strobed at least num_rb + 40 cycles before the first beat of s + 3
-  on any port.
-* Strobes are at least num_rb + 40 cycles apart.
-
-The first strobe after a reset always resynchronizes. Its sweep gives 0xFFFF
-verdicts, and measurement starts with the symbol after it. At num_rb = 273
-the ports may be skewed against each other by two symbol periods less
-619 ns. The derivation is given in the chapter Specification, section Strobe
-contract and skew.
+``win_symbol`` naming the symbol that closes. The rules that it must keep and
+the skew allowed between the ports are given in the chapter Interface,
+section Strobe contract, and derived in the chapter Specification, section
+Strobe contract and skew. A verdict beat of block k is taken 11 + k cycles
+after its strobe while ``vd_tready`` stays high (chapter Interface, section
+Verdict timing).
 
 Power
 -----
 
 The block has one supply, VDD, and ground, VSS, with no power domains or
 switches. The chip grid connects to the M9 straps of the block's mesh under
-VDD and VSS bump pads on a 50 um pitch for each rail. The static IR-drop
-limit of 3% is shared as 0.5% inside a partition and 2.5% in the top. It
-counts from the M9 feed points, and the drop of the chip grid up to those
-points is outside it. The block draws about
-250 mW, of which 73.6 mW are SRAM (both estimates).
+VDD and VSS bump pads on a 50 um pitch for each rail, 75 bumps per rail on
+this die. The bump positions and strap pitches are given in the chapter
+Specification, section Power. Each bump feeds the nine crossings of its
+own net's straps under it, and these 675 feed points per rail are the
+sources that the sign-off command's IR analysis uses (``signoff/fha_top.power.toml``,
+written by ``scripts/power_sources.py``).
+
+The static IR-drop limit of 3% per rail is shared as 0.5% inside a partition,
+from its M5 supply pins, and 2.5% in the top, from the M9 feed points. The
+drop of the chip grid up to the feed points is outside it. The sign-off
+command takes the power at the typical corner and gives the drop as a share
+of its 0.7 V supply:
+
+.. include:: integration_ir.inc
+
+The block drew 431.6 mW in the sign-off command's power analysis of the top
+in run r2, of which the SRAM share rests on typical-only views.
 
 Scan
 ----
 
-Every functional flop is a scan flop. The block has twelve chains, which the
-chip connects to its tester ports or its own chain stitching:
+Every functional flop is a scan flop, and shift is the only test mode. The
+chains, their ports and their clock domains are given in the chapter
+Specification, section Test, and the ports in the chapter Interface, section
+Top-level ports. For shift, ``scan_mode`` and ``scan_en`` are 1 and
+``scan_clk`` runs at up to 100 MHz. In functional mode both must be 0. The
+chain lengths of run r2, from the own scan shift check, are:
+
+.. include:: integration_scan.inc
+
+The top's chains are being rewired so that the partitions' scan ports join
+them in the RTL, and the lengths above will change with that.
+
+Registers
+---------
+
+The register map and the four-phase transfer on the register port are given
+in the chapter Interface, sections Register port and Registers. The
+elastic-buffer occupancy is read in ``PORT_PEAK`` and the words lost to the
+full rule in ``PORT_DROPPED``.
+
+Reports
+-------
+
+``make reports REPORT_RUN=<run>`` writes these tables into ``build/reports/``
+from sessions on the final layouts, and fails on a missing input, a missing
+section or a line that it cannot read. The IR figures are read from the
+sign-off command's runs in ``build/signoff`` (``REPORT_SIGNOFF``), either whole
+runs or those of ``make signoff-ir``, and only for the routed layout whose
+hash they recorded. The top's run must have taken the partitions' power from
+the partition's own run.
 
 .. list-table::
    :header-rows: 1
 
-   * - ``scan_in`` / ``scan_out`` bit
-     - chain
-     - clock in shift
-   * - 0 to 7
-     - rx chain of port 0 to 7
-     - scan_clk
-   * - 8 to 10
-     - core chains through the top and all partitions
-     - scan_clk
-   * - 11
-     - cfg chain
-     - scan_clk
+   * - report
+     - content
+   * - ``timing.txt``
+     - setup and hold at every mode and corner for each level and flat across
+       the hierarchy, worst paths, the flat verdicts of the own check, and the
+       ports' slack against their budgets
+   * - ``clocks.txt``
+     - core_clk and rx_clk insertion and skew across the hierarchy and within
+       a partition
+   * - ``ir.txt``
+     - static drop per rail at each level and their sum
+   * - ``gray.txt``
+     - delay and bit-to-bit skew of the sixteen Gray pointer buses
+   * - ``occupancy.txt``
+     - elastic-buffer peak occupancy and dropped words of the bench's
+       sustained run, with its full-rule test
+   * - ``cells.txt``
+     - SLVT share and utilization of each level
 
-In functional mode ``scan_mode`` and ``scan_en`` must be 0. For shift both
-are 1, and the clock multiplexers at the clock roots of the block select
-``scan_clk``. Shift is the only test mode: the block has no capture mode and
-no compression. Chain segments of different partitions join through lockup
-latches inside the block.
+Estimates
+---------
 
-Sign-off status
----------------
+These figures are estimates and remain so after sign-off:
 
-The block is not yet signed off. The sign-off status of every level, with
-the figures that are still open, is kept in the README. Figures that rest on
-the typical-only SRAM views remain estimates after sign-off.
+* Every timing and power figure that involves an SRAM, because the fakeram
+  views are typical only. The constraints derate their arcs by 10%.
+* The top's own timing and its Liberty views, because they rest on the
+  partition's abstract and not on its netlist. Only the flat reports time the
+  partitions from their netlists.
+* The Liberty views of both levels in run r2, which were written without the
+  routed wires (see Open items).
+* Power, which depends on the bench's workload.
+
+Open items
+----------
+
+The block is not signed off. The items below are open in run r2, each with
+its figure. The sign-off command's own list of open items is
+``signoff/pending``. Timing figures are from the one-corner sessions of
+``make reports`` unless the own flat check is named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure (run r2)
+   * - Flat timing across the hierarchy fails setup on the partitions'
+       register read-back into the spine (``u_regs.rb_rvalid`` to
+       ``chain_rb_rdata``) at the slow corner.
+     - -57.1 ps, 123 core_clk endpoints
+   * - Flat timing fails setup on the core_clk inputs at the slow corner.
+     - ``vd_tready`` -14.2 ps, ``win_strobe`` -12.4 ps, ``win_symbol``
+       -7.7 ps
+   * - Flat timing fails output hold on ``vd_tdata`` at the fast corner, in
+       both modes. The own flat check, which loads both corners in one
+       session, reads -18.3 and -10.7 ps.
+     - -14.5 ps (functional), -17.9 ps (shift)
+   * - In the flat view the mean core_clk arrival, from which the port
+       budgets count, includes the partitions' registers. It lies 30.4 ps
+       later than the mean of the top's own registers, which is of the size
+       of the port misses above. This has not been traced further.
+     - 525.2 against 494.8 ps (slow)
+   * - The sessions of each level find shift-mode hold misses that the
+       sign-off command's runs did not (+2.9 ps at the top, +11.4 ps in the
+       partition). The difference has not been traced.
+     - top -6.5 ps (``win_strobe``, slow, 10 endpoints); partition -1.6 ps
+       (``scan_out[0]``, fast)
+   * - The view script extracts the layout but writes the timing model before
+       the extraction reaches the timer, so the Liberty views of both levels
+       carry no wire delays, and the top's own timing rests on the
+       partition's views. Reading the extraction back as SPEF before the
+       model is written is needed, and the top must then be built again on
+       the corrected partition views.
+     - an SRAM clock pin of the partition at 182.7 ps without wires and
+       257.5 ps with them (slow)
+   * - Gate simulation of both levels stops on RTL assertions at time 0,
+       before any reset has acted. ``make check-gatesim`` stands in and has
+       run only the workload run.
+     - one injected netlist fault of two caught
+   * - The sign-off command cannot be told about the 32 partition
+       ``scan_in`` pins that chain stitching rewires, so the top's
+       equivalence and RTL checks are open. ``make equiv-fha_top`` stands in.
+     - 32 pins
+   * - The top's whole sign-off run waits for the partition's, which is open
+       on gate simulation.
+     - 25 checks pass at the top
+   * - The bench reports only the largest elastic-buffer peak of the eight
+       ports in its sustained run, and ``PORT_PEAK`` is to become the write
+       side's view.
+     - 1 word, 0 dropped

@@ -60,6 +60,9 @@ The partition's whole run passes every check but gate simulation. Open, each wit
 * Flat timing across the hierarchy still fails by 57.1 ps of setup on the partitions' register read-back into the
   spine and by 18.3 ps of output hold on `vd_tdata` at the fast corner, which the top's own run with the
   partition's views does not see.
+* The Liberty views of both levels were written without wire delays, so the top was built against an optimistic
+  partition view. Flat timing in one-corner sessions also misses setup on the core_clk inputs by up to 14.2 ps.
+  Both are described with their figures in the chapter Integration, section Open items.
 * The top's whole run (r2) passes 25 checks, DRC and LVS included, and is open on the two tool rows above and on
   `levels`, because the partition's run is not a pass.
 * The sign-off command's scan-pin and gate-simulation limits are `tool:` rows, where the own checks named in each
@@ -88,6 +91,10 @@ The test command, which CI runs, is:
 | `make bench` | the twelve testbench runs in Verilator |
 | `make model` | the reference model's tests |
 | `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the own scripts |
+| `make views` | the hand-off views of both levels into `build/views/`: GDS, LEF, Liberty and SPEF per corner, netlists with and without supply pins, and the SDC of each mode |
+| `make reports REPORT_RUN=NAME` | timing, clock, IR, Gray bus, occupancy and cell reports of the routed levels into `build/reports/` |
+| `make signoff-ir` | the sign-off command's power and IR checks of the partition and IR check of the top, into `build/signoff/`, where `make reports` reads them |
+| `make integration-tables REPORT_RUN=NAME` | the generated tables of the integration notes, from the final layout and the reports' sessions |
 
 `build/` is expected to be a link to a folder outside the checkout. Every stage is redone when the content of
 its inputs changes.
@@ -99,7 +106,7 @@ its inputs changes.
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | top-level testbench, unit benches, simulation models of the SRAM macros |
 | `model/` | Python reference model and its tests |
-| `doc/` | specification, interface, integration notes, design review (reStructuredText) |
+| `doc/` | specification, interface, integration notes with their generated tables (`integration_*.inc`), design review (reStructuredText) |
 | `constraints/` | SDC by level and mode |
 | `flow/` | layout scripts per level and shared procedures |
 | `scripts/` | own checks |
