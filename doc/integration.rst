@@ -181,9 +181,10 @@ The static IR-drop limit of 3% per rail is shared as 0.5% inside a partition,
 from its M5 supply pins, and 2.5% in the top, from the M9 feed points. The
 drop of the chip grid up to the feed points is outside it. The sign-off
 command takes the power at the typical corner and gives the drop as a share
-of its 0.7 V supply:
-
-.. include:: integration_ir.inc
+of its 0.7 V supply. Its whole runs of r2 read 0.334% in the partition and
+1.32% (VDD) and 1.33% (VSS) in the top. The generated table of these figures
+is open, because a run of the IR check alone at the top counts no power in the
+partition copies, so ``make reports`` refuses it.
 
 The block drew 431.6 mW in the sign-off command's power analysis of the top
 in run r2, of which the SRAM share rests on typical-only views.
