@@ -104,7 +104,7 @@ model:
 	$(PYTHON) -m pytest -q model/tests
 
 # CI steps run side by side, CI_JOBS at a time with CORES threads each, in the order of their
-# dependencies. Every step runs unless a step that it needs has failed, so that one CI run reports all
+# dependencies. Inside a step make runs one job at a time, since the flow's stages follow each other. Every step runs unless a step that it needs has failed, so that one CI run reports all
 # of them, and each step's time goes into build/ci/times.txt.
 CI_JOBS = 4
 CI_STEPS = place-fha_port route-fha_port synth-fha_top place-fha_top route-fha_top \
@@ -126,7 +126,7 @@ ci:
 
 $(addprefix ci-,$(CI_STEPS)): ci-%:
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory $*; status=$$?; \
+	$(MAKE) --no-print-directory -j1 $*; status=$$?; \
 	echo "$* $$(( $$(date +%s) - start )) s, exit $$status" >> build/ci/times.txt; \
 	[ $$status -eq 0 ] && touch build/ci/$*.ok
 
