@@ -257,3 +257,17 @@ Found during implementation
        are unchanged.
      - gate simulation of both levels and the unit benches of the four
        modules (run g1)
+   * - The top's own run missed shift hold by 6.6 ps on ``win_strobe`` and
+       ``win_symbol`` into ``u_sweep.symbol_q`` once the spine was level with
+       the partitions (run f1). Placement's repair had strung ten small
+       buffers along the 400 um from the ``scan_clk`` pin to the core_clk
+       multiplexer (520 ps at the slow corner). That delay lay on both the
+       input ports' reference clock and their capture clock, and the
+       derates counted it twice.
+     - moderate
+     - ``scan_clk`` reaches the multiplexer through five large buffers of
+       its own, placed before the tree and kept from repair. Flat timing
+       still misses shift hold at the slow corner on five window-input
+       ends, where its reference register is a partition register at the
+       mean arrival and the window registers sit 118 ps after it.
+     - sign-off ``slack`` of the top and flat timing in shift mode, run r3
