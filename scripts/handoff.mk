@@ -96,7 +96,7 @@ timing_report = $(CHECKS_BUILD)/$(call scope_level,$(1))/timing$(if $(filter fla
 timing_sessions = $(foreach scope,fha_port fha_top flat,$(foreach mode,$(VIEW_MODES), \
   $(foreach corner,$(VIEW_CORNERS),$(call timing_report,$(scope),$(mode),$(corner)))))
 report_sessions = $(timing_sessions) $(addprefix $(CHECKS_BUILD)/sessions/,flat clocks gray cells) session-bench
-.PHONY: session-bench $(addprefix report-,$(REPORT_NAMES)) signoff-ir
+.PHONY: session-bench $(addprefix report-,$(REPORT_NAMES))
 
 define timing_session
 $(call timing_report,$(1),$(2),$(3)): $(call scope_inputs,$(1)) $(call session_scripts,timing_summary.tcl)
@@ -140,12 +140,6 @@ reports: $(report_sessions)
 	  $(MAKE) --no-print-directory report-$$name || failed="$$failed $$name"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "reports failed:$$failed"; exit 1; fi
-
-# the sign-off command's own IR figures of both levels, where its whole runs go
-# The top's run takes each partition copy's power from the partition's run, so that run includes power.
-signoff-ir: $(call scope_inputs,flat)
-	signoff run signoff/fha_port.toml --only power,ir --out build/signoff/fha_port -j $(CORES)
-	signoff run signoff/fha_top.toml --only ir --out build/signoff/fha_top -j $(CORES)
 
 # generated tables of the integration notes, from the top's final layout and abstract and the reports' sessions
 INTEGRATION_TABLES = clocks ports ir scan
