@@ -458,19 +458,26 @@ def report_occupancy(arguments):
                            errors_path)[1])
     out = [f"Elastic-buffer occupancy, RTL bench (sustained run +test=workload, full rule in +test=errors)", ""]
     out.append("The workload run reads PORT_PEAK and PORT_DROPPED of every port, asserts each peak within 1 and 48 "
-               "words, and prints the largest peak and the sum of the dropped words.")
+               "words, and prints each port's figures, the largest peak and the sum of the dropped words.")
     out.append("")
     out.append(f"{'port':>4} {'peak_words':>12} {'dropped_words':>14}")
-    # Counts are never negative, so a sum of 0 gives every port's, and a largest peak of 1 with each port at least 1
-    # gives every port's peak.
+    ports = {}
+    for line in workload:
+        if line.startswith("port ") and " sustained: " in line:
+            match = re.fullmatch(r"port (\d+) sustained: PORT_PEAK (\d+) words, PORT_DROPPED (\d+) words", line)
+            if not match:
+                raise ReportError(f"{workload_path}: unparsed line {line!r}")
+            ports[int(match[1])] = (int(match[2]), int(match[3]))
+    if sorted(ports) != list(range(8)):
+        raise ReportError(f"{workload_path}: per-port lines for ports {sorted(ports)}, expected 0 to 7")
     for port in range(8):
-        peak_text = str(peak) if peak == 1 else f"1 to {peak}"
-        dropped_text = "0" if dropped == 0 else f"0 to {dropped}"
-        out.append(f"{port:>4} {peak_text:>12} {dropped_text:>14}")
+        out.append(f"{port:>4} {ports[port][0]:>12} {ports[port][1]:>14}")
+    if max(value[0] for value in ports.values()) != peak or sum(value[1] for value in ports.values()) != dropped:
+        raise ReportError(f"{workload_path}: per-port lines disagree with the figures")
     out.append(f"workload run: {workload[-1]}, largest peak {peak} words, {dropped} words dropped in all")
     out.append(f"full-rule test: port 3 peaks at {full} words after one-bit sections at line rate "
-               f"(the test asks for 49 to 64), {errors[-1]}")
-    result = "pass" if peak <= 48 and dropped == 0 and 48 < full <= 64 else "FAIL"
+               f"(the test asks for exactly 63, the full rule's limit), {errors[-1]}")
+    result = "pass" if peak <= 48 and dropped == 0 and full == 63 else "FAIL"
     out.append(f"result: {result}")
     return out
 

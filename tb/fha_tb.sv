@@ -1940,7 +1940,9 @@ module fha_tb;
       if (int'(value) > peak) begin
         peak = int'(value);
       end
+      $write("port %0d sustained: PORT_PEAK %0d words", p, value);
       reg_read_word(port_address(p, PORT_DROPPED), value);
+      $display(", PORT_DROPPED %0d words", value);
       dropped += value;
     end
     $display("FIGURE eb_peak_words %0d", peak);
