@@ -11,7 +11,7 @@ what the chip needs to place, connect, time and test the block.
 Every figure here names the run that produced it. The tables marked as
 generated are written by ``make integration-tables`` from the final layout
 and from the sessions of ``make reports``, so they are refreshed with each
-new run. The figures below are from run r2.
+new run. The figures below are from run r3.
 
 Hand-off views
 --------------
@@ -129,9 +129,9 @@ final layouts is:
 To balance the block, the chip's clock tree should treat the mean arrival as
 the block's insertion and clock the registers that exchange data with it
 (the verdict stream, the window ports and the register port) that much after
-the clock reaches the block's pin. The Liberty views are meant to carry the
-same latency from the pin to the port registers, but those of run r2 lack
-the wire delays (see Open items). Each rx clock reaches only its own
+the clock reaches the block's pin. The Liberty views carry the same
+latency from the pin to the port registers, timed on the routed parasitics.
+Each rx clock reaches only its own
 partition and the MAC that launches ``fh<p>_*``, so only that pair needs
 balancing. Every crossing between clocks is synchronized inside the block, so
 no other relation between the clocks is needed.
@@ -181,13 +181,15 @@ The static IR-drop limit of 3% per rail is shared as 0.5% inside a partition,
 from its M5 supply pins, and 2.5% in the top, from the M9 feed points. The
 drop of the chip grid up to the feed points is outside it. The sign-off
 command takes the power at the typical corner and gives the drop as a share
-of its 0.7 V supply. Its whole runs of r2 read 0.334% in the partition and
-1.32% (VDD) and 1.33% (VSS) in the top. The generated table of these figures
-is open, because a run of the IR check alone at the top counts no power in the
-partition copies, so ``make reports`` refuses it.
+of its 0.7 V supply. Its whole runs of r3 read 0.334% in the partition and
+1.31% on the worse rail of the top, 1.64% together against 3%. These are
+open as a generated table: the top's instance table gives the partition
+copies no power (its own cells sum to 43.2 mW of the run's 426.8 mW), so it
+is not shown that the top's drop includes the partitions' current, and
+``make reports`` refuses the IR table.
 
-The block drew 431.6 mW in the sign-off command's power analysis of the top
-in run r2, of which the SRAM share rests on typical-only views.
+The block drew 426.8 mW in the sign-off command's power analysis of the top
+in run r3, of which the SRAM share rests on typical-only views.
 
 Scan
 ----
@@ -197,20 +199,19 @@ chains, their ports and their clock domains are given in the chapter
 Specification, section Test, and the ports in the chapter Interface, section
 Top-level ports. For shift, ``scan_mode`` and ``scan_en`` are 1 and
 ``scan_clk`` runs at up to 100 MHz. In functional mode both must be 0. The
-chain lengths of run r2, from the own scan shift check, are:
+chains run through the partitions' segments as the top's RTL wires them, and
+their lengths in run r3, from the own scan shift check, are:
 
 .. include:: integration_scan.inc
-
-The top's chains are being rewired so that the partitions' scan ports join
-them in the RTL, and the lengths above will change with that.
 
 Registers
 ---------
 
 The register map and the four-phase transfer on the register port are given
 in the chapter Interface, sections Register port and Registers. The
-elastic-buffer occupancy is read in ``PORT_PEAK`` and the words lost to the
-full rule in ``PORT_DROPPED``.
+elastic-buffer occupancy is read in ``PORT_PEAK``, as the write side sees it
+(the words that the full rule judges), and the words lost to the full rule in
+``PORT_DROPPED``.
 
 Reports
 -------
@@ -218,10 +219,9 @@ Reports
 ``make reports REPORT_RUN=<run>`` writes these tables into ``build/reports/``
 from sessions on the final layouts, and fails on a missing input, a missing
 section or a line that it cannot read. The IR figures are read from the
-sign-off command's runs in ``build/signoff`` (``REPORT_SIGNOFF``), either whole
-runs or those of ``make signoff-ir``, and only for the routed layout whose
-hash they recorded. The top's run must have taken the partitions' power from
-the partition's own run.
+sign-off command's whole runs in ``build/signoff`` (``REPORT_SIGNOFF``), and
+only for the routed layout whose hash they recorded. The top's run must have
+taken the partitions' power from the partition's own whole run.
 
 .. list-table::
    :header-rows: 1
@@ -255,64 +255,43 @@ These figures are estimates and remain so after sign-off:
 * The top's own timing and its Liberty views, because they rest on the
   partition's abstract and not on its netlist. Only the flat reports time the
   partitions from their netlists.
-* The Liberty views of both levels in run r2, which were written without the
-  routed wires (see Open items).
 * Power, which depends on the bench's workload.
 
 Open items
 ----------
 
-The block is not signed off. The items below are open in run r2, each with
+The block is not signed off. The items below are open in run r3, each with
 its figure. The sign-off command's own list of open items is
-``signoff/pending``. Timing figures are from the one-corner sessions of
-``make reports`` unless the own flat check is named.
+``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - figure (run r2)
-   * - Flat timing across the hierarchy fails setup on the partitions'
-       register read-back into the spine (``u_regs.rb_rvalid`` to
-       ``chain_rb_rdata``) at the slow corner.
-     - -57.1 ps, 123 core_clk endpoints
-   * - Flat timing fails setup on the core_clk inputs at the slow corner.
-     - ``vd_tready`` -14.2 ps, ``win_strobe`` -12.4 ps, ``win_symbol``
-       -7.7 ps
-   * - Flat timing fails output hold on ``vd_tdata`` at the fast corner, in
-       both modes. The own flat check, which loads both corners in one
-       session, reads -18.3 and -10.7 ps.
-     - -14.5 ps (functional), -17.9 ps (shift)
-   * - In the flat view the mean core_clk arrival, from which the port
-       budgets count, includes the partitions' registers. It lies 30.4 ps
-       later than the mean of the top's own registers, which is of the size
-       of the port misses above. This has not been traced further.
-     - 525.2 against 494.8 ps (slow)
-   * - The sessions of each level find shift-mode hold misses that the
-       sign-off command's runs did not (+2.9 ps at the top, +11.4 ps in the
-       partition). The difference has not been traced.
-     - top -6.5 ps (``win_strobe``, slow, 10 endpoints); partition -1.6 ps
-       (``scan_out[0]``, fast)
-   * - The view script extracts the layout but writes the timing model before
-       the extraction reaches the timer, so the Liberty views of both levels
-       carry no wire delays, and the top's own timing rests on the
-       partition's views. Reading the extraction back as SPEF before the
-       model is written is needed, and the top must then be built again on
-       the corrected partition views.
-     - an SRAM clock pin of the partition at 182.7 ps without wires and
-       257.5 ps with them (slow)
-   * - Gate simulation of both levels stops on RTL assertions at time 0,
-       before any reset has acted. ``make check-gatesim`` stands in and has
-       run only the workload run.
-     - one injected netlist fault of two caught
-   * - The sign-off command cannot be told about the 32 partition
-       ``scan_in`` pins that chain stitching rewires, so the top's
-       equivalence and RTL checks are open. ``make equiv-fha_top`` stands in.
-     - 32 pins
-   * - The top's whole sign-off run waits for the partition's, which is open
-       on gate simulation.
-     - 25 checks pass at the top
-   * - The bench reports only the largest elastic-buffer peak of the eight
-       ports in its sustained run, and ``PORT_PEAK`` is to become the write
-       side's view.
-     - 1 word, 0 dropped
+     - figure (run r3)
+   * - Flat timing across the hierarchy misses shift-mode hold on the
+       window inputs (``win_symbol[17]`` and ``win_symbol[21]`` into
+       ``u_sweep.symbol_q``). The flat view takes a partition register at
+       the mean arrival as the inputs' reference, and the window registers
+       are clocked 118 ps after it. The top's own run passes these ends.
+     - -12.6 ps at the slow corner (2 ends) and -0.7 ps at the fast corner
+       (1 end), own flat check; -9.7 ps in the one-corner flat session of
+       ``make reports``
+   * - The one-corner sessions of ``make reports`` find a shift-mode output
+       hold miss on the partition's ``scan_out[0]`` that the sign-off
+       command's whole run of the partition, which passes, does not. The
+       difference has not been traced.
+     - -4.1 ps (fast), -4.6 ps (typical)
+   * - The top's verdict port skew exceeds its limit at the slow corner, so
+       the top's whole run fails its ``clocks`` check. The verdict gate's
+       branch is chosen for the mean arrival of its registers, not their
+       spread.
+     - 34.5 ps against 33.9 ps (``u_vout.vd_tdata[50]``), 9 of 171 port
+       registers over
+   * - ``make reports`` refuses the IR table, because the top's whole run
+       gives the partition copies no power in its instance table
+       (``power/instances.tsv``), so it is not shown that the top's drop
+       includes the partitions' current. The cause has not been traced, and
+       the IR figures above are the runs' own.
+     - 0.334% partition, 1.31% top; 43.2 mW of 426.8 mW in the top's
+       instance table

@@ -10,8 +10,10 @@ from reports import ReportError
 SCAN_PATTERNS = [
     ("title", r"Scan shift, (?P<level>\w+), netlist .+"),
     ("pattern", r"pattern .+ cycles of scan_en = scan_mode = 1"),
-    ("header", r"chain +length +inverted +seen_after +seen_as +result"),
-    ("row", r" *(?P<chain>\d+) +(?P<length>\d+) +(?P<inverted>yes|no) +(?P<seen>\d+) +(?P<seen_as>\w+) +(?P<result>pass|FAIL)"),
+    ("header", r"chain +length +own_flops +latches +segments +inverted +seen_after +seen_as +result"),
+    ("row", r" *(?P<chain>\d+) +(?P<length>\d+) +(?P<own>\d+) +(?P<latches>\d+) +(?P<segments>\d+) +(?P<inverted>yes|no)"
+            r" +(?P<seen>\d+) +(?P<seen_as>\w+) +(?P<result>pass|FAIL)"),
+    ("passes", r"chain \d+ passes .+"),
     ("note", r"a chain passes when .+"),
 ]
 
@@ -110,9 +112,11 @@ def scan(arguments):
     parsed, _ = reports.read_check(path, SCAN_PATTERNS)
     rows = []
     for match in reports.section(parsed, "row", path, 12):
-        rows.append([match["chain"], match["length"], "yes" if match["inverted"] == "yes" else "no", match["result"]])
+        rows.append([match["chain"], match["length"], match["own"], match["latches"], match["segments"],
+                     "yes" if match["inverted"] == "yes" else "no", match["result"]])
     lines = header("the own scan shift check", arguments.run)
-    lines += table(["``scan_in`` / ``scan_out`` bit", "flops", "inverted", "shift check"], rows)
+    lines += table(["``scan_in`` / ``scan_out`` bit", "flops", "the top's own flops", "lockup latches",
+                    "partition segments", "inverted", "shift check"], rows)
     return lines
 
 
