@@ -159,3 +159,23 @@ means the stage did not produce the figure.
      - \-
      - \-
      - ``g1_gate_simulation.rst``
+   * - r3
+     - fha_port
+     - GDS, whole sign-off (SIGNOFF PASS)
+     - +21.7
+     - 0
+     - +9.3 (shift, fast)
+     - \-
+     - 0 (router and deck)
+     - 6,993
+     - ``r3_closure.rst``
+   * - r3
+     - fha_top
+     - GDS after ECO, whole sign-off (27 pass, clocks fails)
+     - +0.9
+     - 0
+     - +3.8 (worst mode and corner)
+     - \-
+     - 0 (router and deck)
+     - 5,657
+     - ``r3_closure.rst``

@@ -9,75 +9,81 @@ expected-allocation map and, at each window-close strobe, sweeps one resource bl
 and streams eight 16-bit verdicts on a 128-bit AXI4-Stream. It is built on the ASAP7 PDK with a 1.47456 GHz core
 clock and 46 SRAM macros.
 
-<img src="runs/pictures/fha_top_routed_r2.png" alt="fha_top routed, run r2" height="360">
+<img src="runs/pictures/fha_top_routed_r3.png" alt="fha_top routed, run r3" height="360">
 
-The picture is the routed top of run r2: the eight partitions in one column on the west, `u_port0` at the north,
+The picture is the routed top of run r3: the eight partitions in one column on the west, `u_port0` at the north,
 and the spine with the top's SRAMs at mid-height on the east.
 
-**The design is not signed off.** Both levels are routed to GDS and have had a whole sign-off run; the items that
-still fail are listed in `signoff/pending` and below. The RTL is frozen, and the outline that follows from it is a
-die of 260.118 x 780.3 um (202,970.1 um2) with partitions of 187.92 x 83.97 um (chapter Specification, section
-Outline at RTL freeze).
+**The design is not signed off.** The partition's whole sign-off run of r3 gives SIGNOFF PASS (28 checks). The top's whole run passes 27 checks, DRC, LVS, gate simulation and equivalence included, and fails `clocks` by 0.6 ps of verdict port skew (34.5 ps against 33.9 ps) and `levels`, which passes once its pending row, made obsolete by the partition's pass, is removed (`signoff run --only levels`). Flat timing across the hierarchy, one of the project's own checks,
+still misses shift-mode hold on two window-input ends, so release 1.0 is made with that item open.
 
 ## Targets and measured results
 
-| target | specification | measured | run |
-|---|---|---|---|
-| core_clk period, slow corner | 678 ps | setup slack +22.0 ps (fha_port), +6.7 ps (fha_top); hold +12.5 ps (fha_port) and -6.6 ps (fha_top, shift, slow) at the worst mode and corner | f1 |
-| flat timing across the hierarchy | no negative slack | setup -4.6 ps (one path inside `u_port2`), shift hold -19.9 ps on the window inputs (slow); the rest met | f1 |
-| core_clk insertion and skew | at most 650 ps; 120 ps across the hierarchy, 60 ps in a partition | 492 to 527 ps, 35.2 ps flat (slow); 27.9 ps in a partition | f1 |
-| rx_clk insertion and skew | at most 380 ps; 60 ps | 208 to 213 ps, 4.8 ps (slow) | r2 |
-| verdict port skew | at most 33.9 ps from the mean arrival | 9.9 ps (slow), 10.8 ps (typical), 11.3 ps (fast) | r2 |
-| Gray pointer buses (16) | at most 600 ps delay, 100 ps bit-to-bit skew | at most 68.4 ps, 48.0 ps skew (slow) | r2 |
-| elastic-buffer peak occupancy, sustained run | at most 48 of 64 words | 1 word | r2 |
-| words dropped, sustained run | 0 | 0 | r2 |
-| verdict latency of block k | at most 13 + k cycles | 11 + k, the same for every block | r2 |
-| SLVT share | at most 35% of cells | 8.23% (fha_port), 7.15% (fha_top), 8.13% chip | r2 |
-| static IR drop | 3% per rail (0.5% partition, 2.5% top) | 0.334% (fha_port), 1.32% VDD and 1.33% VSS (fha_top, at the 75 bumps of each rail) | r2 |
-| partition starting utilization | 62% | 61.91% from the netlist, 62.62% at the floorplan, 68.30% routed | r2 |
-| router and deck DRC | none | 0 and 0 at both levels | r2 |
-| coverage | 90% of lines and branches | 98.0% and 96.9% (fha_port), 98.4% and 97.3% (fha_top) | r2 |
-| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30 and 18 of 20 (fha_port), 30 of 30 and 19 of 20 (fha_top) | r2 |
-| cells | about 310,000 | 8 x 36,220 + 19,449 = 309,209 synthesized with HYPOTHESES = 8 | r2 |
+Every figure is from run r3, on layouts built from commit 2eb60b2 (later commits change only documents and run
+records), and from the whole sign-off runs of that run unless an own check is named.
 
-Runs are described in `runs/runs.rst`. The sizing parameter `HYPOTHESES` is 8 (run s1).
+| target | specification | measured | source |
+|---|---|---|---|
+| core_clk period, slow corner | 678 ps | setup slack +21.7 ps (fha_port), +0.9 ps (fha_top); hold +9.3 ps and +3.8 ps at the worst mode and corner | sign-off `slack` |
+| flat timing across the hierarchy | no negative slack | func: met at both corners (worst setup +1.6 ps); shift: hold -12.6 ps at the slow corner (2 ends) and -0.7 ps at the fast corner (1 end), window inputs into `u_sweep.symbol_q` | `make check-flat` |
+| core_clk insertion and skew | at most 650 ps; 120 ps across the hierarchy, 60 ps in a partition | 505.7 to 566.2 ps, 60.5 ps flat (slow); 20.8 ps in a partition | `make check-clocks` |
+| rx_clk insertion and skew | at most 380 ps; 60 ps | 188.3 to 194.6 ps, 6.0 ps (slow) | `make check-clocks` |
+| verdict port skew | at most 33.9 ps from the mean arrival | 34.5 ps at the slow corner, 9 of 171 port registers over the limit (miss) | sign-off `clocks` |
+| Gray pointer buses (16) | at most 600 ps delay, 100 ps bit-to-bit skew | at most 61.1 ps, 28.0 ps skew (slow) | `make check-gray` |
+| elastic-buffer peak occupancy, sustained run | at most 48 of 64 words, as the write side sees it | 3 words | bench `workload` |
+| words dropped, sustained run | 0 | 0 | bench `workload` |
+| verdict latency of block k | at most 13 + k cycles | 11 + k, the same for every block | bench |
+| SLVT share | at most 35% of cells | 6.69% (fha_port), 8.17% (fha_top), 6.85% chip | `make check-slvt` |
+| static IR drop | 3% per rail (0.5% partition, 2.5% top) | 0.334% (fha_port), 1.31% (fha_top, worst rail, at the 75 bumps of each rail) | sign-off `ir` |
+| partition starting utilization | 62% | 62.66% at the floorplan, 68.13% routed | `make check-utilization` |
+| router and deck DRC | none | 0 and 0 (fha_port), 0 and 0 (fha_top) | sign-off `routing`, `drc` |
+| coverage | 90% of lines and branches | 98.0% and 97.0% (fha_port), 98.4% and 97.4% (fha_top) | sign-off `coverage` |
+| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30 and 19 of 20 (fha_port), 30 of 30 and 18 of 20 (fha_top) | sign-off `mutants` |
+| die area | at most 15,780 um2 (fha_port), 202,971 um2 (fha_top) | 15,779.6 um2 (187.92 x 83.97 um), 202,970.1 um2 (260.118 x 780.3 um) | sign-off `goals` |
+| cells | about 310,000 | 8 x 35,960 + 19,508 = 307,188 synthesized with HYPOTHESES = 8 | sign-off `size` |
+| CI | under 180 minutes | `make ci` 36 min from a clean clone | run r3 |
+
+Runs are described in `runs/runs.rst`, run r3 in `runs/r3_closure.rst`. The sizing parameter `HYPOTHESES` is 8
+(run s1).
 
 ## Status
 
-Closed: the specification and interface (`doc/`), the reference model (`model/`), the frozen RTL, the
-self-checking testbench with its twelve runs, constraints by mode, both levels through synthesis, scan, clock
-trees, routing, a timing ECO at the top and GDS, the partition's views, whole sign-off runs of both levels, the
-own checks, equivalence of both final netlists with the RTL, and CI through detailed routing.
+Closed: the specification and interface (`doc/`), the reference model (`model/`), the RTL, the self-checking
+testbench with its twelve runs, constraints by mode, both levels through synthesis, scan, clock trees, routing,
+the top's timing ECO and GDS, the partition's views, the own checks, equivalence of both final netlists with the
+RTL, gate simulation of both levels, the hand-off views and reports, and CI through detailed routing.
 
-The partition's whole run of r2 passed every check but gate simulation, which now passes on the same layout at
-both levels (run g1). Open, each with its figure in
-`signoff/pending` or in run r2:
+The partition is signed off: its whole run of r3 gives SIGNOFF PASS. The top's whole run of r3 passes every check but `clocks`, and `levels` passes on the partition's run. Gate simulation passes at both levels from every start, the top's equivalence and RTL checks pass with the partitions' scan ports wired in the RTL, and `signoff/pending` holds only the port skew row below.
 
-* Gate simulation (both levels) stops on RTL assertions at time 0, before any reset has acted; this is listed as
-  a limit of the sign-off command, and `make check-gatesim` stands in. Only the workload run of that check has
-  been run on the netlists, and one injected netlist fault of two was caught.
-* The top's RTL now wires the partitions' scan ports into its chains (run c1), and its equivalence and RTL
-  checks pass on the rebuilt top, while every scan path meets hold.
-* Flat timing across the hierarchy (run f1) still fails by 4.6 ps of setup on one path inside `u_port2` and by
-  19.9 ps of shift-mode hold on the window inputs at the slow corner. The top's own run misses shift hold by
-  6.6 ps on the same inputs. The read-back setup and `vd_tdata` hold misses of r2 are closed.
-* The top's whole run (r2) passes 25 checks, DRC and LVS included, and was open on gate simulation, on the
-  partitions' scan pins, which run c1 has since closed, and on `levels`, because the partition's run is not a pass.
-* The whole runs have not been repeated since the RTL assertions were made to wait for the first reset, so the
-  top's `levels` still reads the partition's run of r2, which failed on gate simulation. The synthesized
-  netlists did not change, and `make check-gatesim` passes all twelve runs from seed 1 and from all ones on both
-  final netlists together.
-* The top's equivalence and RTL checks cannot be told about the 32 partition `scan_in` pins that chain
-  stitching rewires; `make equiv` stands in.
-* Flat timing across the hierarchy still fails by 57.1 ps of setup on the partitions' register read-back into the
-  spine and by 18.3 ps of output hold on `vd_tdata` at the fast corner, which the top's own run with the
-  partition's views does not see.
-* The Liberty views of both levels were written without wire delays, so the top was built against an optimistic
-  partition view. Flat timing in one-corner sessions also misses setup on the core_clk inputs by up to 14.2 ps.
-  Both are described with their figures in the chapter Integration, section Open items.
-* The top's whole run (r2) passes 25 checks, DRC and LVS included, and is open on the two tool rows above and on
-  `levels`.
-* The sign-off command's scan-pin limit is a pair of `tool:` rows, where the own proof named in each row stands in.
+Open:
+
+* Flat timing across the hierarchy misses shift-mode hold at the slow corner by 12.6 ps (2 ends,
+  `win_symbol[17]` and `win_symbol[21]` into `u_sweep.symbol_q`) and by 0.7 ps at the fast corner (1 end). The
+  flat view takes a partition register at the mean arrival as the input delay's reference, while the window
+  registers are clocked 118 ps after it. Three attempts and their figures are in `runs/r3_closure.rst`; the
+  top's own run passes these ends.
+* The top's verdict port skew is 34.5 ps at the slow corner against 33.9 ps (`u_vout.vd_tdata[50]`, 9 of 171
+  port registers over), so its whole run says SIGNOFF FAIL on `clocks`. The verdict gate's branch is chosen for
+  the mean arrival of its registers, not their spread; the row is in `signoff/pending`.
+* The one-corner sessions of `make reports` find a shift-mode output hold miss of 4.6 ps on the partition's
+  `scan_out[0]` that the partition's whole run, which passes, does not. The difference has not been traced.
+* `make reports` refuses its IR table: the top's whole run gives the partition copies no power in its instance
+  table (its own cells sum to 43.2 mW of 426.8 mW), so it is not shown that the top's 1.31% includes the
+  partitions' current. The cause has not been traced.
+* Two control mutants survive at the top (`u_port1.u_eb.peak_acknowledge` inverted, and a stuck condition in
+  `fha_corr_hyp`), and one in the partition (a counter's reset); they were not given new tests (see run r3).
+* The own gate-level check (`make check-gatesim`) was last run on the layouts of r2; the sign-off command's gate
+  simulation passed on those of r3.
+
+## Release 1.0
+
+Release 1.0 is the commit that adds this section, whose layouts are those built from commit 2eb60b2. Its figures come from run r3: `make route-fha_port route-fha_top`, then the
+whole sign-off run of each level (`signoff run signoff/LEVEL.toml --record`, the partition's first) and
+`make checks`, which is what `make signoff` runs. `signoff run --release` was not run, because the top is not signed off and flat timing is open; the release is made with the items above open.
+
+The hand-off views and reports are built from a clean checkout by `make views` (into `build/views/`) and
+`make reports REPORT_RUN=r3` (into `build/reports/`), after `make route-fha_port route-fha_top`; `make reports`
+reads the whole sign-off runs in `build/signoff/`. Chip integration is described in the chapter Integration.
 
 ## Required tools
 
@@ -93,7 +99,7 @@ The test command, which CI runs, is:
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off lock, design and bench checks of both levels, model tests, both levels through detailed routing and GDS, the early sign-off run on the placed layouts, the router's DRC count, the sign-off checks of constraints, macros, supplies, open nets and slack on the routed layouts, equivalence of both final netlists with the RTL, and the mutants of both levels |
+| `make ci` | the test command: sign-off lock, design and bench checks of both levels, model tests, both levels through detailed routing and GDS, the early sign-off run on the placed layouts, the router's DRC count, the sign-off checks of constraints, macros, supplies, open nets and slack on the routed layouts, equivalence of both final netlists with the RTL, and the mutants of both levels; four steps at a time (`CI_JOBS`), each step's time in `build/ci/times.txt` |
 | `make route-fha_port`, `make route-fha_top` | one level from synthesis to GDS (the partition with its views) |
 | `make checks` | the own checks: Gray buses, SLVT share, utilization, clock insertion and skew, flat timing, scan shift and four-state reset simulation |
 | `make check-gatesim` | the twelve testbench runs on both levels' final netlists together, from a random start and from all ones |
@@ -106,7 +112,6 @@ The test command, which CI runs, is:
 | `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the own scripts |
 | `make views` | the hand-off views of both levels into `build/views/`: GDS, LEF, Liberty and SPEF per corner, netlists with and without supply pins, and the SDC of each mode |
 | `make reports REPORT_RUN=NAME` | timing, clock, IR, Gray bus, occupancy and cell reports of the routed levels into `build/reports/` |
-| `make signoff-ir` | the sign-off command's power and IR checks of the partition and IR check of the top, into `build/signoff/`, where `make reports` reads them |
 | `make integration-tables REPORT_RUN=NAME` | the generated tables of the integration notes, from the final layout and the reports' sessions |
 
 `build/` is expected to be a link to a folder outside the checkout. Every stage is redone when the content of
