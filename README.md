@@ -19,8 +19,9 @@ still misses shift-mode hold on two window-input ends, so release 1.0 is made wi
 
 ## Targets and measured results
 
-Every figure is from run r3, on layouts built from commit 2eb60b2 (later commits change only documents and run
-records), and from the whole sign-off runs of that run unless an own check is named.
+Every figure is from run r3, on layouts built from commit 2eb60b2 (later commits change no input of the layouts),
+and from the whole sign-off runs of that run unless an own check is named. A clean clone of commit 2eb60b2
+rebuilt both levels with the same setup and hold slack in CI.
 
 | target | specification | measured | source |
 |---|---|---|---|
