@@ -169,11 +169,15 @@ flat shift session at the slow corner. The bench now prints each port's
 every port), and the twelve bench runs pass with it; the whole runs above
 used the bench before that line was added.
 
+The own gate-level check, ``make check-gatesim GATESIM_JOBS=8``, ran the
+twelve bench runs from seed 1 and from all ones on both final netlists of r3
+together: 24 of 24 pass (977 s to build, 827 s for the runs).
+
 Not run on these layouts
 ------------------------
 
-* The own gate-level check (``make check-gatesim``) and its fault runs were
-  last run on the layouts of r2 (run g1).
+* The own gate-level check's fault runs (``make check-gatesim-faults``),
+  whose cell names belong to the netlists of r2 (run g1).
 * ``signoff run --release``, since neither the top nor flat timing is closed.
 * The surviving control mutants above got no new test. The inverted
   acknowledge makes the write side answer every cycle, so the peak is taken

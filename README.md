@@ -52,7 +52,9 @@ Runs are described in `runs/runs.rst`, run r3 in `runs/r3_closure.rst`. The sizi
 Closed: the specification and interface (`doc/`), the reference model (`model/`), the RTL, the self-checking
 testbench with its twelve runs, constraints by mode, both levels through synthesis, scan, clock trees, routing,
 the top's timing ECO and GDS, the partition's views, the own checks, equivalence of both final netlists with the
-RTL, gate simulation of both levels, the hand-off views and reports, and CI through detailed routing.
+RTL, gate simulation of both levels (the sign-off command's, and `make check-gatesim` with all twelve runs from
+seed 1 and from all ones on both final netlists of r3), the hand-off views and reports, and CI through
+detailed routing.
 
 The partition is signed off: its whole run of r3 gives SIGNOFF PASS. The top's whole run of r3 passes every check but `clocks`, and `levels` passes on the partition's run. Gate simulation passes at both levels from every start, the top's equivalence and RTL checks pass with the partitions' scan ports wired in the RTL, and `signoff/pending` holds only the port skew row below.
 
@@ -73,8 +75,6 @@ Open:
   partitions' current. The cause has not been traced.
 * Two control mutants survive at the top (`u_port1.u_eb.peak_acknowledge` inverted, and a stuck condition in
   `fha_corr_hyp`), and one in the partition (a counter's reset); they were not given new tests (see run r3).
-* The own gate-level check (`make check-gatesim`) was last run on the layouts of r2; the sign-off command's gate
-  simulation passed on those of r3.
 
 ## Release 1.0
 
