@@ -80,11 +80,12 @@ Open:
 
 Release 1.0 is the commit that adds this section, whose layouts are those built from commit 2eb60b2. Its figures come from run r3: `make route-fha_port route-fha_top`, then the
 whole sign-off run of each level (`signoff run signoff/LEVEL.toml --record`, the partition's first) and
-`make checks`, which is what `make signoff` runs. `signoff run --release` was not run, because the top is not signed off and flat timing is open; the release is made with the items above open.
+`make checks`, the steps that `make signoff` runs, here with `--record`. `signoff run --release` was not run, because the top is not signed off and flat timing is open; the release is made with the items above open.
 
 The hand-off views and reports are built from a clean checkout by `make views` (into `build/views/`) and
 `make reports REPORT_RUN=r3` (into `build/reports/`), after `make route-fha_port route-fha_top`; `make reports`
-reads the whole sign-off runs in `build/signoff/`. Chip integration is described in the chapter Integration.
+reads the whole sign-off runs in `build/signoff/` and, at present, fails on its IR table (see Open). Chip
+integration is described in the chapter Integration.
 
 ## Required tools
 
