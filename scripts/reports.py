@@ -297,33 +297,50 @@ def signoff_run(path, level, checks):
     if hashlib.sha256(layout.read_bytes()).hexdigest() != recorded:
         raise ReportError(f"{path} was run on another layout than {layout}")
     if level == "fha_top":
-        partition_power(path.parent / "power" / "instances.tsv")
+        partition_power(path.parent / "ir")
     return report, recorded
 
 
 # The top's run takes each partition copy's power from the partition's own run. Without that run the copies draw
-# nothing, and the top's drop would leave out most of the current.
-def partition_power(path):
-    if not path.is_file():
-        raise ReportError(f"missing input {path}")
+# nothing, and the top's drop would leave out most of the current. The power table (power/instances.tsv) lists the
+# copies at zero, since it counts cells of the top alone, so the copies' power is read from the solver script of each
+# rail (ir/RAIL.tcl), whose watts list is the power that the IR solve applies to each instance.
+WATTS_LINE = re.compile(r'set ::so::watts \[list (.*)\]\s*$')
+WATTS_PAIR = re.compile(r'"([^"]+)" "([^"]+)"')
+
+
+def partition_power(ir_dir):
+    ir_dir = pathlib.Path(ir_dir)
+    scripts = sorted(ir_dir.glob("*.tcl"))
+    if not scripts:
+        raise ReportError(f"missing input {ir_dir}/*.tcl: the ir check's solver scripts")
     copies = {}
-    with path.open() as file:
-        header = file.readline().rstrip("\n").split("\t")
-        if header[:2] != ["instance", "cell"] or "total_w" not in header:
-            raise ReportError(f"{path}: unparsed header {header!r}")
-        total = header.index("total_w")
-        for line in file:
-            fields = line.rstrip("\n").split("\t")
-            if len(fields) != len(header):
-                raise ReportError(f"{path}: unparsed line {line.strip()!r}")
-            if fields[1] == "fha_port":
-                copies[fields[0]] = float(fields[total])
-    if len(copies) != 8:
-        raise ReportError(f"{path}: {len(copies)} partition copies, expected 8")
-    idle = sorted(name for name, watts in copies.items() if watts <= 0.0)
-    if idle:
-        raise ReportError(f"{path}: no power in {', '.join(idle)}; the top's run needs the partition's own power run "
-                          "under build/signoff/fha_port")
+    for script in scripts:
+        found = None
+        with script.open() as file:
+            for line in file:
+                match = WATTS_LINE.match(line)
+                if match:
+                    found = match[1]
+                    break
+        if found is None:
+            raise ReportError(f"{script}: no watts list")
+        rail = {}
+        for name, value in WATTS_PAIR.findall(found):
+            if re.fullmatch(r"u_port\d", name):
+                try:
+                    rail[name] = float(value)
+                except ValueError:
+                    raise ReportError(f"{script}: unparsed power {value!r} of {name}")
+        if len(rail) != 8:
+            raise ReportError(f"{script}: {len(rail)} partition copies in the watts list, expected 8")
+        idle = sorted(name for name, watts in rail.items() if watts <= 0.0)
+        if idle:
+            raise ReportError(f"{script}: no power in {', '.join(idle)}; the top's run needs the partition's own "
+                              "power run under build/signoff/fha_port")
+        if copies and copies != rail:
+            raise ReportError(f"{script}: partition copies' power differs from the other rail's")
+        copies = rail
     return copies
 
 
@@ -356,9 +373,9 @@ def report_ir(arguments):
         for note in report["checks"]["ir"].get("notes", []):
             out.append(f"  note: {note}")
         if level == "fha_top":
-            copies = partition_power(path.parent / "power" / "instances.tsv")
+            copies = partition_power(path.parent / "ir")
             out.append(f"  partition copies: {len(copies)}, {min(copies.values()) * 1e3:.2f} to "
-                       f"{max(copies.values()) * 1e3:.2f} mW each, from the partition's run")
+                       f"{max(copies.values()) * 1e3:.2f} mW each in the solver's power list, from the partition's run")
     out.append("")
     out.append(f"{'rail':<6} {'level':<9} {'drop_%':>8} {'drop_mV':>8} {'limit_%':>8} {'worst at':<40} {'result':>7}")
     rails = sorted(set(drops["fha_port"]) | set(drops["fha_top"]))
