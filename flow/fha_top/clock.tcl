@@ -97,15 +97,16 @@ set_dont_touch [get_cells u_core_clkmux.u_mux_cell]
 # the two levels. The partition's views come with the mean insertion of its
 # registers at the slow corner, read from its routed layout with an ideal
 # clock edge at the pin. The tap's edge is slower, and the taps come out
-# 25 ps later once routed than this estimate gives, the spine's own tree 7 ps
-# later, so the spine aims 30 ps past that mean to land level with the
-# partitions' registers, as measured in flat timing. Pad buffers delay whichever side is early. Insertion is
+# later once routed than this estimate gives, so the spine aims past that
+# mean. With 30 ps, flat timing of run r3 put the spine's registers 10.3 ps
+# after the partitions' (mean 528.8 against 518.5 ps at the slow corner), so
+# the aim is 20 ps. Pad buffers delay whichever side is early. Insertion is
 # compared without the OCV derates, and the repair reads the constraints
 # again.
 unset_timing_derate
 estimate_parasitics -placement
 set file [open $::env(PARTITION_VIEWS)/${::partition_master}_insertion_slow.txt]
-set partition_insertion [expr {[string trim [read $file]] + 30}]
+set partition_insertion [expr {[string trim [read $file]] + 20}]
 close $file
 utl::info FLW 774 [format "partition insertion %.1f ps with the routing allowance" $partition_insertion]
 set tap_pins [lmap iterm $partition_clocks {get_pins [[$iterm getInst] getName]/core_clk}]
@@ -138,7 +139,10 @@ set_dont_touch [concat [list clktrunk] [lmap node $trunk {$node getName}] [lmap 
 # verdict registers at the mean arrival
 # Their output budget counts from the mean arrival of the core_clk registers,
 # and sign-off holds every port register within 34 ps of that mean.
-move_clock_gate u_vout.u_output_icg.u_icg_cell core_clk [mean [register_arrivals core_clk]]
+set gate_pads [move_clock_gate u_vout.u_output_icg.u_icg_cell core_clk [mean [register_arrivals core_clk]]]
+if {[llength $gate_pads]} {
+  set_dont_touch [get_cells $gate_pads]
+}
 
 
 global_connect

@@ -43,6 +43,7 @@ export PLACE_DENSITY = 0.60
 # clock tree, then timing repair against the port budgets of the built tree
 export FLOW_SDC = $(FLOW_ROOT)/constraints/fha_top.func.sdc
 export SHIFT_SDC = $(FLOW_ROOT)/constraints/fha_top.shift.sdc
+export SHIFT_WINDOW_HOLD_MARGIN = 25
 export PRE_CTS_TCL = $(FLOW_ROOT)/flow/fha_top/clock.tcl
 export CTS_ARGS = -keep_tree
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -14,6 +14,9 @@ set_mode func
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 add_shift_mode $::env(SHIFT_SDC)
+if {[info exists ::env(SHIFT_WINDOW_HOLD_MARGIN)]} {
+  window_hold_margin $::env(SHIFT_WINDOW_HOLD_MARGIN)
+}
 
 proc extract_routed {name} {
   define_process_corner -ext_model_index 0 X
@@ -255,6 +258,41 @@ utl::info FLW 783 "$delay_count delay cells placed"
 if {[dict size [hold_misses 0]] > 0} {
   repair_timing -hold -hold_margin $hold_margin -setup_margin [expr {$setup_margin + $setup_guard}] \
     -skip_cell_moves -verbose
+}
+
+# repeaters where a far pin's slew nears the limit
+# Setup repair can leave a small driver on a long net. In run r4 one such net
+# reached 350 ps at its far pin, against the 320 ps limit at the slow corner.
+# A repeater midway drives the pins over the threshold.
+set slew_threshold 290
+set far_pins [dict create]
+foreach pin [get_pins -hierarchical -filter "direction == input"] {
+  set slew [get_property $pin slew_max]
+  if {$slew == "" || $slew == "INF" || $slew < $slew_threshold} {
+    continue
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net == "" || [[$block findNet [get_full_name $net]] getSigType] == "CLOCK"} {
+    continue
+  }
+  dict lappend far_pins [get_full_name $net] [get_full_name $pin]
+}
+dict for {net_name pin_names} $far_pins {
+  set driver_center {}
+  foreach iterm [[$block findNet $net_name] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver_center [lrange [$iterm getAvgXY] 1 2]
+    }
+  }
+  set load_center [pin_center $block [lindex $pin_names 0]]
+  if {$driver_center == {} || $load_center == {}} {
+    continue
+  }
+  set x [expr {([lindex $driver_center 0] + [lindex $load_center 0]) / 2.0 / [$block getDbUnitsPerMicron]}]
+  set y [expr {([lindex $driver_center 1] + [lindex $load_center 1]) / 2.0 / [$block getDbUnitsPerMicron]}]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_pins $pin_names] -location [list $x $y] \
+    -buffer_name eco_slew -net_name eco_slew_net
+  utl::info FLW 779 [format "repeater at (%.1f, %.1f) um on %s for %s" $x $y $net_name [join $pin_names]]
 }
 
 # legalize new and resized cells only

@@ -182,13 +182,52 @@ proc gated_register_mean {gate} {
   return [mean $arrivals]
 }
 
+# nets of the ungated buffer tree that a clock net belongs to
+# The walk goes back through buffers to the net that a non-buffer drives (the
+# root multiplexer), then forward through buffers only, so that no net behind
+# a clock gate is counted.
+proc buffer_tree_nets {net} {
+  while 1 {
+    set next "NULL"
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal] && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        set next [[[$driver getInst] findITerm A] getNet]
+      }
+    }
+    if {$next == "NULL"} {
+      break
+    }
+    set net $next
+  }
+  set nets {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set output [[$iterm getInst] findITerm Y]
+        if {[$output getNet] != "NULL"} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  return $nets
+}
+
 # a clock gate moved to the tree branch that clocks its registers at the target
 # The tree builder balances a gated branch only coarsely, and the registers
 # behind the verdict gate are port registers, held near the mean arrival.
 # A branch far from the gate adds a long wire, so the nearest candidates by
-# arrival are tried in turn and the one whose registers land nearest the
-# target is kept.
-proc move_clock_gate {gate_name clock target {tries 8}} {
+# arrival are tried in turn. A branch that leaves the registers early is
+# preferred, since pad buffers ahead of the gate's clock pin then bring them
+# to the target; no branch can make late registers earlier. Run r3 kept the
+# branch nearest the target, which left the registers 30.7 ps late here and
+# 34.5 ps from the mean once routed. Only branches of the ungated tree that
+# the gate hangs on are candidates. Returns the pad buffers.
+proc move_clock_gate {gate_name clock target {tries 16}} {
   set gate [[ord::get_db_block] findInst $gate_name]
   if {$gate == "NULL"} {
     utl::error FLW 764 "no clock gate $gate_name"
@@ -197,46 +236,94 @@ proc move_clock_gate {gate_name clock target {tries 8}} {
   set gate_pin [get_pins [$gate getName]/CLK]
   set behind [expr {[gated_register_mean $gate] - [get_property $gate_pin arrival_max_rise]}]
   set wanted [expr {$target - $behind}]
+  set original [$gate_clock getNet]
   set candidates {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match clkbuf_* [$inst getName]] || [string match clkbuf_memory_* [$inst getName]]} {
+  foreach net [buffer_tree_nets $original] {
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver == "NULL" || ![string match clkbuf_* [$driver getName]] || [string match clkbuf_memory_* [$driver getName]]} {
       continue
     }
-    set output [$inst findITerm Y]
-    if {$output == "NULL" || [$output getNet] == "NULL"} {
-      continue
-    }
-    set pin [get_pins -quiet [$inst getName]/Y]
+    set pin [get_pins -quiet [$driver getName]/Y]
     if {$pin == "" || [get_property $pin arrival_max_rise] == "INF"} {
       continue
     }
     if {[lsearch -exact [get_name [get_property $pin clocks]] $clock] < 0} {
       continue
     }
-    lappend candidates [list [expr {abs([get_property $pin arrival_max_rise] - $wanted)}] [$output getNet]]
+    lappend candidates [list [get_property $pin arrival_max_rise] $net]
   }
   if {[llength $candidates] == 0} {
     utl::error FLW 765 "no branch of $clock near $wanted ps for $gate_name"
   }
-  set original [$gate_clock getNet]
-  set best "NULL"
-  set best_error 0
-  foreach candidate [lrange [lsort -real -index 0 $candidates] 0 [expr {$tries - 1}]] {
+  # signed errors, registers' mean less the target
+  set tried {}
+  # half of the tries on the branches just ahead of the wanted arrival, half just after it
+  set ahead [lsort -real -decreasing -index 0 [lmap item $candidates {
+    if {[lindex $item 0] > $wanted} continue
+    set item
+  }]]
+  set after [lsort -real -index 0 [lmap item $candidates {
+    if {[lindex $item 0] <= $wanted} continue
+    set item
+  }]]
+  set half [expr {$tries / 2}]
+  foreach candidate [concat [lrange $ahead 0 $half-1] [lrange $after 0 $half-1]] {
     set net [lindex $candidate 1]
     $gate_clock disconnect
     $gate_clock connect $net
     estimate_parasitics -placement
-    set error [expr {abs([gated_register_mean $gate] - $target)}]
-    if {$best == "NULL" || $error < $best_error} {
-      set best $net
-      set best_error $error
+    lappend tried [list [expr {[gated_register_mean $gate] - $target}] $net]
+  }
+  set early {}
+  foreach item $tried {
+    if {[lindex $item 0] <= 2.0} {
+      lappend early $item
     }
   }
+  if {[llength $early]} {
+    set best [lindex [lsort -real -decreasing -index 0 $early] 0]
+  } else {
+    set best [lindex [lsort -real -index 0 [lmap item $tried {list [expr {abs([lindex $item 0])}] [lindex $item 1]}]] 0]
+  }
+  set net [lindex $best 1]
   $gate_clock disconnect
-  $gate_clock connect $best
+  $gate_clock connect $net
   estimate_parasitics -placement
-  utl::info FLW 766 [format "%s on %s, registers %.1f ps behind it, %.1f ps from the target %.1f ps (was on %s)" \
-    $gate_name [$best getName] $behind $best_error $target [$original getName]]
+  set error [expr {[gated_register_mean $gate] - $target}]
+  utl::info FLW 766 [format "%s on %s, registers %.1f ps behind it, %+.1f ps from the target %.1f ps (was on %s)" \
+    $gate_name [$net getName] $behind $error $target [$original getName]]
+
+  # pad buffers beside the gate while its registers are early
+  # A pad that leaves the registers further from the target than before is
+  # taken out again.
+  set location [lmap value [iterm_center $gate_clock] {dbu_to_um $value}]
+  set pads {}
+  while {$error < 0 && [llength $pads] < 10} {
+    set pad [get_full_name [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins [list $gate_pin] \
+      -location $location -buffer_name clkpad_gate -net_name clknet_pad_gate]]
+    estimate_parasitics -placement
+    set padded [expr {[gated_register_mean $gate] - $target}]
+    if {abs($padded) >= abs($error)} {
+      set inst [[ord::get_db_block] findInst $pad]
+      set feed [[$inst findITerm A] getNet]
+      set padded_net [[$inst findITerm Y] getNet]
+      $gate_clock disconnect
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $padded_net
+      $gate_clock connect $feed
+      estimate_parasitics -placement
+      break
+    }
+    lappend pads $pad
+    set error $padded
+  }
+  utl::info FLW 775 [format "%s: %d pad buffers, registers %+.1f ps from the target" $gate_name [llength $pads] $error]
+  return $pads
 }
 
 # clock pins of every instance of a block, taken off their nets for a trunk of their own
@@ -304,6 +391,17 @@ proc add_shift_mode {sdc} {
   set_propagated_clock [all_clocks]
   set_mode func
   utl::info FLW 773 "modes func and shift loaded"
+}
+
+# shift hold at the window inputs, with room for flat timing
+# Across the hierarchy the inputs count from a partition's register, and the
+# window inputs' shift hold came out 18.4 ps worse there than in the top's own
+# timing (run r3). Repairs see those inputs that much earlier.
+proc window_hold_margin {margin} {
+  set_mode shift
+  set_input_delay {*}[at_mean_arrival scan_clk] -min [expr {-$margin}] [get_ports win_*]
+  set_mode func
+  utl::info FLW 776 "window inputs timed $margin ps early for shift hold"
 }
 
 # a clock pin taken off a repeated input net and fed by a chain of its own

@@ -31,6 +31,10 @@ if {$shift_mode} {
   estimate_parasitics -placement
 }
 
+if {$shift_mode && [info exists ::env(SHIFT_WINDOW_HOLD_MARGIN)]} {
+  window_hold_margin $::env(SHIFT_WINDOW_HOLD_MARGIN)
+}
+
 repair_timing_helper
 
 # port buffers that the repair took out
