@@ -266,8 +266,58 @@ Found during implementation
        derates counted it twice.
      - moderate
      - ``scan_clk`` reaches the multiplexer through five large buffers of
-       its own, placed before the tree and kept from repair. Flat timing
-       still misses shift hold at the slow corner on five window-input
-       ends, where its reference register is a partition register at the
-       mean arrival and the window registers sit 118 ps after it.
+       its own, placed before the tree and kept from repair.
      - sign-off ``slack`` of the top and flat timing in shift mode, run r3
+   * - The verdict registers lay up to 34.5 ps from the mean core_clk
+       arrival against 33.9 ps (run r3, 9 of 171 port registers). The
+       verdict gate had been moved to the branch nearest the wanted
+       arrival, which left its registers 30.7 ps late, and no branch can
+       make late registers earlier.
+     - moderate
+     - The gate is tried on the branches just ahead of and just after the
+       wanted arrival of its own ungated tree, a branch that leaves the
+       registers early is preferred, and pad buffers ahead of the gate's
+       clock pin bring them toward the mean. A pad that would leave them
+       further off is taken out.
+     - sign-off ``clocks`` of the top, run r4 (18.1 ps)
+   * - Flat timing missed shift hold on the window inputs into
+       ``u_sweep.symbol_q`` by 12.6 ps (run r3) where the top's own run
+       passed. Flat timing counts the inputs from a partition register at
+       the mean arrival, and the spine's registers sat 10.3 ps after the
+       partitions', so the window inputs' hold came out 18.4 ps worse flat
+       than in the top's own timing.
+     - moderate
+     - The spine aims 20 ps past the partitions' mean insertion (was 30),
+       and the tree's repair and the timing ECO see the window inputs 25 ps
+       early in shift mode, so that hold delay goes on each bit's own branch
+       where its setup allows. Placing the window registers under their
+       pins was tried (run r4a) and withdrawn, since the inputs then needed
+       more delay than the repair placed.
+     - flat timing (``make check-flat``) in both modes, run r4
+   * - One net left by the timing ECO's setup repair reached 350 ps of slew
+       at its far pin against 320 ps (``rebuffer6424/A``, run r4d).
+     - minor
+     - The ECO places a repeater midway on every net whose far pin passes
+       290 ps at the slow corner.
+     - sign-off ``electrical`` of the top, run r4
+   * - The IR report refused the top's run, since the power table lists the
+       partition copies at zero, so it did not show that the top's drop
+       includes the partitions' current.
+     - minor
+     - The report reads each copy's power from the power list that the
+       sign-off command's IR solver applies (46.15 mW each in run r3), and
+       fails on a missing, unparsed or zero entry.
+     - ``make reports``, run r4
+   * - The one-corner timing sessions of the reports find shift output hold
+       on the partition's ``scan_out[0]`` at -4.6 ps (typical) and -4.1 ps
+       (fast), which the partition's whole run passes (+32.6 ps and
+       +22.9 ps). The chain ends on an rx_clk flop (``u_eb.marks[50][3]``,
+       clocked at 68 ps), while the output delay counts from a core_clk
+       register near the mean arrival (191 ps), and the session takes that
+       reference with the late derate and no pessimism removal. Without
+       derates the same path has +14.8 ps.
+     - minor
+     - None in the partition, since the partition's whole run passes and
+       the real hold of this link is the top's: flat timing through every
+       copy's ``scan_out`` passes in shift mode.
+     - flat timing in shift mode, run r4
