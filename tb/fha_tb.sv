@@ -2545,6 +2545,7 @@ module fha_tb;
     logic [23:0] s1;
     logic [23:0] s2;
     logic [23:0] s3;
+    logic [23:0] s4;
     uplane_section sections [$];
     cplane_section descriptors [$];
     cplane_section descriptor;
@@ -2644,6 +2645,28 @@ module fha_tb;
     run_symbol(symbol_next(s3, mu), 3, 0, 10, 9, PATTERN_PILOT);
     check_counters("end", COUNT_FRAMES | COUNT_ERRORED | COUNT_DROPPED | COUNT_DESC_CANCELLED | COUNT_SECTIONS |
                    COUNT_RESET_DROPPED, 8'hff);
+
+    // the full rule on every port, then a clear while each buffer drains
+    step = "full rule and peak clear on every port";
+    s4 = symbol_advance(s3, 2, mu);
+    for (int p = 0; p < PORTS; p++) begin
+      send(p, overflow_frame(p, s4), 4, -1);
+    end
+    wait_ports_idle();
+    for (int p = 0; p < PORTS; p++) begin
+      reg_write_word(port_address(p, PORT_PEAK), $urandom);
+    end
+    strobe_after(4, s4, 0);
+    wait_sweeps();
+
+    // nothing is written after the cut and the parser keeps reading, so each clear found fewer than 63 words
+    for (int p = 0; p < PORTS; p++) begin
+      reg_read_word(port_address(p, PORT_PEAK), value);
+      expect_range(value, 0, 62, $sformatf("port %0d PORT_PEAK after a clear in the drain", p));
+      reg_write_word(port_address(p, PORT_PEAK), 0);
+      reg_expect(port_address(p, PORT_PEAK), 0, $sformatf("port %0d PORT_PEAK after a clear when idle", p));
+    end
+    check_counters("full rule", COUNT_DROPPED, 8'hff, 0);
   endtask
 
   // one-block sections of two alternating widths, which the decompressor takes slower than they arrive
@@ -2836,14 +2859,9 @@ module fha_tb;
     logic [23:0] symbol;
     hypothesis_t h;
     hypothesis_t set [$];
-    uplane_section sections [$];
-    uplane_section section;
+    hypothesis_t replacement [PORTS];
+    int changed [PORTS];
     fh_frame frames [$];
-    record_t record;
-    int re_i [12];
-    int re_q [12];
-    int target;
-    bit found;
     configure(24, 1, 0);
     for (int p = 0; p < PORTS; p++) begin
       set.delete();
@@ -2898,28 +2916,7 @@ module fha_tb;
     for (int n = 0; n < 2; n++) begin
       symbol = symbol_next(symbol, mu);
       for (int p = 0; p < PORTS; p++) begin
-        sections.delete();
-        frames.delete();
-        for (int rb = 0; rb < num_rb; rb++) begin
-          found = 0;
-          for (int k = 0; k < HYPOTHESES && !found; k++) begin
-            target = (rb + 5 * p + 3 * n + k) % HYPOTHESES;
-            if (!port_hyps[p][target].enable) begin
-              continue;
-            end
-            section = new(section_counter % 4096, rb, 1, 1, n == 0 ? 9 : 12, 1);
-            section_counter++;
-            fill_prb(section, rb, symbol, PATTERN_CLEAN, port_hyps[p][target], 2);
-            uplane_values(section, 0, re_i, re_q);
-            record = record_of(port_hyps[p], symbol, mu, num_rb, rb, re_i, re_q);
-            found = record.best == target && record.metric > record.second;
-          end
-          if (!found) begin
-            fail($sformatf("no configured hypothesis of port %0d wins alone in block %0d", p, rb));
-          end
-          sections.push_back(section);
-        end
-        pack_uplane(p, symbol, sections, port_rtcid[p], frames);
+        pilot_message(p, symbol, n, frames);
         send(p, cplane_frame(p, symbol, 0, 0, 12'hfff, 1), n, -1);
         foreach (frames[i]) begin
           send(p, frames[i], n, -1);
@@ -2928,8 +2925,83 @@ module fha_tb;
       strobe_after(n, symbol, 0);
       wait_sweeps();
     end
+
+    // a hypothesis written while a U-plane message is received takes effect at the next message
+    step = "hypothesis written during a message";
+    symbol = symbol_next(symbol, mu);
+    for (int p = 0; p < PORTS; p++) begin
+      changed[p] = (num_rb - 1 + 5 * p + 6) % HYPOTHESES;
+      h = port_hyps[p][changed[p]];
+      h.family = 2'((h.family + 1) % 3);
+      h.offset = h.family == 0 ? 3'(p % 2) : h.family == 1 ? 3'(2 * (p % 3)) : 3'((p + 1) % 6);
+      h.scrambling = ~h.scrambling;
+      h.nid = 16'(611 + 29 * p);
+      replacement[p] = h;
+      pilot_message(p, symbol, 2, frames);
+      send(p, cplane_frame(p, symbol, 0, 0, 12'hfff, 1), 2, -1);
+      foreach (frames[i]) begin
+        send(p, frames[i], 2, -1);
+      end
+      while (port_current[p] != frames[0] || port_beat[p] < 16) begin
+        @(posedge core_clk);
+      end
+      reg_write_word(port_address(p, PORT_HYP + 12'(changed[p])), hypothesis_word(replacement[p]));
+      if (port_current[p] != frames[0]) begin
+        fail($sformatf("port %0d: the U-plane message ended before its hypothesis write", p));
+      end
+    end
+    wait_ports_idle();
+    for (int p = 0; p < PORTS; p++) begin
+      port_hyps[p][changed[p]] = replacement[p];
+    end
+    strobe_after(2, symbol, 0);
+    wait_sweeps();
+
+    step = "message after the hypothesis write";
+    symbol = symbol_next(symbol, mu);
+    for (int p = 0; p < PORTS; p++) begin
+      pilot_message(p, symbol, 3, frames);
+      send(p, cplane_frame(p, symbol, 0, 0, 12'hfff, 1), 3, -1);
+      foreach (frames[i]) begin
+        send(p, frames[i], 3, -1);
+      end
+    end
+    strobe_after(3, symbol, 0);
+    wait_sweeps();
     check_counters("end", COUNT_FRAMES | COUNT_SECTIONS, 8'h81);
   endtask
+
+  // one section per block, each of clean pilots of a hypothesis that wins alone in it
+  function automatic void pilot_message(int port, logic [23:0] symbol, int n, ref fh_frame frames [$]);
+    uplane_section sections [$];
+    uplane_section section;
+    record_t record;
+    int re_i [12];
+    int re_q [12];
+    int target;
+    bit found;
+    frames.delete();
+    for (int rb = 0; rb < num_rb; rb++) begin
+      found = 0;
+      for (int k = 0; k < HYPOTHESES && !found; k++) begin
+        target = (rb + 5 * port + 3 * n + k) % HYPOTHESES;
+        if (!port_hyps[port][target].enable) begin
+          continue;
+        end
+        section = new(section_counter % 4096, rb, 1, 1, n == 0 ? 9 : 12, 1);
+        section_counter++;
+        fill_prb(section, rb, symbol, PATTERN_CLEAN, port_hyps[port][target], 2);
+        uplane_values(section, 0, re_i, re_q);
+        record = record_of(port_hyps[port], symbol, mu, num_rb, rb, re_i, re_q);
+        found = record.best == target && record.metric > record.second;
+      end
+      if (!found) begin
+        fail($sformatf("no configured hypothesis of port %0d wins alone in block %0d", port, rb));
+      end
+      sections.push_back(section);
+    end
+    pack_uplane(port, symbol, sections, port_rtcid[port], frames);
+  endfunction
 
   // two eAxC streams on one port, and kinds that are skipped
   task automatic test_streams();
