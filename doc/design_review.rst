@@ -271,3 +271,52 @@ Found during implementation
        ends, where its reference register is a partition register at the
        mean arrival and the window registers sit 118 ps after it.
      - sign-off ``slack`` of the top and flat timing in shift mode, run r3
+
+Surviving mutants
+-----------------
+
+Three control mutants of the sign-off mutation check survive every bench
+run. Two change nothing at the ports for inputs that the chapter Interface
+allows, and the third changes ``PORT_PEAK`` only in a case that the register
+port cannot set up, so no bench run fails on them. Each was applied by hand
+to a copy of the RTL and every bench run passed on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 45 30
+
+   * - mutant
+     - effect
+     - nearest checks
+   * - ``u_regs.counter`` in ``fha_port``, ``rst_n`` stuck at 1 where
+       ``PORT_SECTIONS`` counts
+     - A section counted in the cycle before a reset is added in the first
+       reset cycle instead of being lost, and the next reset cycle clears the
+       counter. The value differs only for a partition reset of exactly one
+       core_clk cycle, which needs a ``core_rst_n`` pulse that a single
+       core_clk edge samples low. The minimum is 40 ns (chapter Interface,
+       section Resets).
+     - ``resets`` moves every counter of every port, asserts the core reset
+       and reads all nine as 0. A copy without the counters' reset fails it.
+   * - ``block_config`` in ``u_port6.u_corr``, ``new_msg_2`` stuck at 1
+     - ``config_word`` is loaded only on the bank clock, whose enable is the
+       term that ``new_msg_2`` registers, so loading ``block_config`` in
+       every cycle gives the value that the cycle after each bank load gives.
+       Only ``scan_en`` opens the bank clock otherwise, and it is 0 in
+       functional mode.
+     - ``pilots`` writes a hypothesis of every port in the middle of a
+       U-plane message and expects the records of that message from the old
+       hypothesis and those of the next message from the new one.
+   * - ``peak_acknowledge`` in ``u_port1.u_eb``, inverted
+     - The write side answers once in about three rx_clk cycles and the core
+       takes every answer twice. The running peak is unchanged. After a
+       clear, the first figure taken is the write side's previous window,
+       which can end before the clear reaches the core, so a clear written
+       while the buffer drains fast reports the occupancy of up to about
+       10 ns earlier. The register port cannot place a clear that close to
+       a known occupancy. The unit bench of the elastic buffer, which reads
+       the level, fails on it (63 words after a clear at 50, where the RTL
+       gives 43).
+     - ``errors`` fills every port's buffer to the full rule, clears the
+       peak while the buffer drains and expects at most 62, then clears it
+       on the idle port and expects 0.
