@@ -36,7 +36,7 @@ CONSTRAINTS := $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl
 stamp = mkdir -p $(dir $(1)) && { sha256sum $(2); echo '$(3)'; } | sha256sum > $(1).new.$$$$ && \
   if cmp -s $(1).new.$$$$ $(1); then rm $(1).new.$$$$; else mv $(1).new.$$$$ $(1); fi
 
-.PHONY: all synth place signoff lint bench ci model views reports FORCE
+.PHONY: all synth place signoff lint bench ci model views reports FORCE check-full-rule
 .PHONY: $(addprefix checks-,$(LEVELS)) $(addprefix early-,$(LEVELS)) $(addprefix place-,$(LEVELS)) \
   $(addprefix route-,$(LEVELS)) $(addprefix routed-,$(LEVELS)) $(addprefix mutants-,$(LEVELS)) \
   $(addprefix coverage-,$(LEVELS))
@@ -161,6 +161,14 @@ bench: $(BENCH_BUILD)/Vfha_tb
 	    ! grep -q 'BENCH FAIL' $(BENCH_BUILD)/$$run.log; then echo "pass $$run"; else echo "FAIL $$run"; failed=1; fi; \
 	done; \
 	exit $${failed:-0}
+
+# PORT_PEAK after the full rule on every port, a listed miss: the interface asks for exactly 63
+check-full-rule: $(BENCH_BUILD)/Vfha_tb
+	@$(BENCH_BUILD)/Vfha_tb +test=errors +peak_every_port +period_ns=0.678 > $(BENCH_BUILD)/full_rule.log 2>&1; \
+	grep 'PORT_PEAK after the full rule' $(BENCH_BUILD)/full_rule.log; \
+	if grep -v '^- ' $(BENCH_BUILD)/full_rule.log | grep -v '^$$' | tail -n 1 | grep -qx 'BENCH PASS' && \
+	  ! grep -q 'BENCH FAIL\|CHECK FAILED' $(BENCH_BUILD)/full_rule.log; then echo "PASS full_rule"; \
+	else echo "FAIL full_rule: see $(BENCH_BUILD)/full_rule.log"; exit 1; fi
 
 $(BENCH_BUILD)/Vfha_tb: $(RTL_fha_top) $(MACRO_MODELS) $(BENCH)
 	mkdir -p $(BENCH_BUILD)/obj

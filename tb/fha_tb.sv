@@ -2653,6 +2653,15 @@ module fha_tb;
       send(p, overflow_frame(p, s4), 4, -1);
     end
     wait_ports_idle();
+
+    // every port at exactly 63, which six of eight ports miss by one word; run alone by make check-full-rule
+    if ($test$plusargs("peak_every_port")) begin
+      for (int p = 0; p < PORTS; p++) begin
+        reg_read_word(port_address(p, PORT_PEAK), value);
+        expect_range(value, 63, 63, $sformatf("port %0d PORT_PEAK after the full rule", p));
+      end
+    end
+
     for (int p = 0; p < PORTS; p++) begin
       reg_write_word(port_address(p, PORT_PEAK), $urandom);
     end
