@@ -11,7 +11,7 @@ what the chip needs to place, connect, time and test the block.
 Every figure here names the run that produced it. The tables marked as
 generated are written by ``make integration-tables`` from the final layout
 and from the sessions of ``make reports``, so they are refreshed with each
-new run. The figures below are from run r3.
+new run. The figures below are from run r4.
 
 Hand-off views
 --------------
@@ -181,15 +181,14 @@ The static IR-drop limit of 3% per rail is shared as 0.5% inside a partition,
 from its M5 supply pins, and 2.5% in the top, from the M9 feed points. The
 drop of the chip grid up to the feed points is outside it. The sign-off
 command takes the power at the typical corner and gives the drop as a share
-of its 0.7 V supply. Its whole runs of r3 read 0.334% in the partition and
-1.31% on the worse rail of the top, 1.64% together against 3%. These are
-open as a generated table: the top's instance table gives the partition
-copies no power (its own cells sum to 43.2 mW of the run's 426.8 mW), so it
-is not shown that the top's drop includes the partitions' current, and
-``make reports`` refuses the IR table.
+of its 0.7 V supply. Its whole runs of r4 read:
 
-The block drew 426.8 mW in the sign-off command's power analysis of the top
-in run r3, of which the SRAM share rests on typical-only views.
+.. include:: integration_ir.inc
+
+The top's run gives each partition copy the 46.15 mW of the partition's own
+run, so its drop includes the partitions' current. The block drew 426.7 mW
+in the sign-off command's power analysis of the top in run r4, of which the
+SRAM share rests on typical-only views.
 
 Scan
 ----
@@ -200,7 +199,7 @@ Specification, section Test, and the ports in the chapter Interface, section
 Top-level ports. For shift, ``scan_mode`` and ``scan_en`` are 1 and
 ``scan_clk`` runs at up to 100 MHz. In functional mode both must be 0. The
 chains run through the partitions' segments as the top's RTL wires them, and
-their lengths in run r3, from the own scan shift check, are:
+their lengths in run r4, from the own scan shift check, are:
 
 .. include:: integration_scan.inc
 
@@ -260,38 +259,34 @@ These figures are estimates and remain so after sign-off:
 Open items
 ----------
 
-The block is not signed off. The items below are open in run r3, each with
-its figure. The sign-off command's own list of open items is
-``signoff/pending``.
+The items below are open in run r4, each with its figure. The sign-off
+command's own list of open items, ``signoff/pending``, is empty.
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - figure (run r3)
-   * - Flat timing across the hierarchy misses shift-mode hold on the
-       window inputs (``win_symbol[17]`` and ``win_symbol[21]`` into
-       ``u_sweep.symbol_q``). The flat view takes a partition register at
-       the mean arrival as the inputs' reference, and the window registers
-       are clocked 118 ps after it. The top's own run passes these ends.
-     - -12.6 ps at the slow corner (2 ends) and -0.7 ps at the fast corner
-       (1 end), own flat check; -9.7 ps in the one-corner flat session of
-       ``make reports``
-   * - The one-corner sessions of ``make reports`` find a shift-mode output
-       hold miss on the partition's ``scan_out[0]`` that the sign-off
-       command's whole run of the partition, which passes, does not. The
-       difference has not been traced.
-     - -4.1 ps (fast), -4.6 ps (typical)
-   * - The top's verdict port skew exceeds its limit at the slow corner, so
-       the top's whole run fails its ``clocks`` check. The verdict gate's
-       branch is chosen for the mean arrival of its registers, not their
-       spread.
-     - 34.5 ps against 33.9 ps (``u_vout.vd_tdata[50]``), 9 of 171 port
-       registers over
-   * - ``make reports`` refuses the IR table, because the top's whole run
-       gives the partition copies no power in its instance table
-       (``power/instances.tsv``), so it is not shown that the top's drop
-       includes the partitions' current. The cause has not been traced, and
-       the IR figures above are the runs' own.
-     - 0.334% partition, 1.31% top; 43.2 mW of 426.8 mW in the top's
-       instance table
+     - figure (run r4)
+   * - ``PORT_PEAK`` after the full rule must read exactly 63 (chapter
+       Interface, section Registers). After the full rule on every port of
+       the bench's errors run, six ports read one word less. The cause has
+       not been traced. ``make check-full-rule`` runs the check and fails.
+     - 62 on ports 0, 2, 3, 5, 6 and 7, 63 on ports 1 and 4
+   * - Three control mutants of the sign-off mutation check survive every
+       bench run, new checks included (chapter Design review, section
+       Surviving mutants). The check itself passes at both levels.
+     - 19 of 20 control mutants caught in the partition, 18 of 20 in the
+       top
+   * - Flat timing in the one-corner session of ``make reports`` misses
+       functional setup on ``win_strobe`` into ``u_sweep.symbol_q`` at the
+       slow corner, while the own flat check, which loads both corners in
+       one session, passes. The two sessions take the input delays'
+       reference register as the one nearest the mean over different
+       corners.
+     - -0.7 ps (1 end); the own flat check's worst is +19.5 ps shift hold
+       and no setup miss
+   * - The top's release run (``signoff run --release``) was not made. It
+       compares its figures with a record that an earlier whole run writes,
+       and the top's recording run of r4 was its last. The partition's
+       release run passes.
+     - top SIGNOFF PASS (29 checks) without the release bars

@@ -179,3 +179,23 @@ means the stage did not produce the figure.
      - 0 (router and deck)
      - 5,657
      - ``r3_closure.rst``
+   * - r4
+     - fha_port
+     - rebuilt unchanged from r3, release run (SIGNOFF PASS)
+     - +21.7
+     - 0
+     - +9.3 (shift, fast)
+     - \-
+     - 0 (router and deck)
+     - 6,993
+     - ``r4_closure.rst``
+   * - r4
+     - fha_top
+     - GDS after ECO, whole sign-off (SIGNOFF PASS)
+     - +2.8
+     - 0
+     - +2.1 (shift, fast)
+     - \-
+     - 0 (router and deck)
+     - 5,207
+     - ``r4_closure.rst``
