@@ -264,13 +264,17 @@ found the same survivors. Why each one changes nothing that the bench can
 reach through the ports is in the chapter Design review, section Surviving
 mutants.
 
+The own gate-level check, ``make check-gatesim GATESIM_JOBS=12``, ran the
+twelve bench runs (with the new checks) from seed 1 and from all ones on both
+final netlists of r4 together: 24 of 24 pass (1,301 s to build, 677 s for the
+runs).
+
 Not run
 -------
 
 * ``signoff run --release`` of the top, which compares its figures with a
   record written by an earlier whole run. The top's recording run ended too
   late for a second whole run within this run's time.
-* The own gate-level check (``make check-gatesim``) and its fault runs on the
-  netlists of r4. The sign-off command's gate simulation passed 24 of 24 at
-  both levels.
+* The own gate-level check's fault runs (``make check-gatesim-faults``),
+  whose cell names belong to the netlists of r2.
 * ``make ci`` from a clean clone of the final commit; CI runs it.

@@ -55,7 +55,8 @@ Closed: the specification and interface (`doc/`), the reference model (`model/`)
 testbench with its twelve runs, constraints by mode, both levels through synthesis, scan, clock trees, routing,
 the top's timing ECO and GDS, the partition's views, the own checks (flat timing, Gray buses, SLVT share,
 utilization, clock insertion and skew, scan shift, four-state reset), equivalence of both final netlists with the
-RTL, gate simulation of both levels, the hand-off views and reports, and CI through detailed routing.
+RTL, gate simulation of both levels (the sign-off command's, and `make check-gatesim` with all twelve runs from
+seed 1 and from all ones on both final netlists of r4), the hand-off views and reports, and CI through detailed routing.
 
 The partition is signed off and released: its release run of r4 gives SIGNOFF PASS and matches the recorded
 figures. The top is signed off: its whole run of r4 gives SIGNOFF PASS, with gate simulation from every start,
@@ -75,7 +76,7 @@ Open:
 * Three control mutants survive every bench run (`u_port1.u_eb.peak_acknowledge` inverted, a stuck condition in
   `fha_corr_hyp`, a counter's reset in the partition). Two bench checks were added for them; chapter Design review,
   section Surviving mutants, says why no bench run can show them.
-* The top's release run, and the own gate-level check on the netlists of r4, were not run.
+* The top's release run was not run. The own gate-level check (`make check-gatesim`) passes 24 of 24 on the netlists of r4; its fault runs were last made on r2.
 * The thin margins of the top: setup +2.8 ps on a window input, hold +2.1 ps on `vd_tready` in shift mode.
 * CI took 36 min in run r3 against an aim of 30 min.
 
