@@ -87,11 +87,12 @@ check-clocks-fha_top: check-clocks-fha_port
 	  $(call check_session,fha_top,clock_tree,clocks_$$corner,CHECK_CORNER=$$corner) || failed=1; \
 	done; exit $${failed:-0}
 
-# flat timing of both modes, which fails plainly until both levels have routed parasitics
+# flat timing of both modes at the slow and fast corners, one corner a session, which fails plainly until both
+# levels have routed parasitics
 check-flat:
-	@for mode in func shift; do \
-	  $(call check_session,fha_top,flat_timing,flat_$$mode,CHECK_MODE=$$mode $(flat_settings),OPENROAD_EXE=$(FLAT_TIMER)) || failed=1; \
-	done; exit $${failed:-0}
+	@for mode in func shift; do for corner in slow fast; do \
+	  $(call check_session,fha_top,flat_timing,flat_$${mode}_$$corner,CHECK_MODE=$$mode CHECK_CORNER=$$corner $(flat_settings),OPENROAD_EXE=$(FLAT_TIMER)) || failed=1; \
+	done; done; exit $${failed:-0}
 
 # scan shift through every chain, on each level's netlist of the stage judged
 check-scan: check-scan-fha_top
@@ -143,8 +144,9 @@ gate_sim = $(PYTHON) scripts/gate_sim.py --top-netlist $(GATESIM_TOP_NETLIST) --
 check-gatesim:
 	@$(gate_sim) --fault '$(GATESIM_FAULT)'
 
-# netlist faults that the bench must catch, named as in the routed netlists of run r2: the output buffer of
-# vd_tdata[9] made an inverter, and the clock-gate enable of descriptor entry 5 in the partition made an OR
-GATESIM_FAULTS = output869=INVx2_ASAP7_75t_R _37967_=OR3x1_ASAP7_75t_R
+# netlist faults that the bench must catch, named as in the routed netlists of run r4: the output buffer of
+# vd_tdata[9] made an inverter, and the AND3 that drives the clock-gate enable of descriptor entry 5 in the
+# partition made an OR (that AND3 was _37967_ in r2; synthesis numbers its cells anew when the RTL changes)
+GATESIM_FAULTS = output869=INVx2_ASAP7_75t_R _37673_=OR3x1_ASAP7_75t_R
 check-gatesim-faults:
 	@for fault in $(GATESIM_FAULTS); do $(gate_sim) --fault $$fault || failed=1; done; exit $${failed:-0}

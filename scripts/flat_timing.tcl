@@ -1,7 +1,14 @@
 source $::env(FLOW_ROOT)/scripts/check_setup.tcl
 source $root/scripts/flat_load.tcl
 set mode $::env(CHECK_MODE)
-set corners {slow fast}
+# One corner a session, as sign-off times each corner. With the slow and fast corners loaded together, the
+# constraints' at_mean_arrival takes one reference register for both corners, whose slow-corner arrival stood
+# 12.4 ps before the slow corner's mean in run r4, and the window inputs' setup read +11.7 ps where the one-corner
+# session reads -0.7 ps.
+set corners [list $::env(CHECK_CORNER)]
+if {$corners ni {slow fast}} {
+  give_up flat_timing "CHECK_CORNER must be slow or fast, not $corners"
+}
 
 if {[catch {flat_inputs} reason]} {
   give_up flat_timing $reason
@@ -61,4 +68,4 @@ foreach corner $corners {
     }
   }
 }
-finish "flat_timing $mode"
+finish "flat_timing $mode $corners"

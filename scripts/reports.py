@@ -147,13 +147,16 @@ def report_timing(arguments):
 
     flat_judged = {}
     for mode in MODES:
-        path = checks / "fha_top" / f"flat_{mode}.txt"
-        parsed, verdict = read_check(path, FLAT_PATTERNS)
-        title = one(parsed, "title", path)
-        if title["mode"] != mode:
-            raise ReportError(f"{path}: mode {title['mode']}, expected {mode}")
-        rows = section(parsed, "row", path, 4)
-        flat_judged[mode] = (rows, verdict)
+        for corner in ("slow", "fast"):
+            path = checks / "fha_top" / f"flat_{mode}_{corner}.txt"
+            parsed, verdict = read_check(path, FLAT_PATTERNS)
+            title = one(parsed, "title", path)
+            if title["mode"] != mode:
+                raise ReportError(f"{path}: mode {title['mode']}, expected {mode}")
+            rows = section(parsed, "row", path, 4)
+            if {row["corner"] for row in rows} != {corner}:
+                raise ReportError(f"{path}: rows of corners {sorted({row['corner'] for row in rows})}, expected {corner}")
+            flat_judged[mode, corner] = (rows, verdict)
 
     out = []
     out.append(f"Timing of run {arguments.run}: each level from its own database, and both levels flat with every "
@@ -187,9 +190,8 @@ def report_timing(arguments):
                            f"{match['start']} -> {match['end']}")
 
     out.append("")
-    out.append("flat timing as the own check judges it, with the slow and fast corners in one session, which shifts "
-               "some figures against the one-corner sessions above")
-    for mode, (rows, verdict) in flat_judged.items():
+    out.append("flat timing as the own check (make check-flat) judges it, one corner a session")
+    for (mode, corner), (rows, verdict) in flat_judged.items():
         for row in rows:
             if row["clock"] == "all":
                 out.append(f"  {mode:<6} {row['corner']:<6} {row['check']:<6} wns {float(row['wns']):8.1f} "
