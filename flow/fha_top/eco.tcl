@@ -125,6 +125,38 @@ global_route -start_incremental
 set setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -skip_last_gasp -skip_gate_cloning -verbose
 
+# window inputs repaired toward the flat view
+# The flow times the window inputs against the mean core_clk arrival at the
+# top's own registers. Flat timing takes the mean over every register, most of
+# them in the partitions, which the tree reaches later, and sign-off times the
+# top on parasitics of its own. In run r4 the worst window input read +6.5 ps
+# here, +2.8 ps in sign-off and -1.1 ps flat at the slow corner. For one more
+# setup repair the window's input delay is taken window_setup_margin ps later,
+# and then set back. Buffers stay in, since the shift-mode hold padding on
+# these inputs sits on the same paths.
+set window_delay 340
+set window_setup_margin 8
+proc window_setup_slack {} {
+  set worst INF
+  foreach path [find_timing_paths -from [get_ports win_*] -path_delay max -group_path_count 100 \
+    -endpoint_path_count 1] {
+    set slack [get_property $path slack]
+    if {$worst == "INF" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+set window_before [window_setup_slack]
+set window_reference [at_mean_arrival core_clk]
+set_input_delay {*}$window_reference -max [expr {$window_delay + $window_setup_margin}] [get_ports win_*]
+utl::info FLW 791 [format "window inputs timed %d ps late: setup %.1f ps, was %.1f ps" $window_setup_margin \
+  [window_setup_slack] $window_before]
+repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -skip_last_gasp -skip_gate_cloning \
+  -skip_buffer_removal -verbose
+set_input_delay {*}$window_reference -max $window_delay [get_ports win_*]
+utl::info FLW 792 [format "window inputs timed as constrained again: setup %.1f ps" [window_setup_slack]]
+
 # repeaters on long wires that still miss setup
 # The spine SRAMs face a column of logic up to 330 um away, and a wire of that
 # length took up to 380 ps at the slow corner, more than sizing can win back.
