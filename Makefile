@@ -36,7 +36,7 @@ CONSTRAINTS := $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl
 stamp = mkdir -p $(dir $(1)) && { sha256sum $(2); echo '$(3)'; } | sha256sum > $(1).new.$$$$ && \
   if cmp -s $(1).new.$$$$ $(1); then rm $(1).new.$$$$; else mv $(1).new.$$$$ $(1); fi
 
-.PHONY: all synth place signoff lint bench ci model views reports FORCE check-full-rule
+.PHONY: all synth place signoff lint bench ci model views reports FORCE check-full-rule trace-full-rule
 .PHONY: $(addprefix checks-,$(LEVELS)) $(addprefix early-,$(LEVELS)) $(addprefix place-,$(LEVELS)) \
   $(addprefix route-,$(LEVELS)) $(addprefix routed-,$(LEVELS)) $(addprefix mutants-,$(LEVELS)) \
   $(addprefix coverage-,$(LEVELS))
@@ -169,6 +169,21 @@ check-full-rule: $(BENCH_BUILD)/Vfha_tb
 	if grep -v '^- ' $(BENCH_BUILD)/full_rule.log | grep -v '^$$' | tail -n 1 | grep -qx 'BENCH PASS' && \
 	  ! grep -q 'BENCH FAIL\|CHECK FAILED' $(BENCH_BUILD)/full_rule.log; then echo "PASS full_rule"; \
 	else echo "FAIL full_rule: see $(BENCH_BUILD)/full_rule.log"; exit 1; fi
+
+# the full rule's cuts traced inside every elastic buffer, for the cause of the listed miss above: each cut prints
+# the words held in its cycle and one rx_clk cycle later, and how far the synchronized read pointer moved
+TRACE_BUILD = build/trace-full-rule
+TRACE_RUN = +test=errors +peak_every_port
+trace-full-rule: $(TRACE_BUILD)/Vfha_tb
+	@$(TRACE_BUILD)/Vfha_tb $(TRACE_RUN) +period_ns=0.678 > $(TRACE_BUILD)/errors.log 2>&1; \
+	grep '^TRACE \|PORT_PEAK after the full rule' $(TRACE_BUILD)/errors.log; \
+	count=$$(grep -c '^TRACE ' $(TRACE_BUILD)/errors.log); \
+	if [ $$count -lt 8 ]; then echo "FAIL trace-full-rule: $$count cuts traced, one on every port expected"; exit 1; fi; \
+	echo "$$count cuts traced, see $(TRACE_BUILD)/errors.log"
+
+$(TRACE_BUILD)/Vfha_tb: $(RTL_fha_top) $(MACRO_MODELS) $(BENCH) tb/trace/fha_eb_cut_trace.sv
+	mkdir -p $(TRACE_BUILD)/obj
+	verilator --binary --timing --timescale 1ns/1ps -j $(CORES) --top-module fha_tb -Wno-fatal -Mdir $(TRACE_BUILD)/obj -o ../Vfha_tb $^
 
 $(BENCH_BUILD)/Vfha_tb: $(RTL_fha_top) $(MACRO_MODELS) $(BENCH)
 	mkdir -p $(BENCH_BUILD)/obj
