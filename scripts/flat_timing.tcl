@@ -2,9 +2,9 @@ source $::env(FLOW_ROOT)/scripts/check_setup.tcl
 source $root/scripts/flat_load.tcl
 set mode $::env(CHECK_MODE)
 # One corner a session, as sign-off times each corner. With the slow and fast corners loaded together, the
-# constraints' at_mean_arrival takes one reference register for both corners, whose slow-corner arrival stood
-# 12.4 ps before the slow corner's mean in run r4, and the window inputs' setup read +11.7 ps where the one-corner
-# session reads -0.7 ps.
+# constraints' at_mean_arrival takes one reference register for both corners, the one nearest both corners'
+# means, and on the r4 layouts the window inputs' slow-corner setup read +11.7 ps that way against -0.7 ps with
+# the slow corner alone.
 set corners [list $::env(CHECK_CORNER)]
 if {$corners ni {slow fast}} {
   give_up flat_timing "CHECK_CORNER must be slow or fast, not $corners"
@@ -24,7 +24,7 @@ foreach corner $corners {
       set worst 0.0
       set total 0.0
       set failing 0
-      foreach path [find_timing_paths -path_group $clock -corner $corner -path_delay $delay \
+      foreach path [find_timing_paths -path_group $clock -path_delay $delay \
           -group_path_count 1000000 -endpoint_path_count 1 -sort_by_slack] {
         set slack [get_property $path slack]
         set worst [expr {min($worst, $slack)}]
@@ -40,7 +40,7 @@ foreach corner $corners {
     set worst 0.0
     set total 0.0
     set failing 0
-    foreach path [find_timing_paths -corner $corner -path_delay $delay \
+    foreach path [find_timing_paths -path_delay $delay \
         -group_path_count 1000000 -endpoint_path_count 1 -sort_by_slack] {
       set slack [get_property $path slack]
       set worst [expr {min($worst, $slack)}]
@@ -59,7 +59,7 @@ foreach corner $corners {
     set delay [expr {$check eq "setup" ? "max" : "min"}]
     say "worst $check paths, $corner corner"
     set paths {}
-    foreach path [find_timing_paths -corner $corner -path_delay $delay -group_path_count 5 -endpoint_path_count 1] {
+    foreach path [find_timing_paths -path_delay $delay -group_path_count 5 -endpoint_path_count 1] {
       lappend paths [list [get_property $path slack] [get_full_name [get_property $path startpoint]] \
         [get_full_name [get_property $path endpoint]]]
     }
