@@ -216,7 +216,8 @@ Found during implementation
      - The write side keeps the largest write pointer minus synchronized
        read pointer, the figure that the full rule judges, and hands it to
        core_clk by a request and acknowledge. The sustained run now reports
-       3 words, and a buffer that met the full rule reads exactly 63.
+       3 words. A buffer that met the full rule should read exactly 63,
+       which six of eight ports miss by one word (a row below).
      - ``workload`` (``eb_peak_words``), ``errors`` (full rule), unit bench
        of the elastic buffer
    * - The top's RTL tied the partitions' 32 ``scan_in`` pins to 0, and
@@ -321,6 +322,32 @@ Found during implementation
        the real hold of this link is the top's: flat timing through every
        copy's ``scan_out`` passes in shift mode.
      - flat timing in shift mode, run r4
+   * - The flat timing check loaded the slow and fast corners in one session.
+       The constraints' ``at_mean_arrival`` then takes one reference
+       register for both corners, and the window inputs' slow-corner setup
+       read +11.7 ps where a session with the slow corner alone reads
+       -1.1 ps (run r4), so the check passed a miss. The r3 figure of flat
+       shift hold (-12.6 ps) was read the same way.
+     - moderate
+     - ``make check-flat`` runs one session for each mode and corner, as
+       sign-off times each corner. The timing ECO repairs setup once more
+       with the window inputs taken 8 ps late, since the flow's view of
+       them, against the mean arrival at the top's own registers, read
+       7.6 ps better than flat timing.
+     - flat timing (``make check-flat``, four sessions), run r5
+   * - After the full rule on every port of the ``errors`` run, ``PORT_PEAK``
+       reads 62 on six of eight ports where the chapter Interface says
+       exactly 63 (run r4). In each of the six, the synchronized read
+       pointer moved in the rx_clk cycle in which the cut word was written,
+       so the write side's occupancy went from 62 to 61 and never showed 63.
+       The full rule judges the words held plus the beat being kept, while
+       ``PORT_PEAK`` samples the words held after the write.
+     - minor
+     - None in this release. Taking the peak from the words held plus the
+       beat being kept, the sum that the full rule judges, changes
+       ``fha_eb`` and needs a new layout of both levels. The check stays in
+       as a listed miss.
+     - ``make check-full-rule`` (fails), ``make trace-full-rule``, run r5
 
 Surviving mutants
 -----------------

@@ -11,7 +11,8 @@ what the chip needs to place, connect, time and test the block.
 Every figure here names the run that produced it. The tables marked as
 generated are written by ``make integration-tables`` from the final layout
 and from the sessions of ``make reports``, so they are refreshed with each
-new run. The figures below are from run r4.
+new run. The figures below are from run r5; the partition's layout is the
+same as in r4, and its sign-off figures are those of its release run of r4.
 
 Hand-off views
 --------------
@@ -181,13 +182,14 @@ The static IR-drop limit of 3% per rail is shared as 0.5% inside a partition,
 from its M5 supply pins, and 2.5% in the top, from the M9 feed points. The
 drop of the chip grid up to the feed points is outside it. The sign-off
 command takes the power at the typical corner and gives the drop as a share
-of its 0.7 V supply. Its whole runs of r4 read:
+of its 0.7 V supply. The partition's release run of r4 and the top's of r5
+read:
 
 .. include:: integration_ir.inc
 
 The top's run gives each partition copy the 46.15 mW of the partition's own
 run, so its drop includes the partitions' current. The block drew 426.7 mW
-in the sign-off command's power analysis of the top in run r4, of which the
+in the sign-off command's power analysis of the top in run r5, of which the
 SRAM share rests on typical-only views.
 
 Scan
@@ -199,7 +201,7 @@ Specification, section Test, and the ports in the chapter Interface, section
 Top-level ports. For shift, ``scan_mode`` and ``scan_en`` are 1 and
 ``scan_clk`` runs at up to 100 MHz. In functional mode both must be 0. The
 chains run through the partitions' segments as the top's RTL wires them, and
-their lengths in run r4, from the own scan shift check, are:
+their lengths in run r5, from the own scan shift check, are:
 
 .. include:: integration_scan.inc
 
@@ -259,34 +261,31 @@ These figures are estimates and remain so after sign-off:
 Open items
 ----------
 
-The items below are open in run r4, each with its figure. The sign-off
-command's own list of open items, ``signoff/pending``, is empty.
+The items below are open in run r5, each with its figure. The sign-off
+command's own list of open items, ``signoff/pending``, is empty, and both
+levels pass their release runs.
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - figure (run r4)
+     - figure (run r5)
    * - ``PORT_PEAK`` after the full rule must read exactly 63 (chapter
        Interface, section Registers). After the full rule on every port of
-       the bench's errors run, six ports read one word less. The cause has
-       not been traced. ``make check-full-rule`` runs the check and fails.
+       the bench's errors run, six ports read one word less. ``make
+       trace-full-rule`` shows why: on those six the synchronized read
+       pointer moved by two in the cycle in which the cut word was written,
+       so the words held went from 62 to 61 and the register never saw 63.
+       The full rule counts the words held plus the beat that it keeps.
+       Whether the full rule dropped beats is read in ``PORT_DROPPED``, not
+       in ``PORT_PEAK``. ``make check-full-rule`` runs the check and fails.
      - 62 on ports 0, 2, 3, 5, 6 and 7, 63 on ports 1 and 4
    * - Three control mutants of the sign-off mutation check survive every
        bench run, new checks included (chapter Design review, section
        Surviving mutants). The check itself passes at both levels.
      - 19 of 20 control mutants caught in the partition, 18 of 20 in the
        top
-   * - Flat timing in the one-corner session of ``make reports`` misses
-       functional setup on ``win_strobe`` into ``u_sweep.symbol_q`` at the
-       slow corner, while the own flat check, which loads both corners in
-       one session, passes. The two sessions take the input delays'
-       reference register as the one nearest the mean over different
-       corners.
-     - -0.7 ps (1 end); the own flat check's worst is +19.5 ps shift hold
-       and no setup miss
-   * - The top's release run (``signoff run --release``) was not made. It
-       compares its figures with a record that an earlier whole run writes,
-       and the top's recording run of r4 was its last. The partition's
-       release run passes.
-     - top SIGNOFF PASS (29 checks) without the release bars
+   * - The top's hold margin is thin on ``vd_tready`` into
+       ``u_vout.count[1]`` in shift mode at the fast corner, an input whose
+       budget counts from the mean arrival.
+     - +1.8 ps

@@ -199,3 +199,23 @@ means the stage did not produce the figure.
      - 0 (router and deck)
      - 5,207
      - ``r4_closure.rst``
+   * - r5
+     - fha_top
+     - release run on the layout of r4 (SIGNOFF PASS)
+     - +2.8
+     - 0
+     - +2.1 (shift, fast)
+     - \-
+     - 0 (router and deck)
+     - 5,207
+     - ``r5_closure.rst``
+   * - r5
+     - fha_top
+     - GDS after ECO with the window repair, release run (SIGNOFF PASS)
+     - +9.5
+     - 0
+     - +1.8 (shift, fast)
+     - \-
+     - 0 (router and deck)
+     - 5,207
+     - ``r5_closure.rst``
