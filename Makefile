@@ -106,10 +106,13 @@ model:
 # CI steps run side by side, CI_JOBS at a time with CORES threads each, in the order of their
 # dependencies. Inside a step make runs one job at a time, since the flow's stages follow each other. Every step runs unless a step that it needs has failed, so that one CI run reports all
 # of them, and each step's time goes into build/ci/times.txt.
+# The list puts the longest chain first (both layouts, then the top's routed checks, 1,573 s by the step times
+# of run r3) and the two mutation runs beside it from the start, since make starts the ready steps in the order
+# listed; in r3's order the mutation runs started last and the whole took 2,177 s.
 CI_JOBS = 4
-CI_STEPS = place-fha_port route-fha_port synth-fha_top place-fha_top route-fha_top \
-  early-fha_port early-fha_top check-router-fha_port check-router-fha_top routed-fha_port routed-fha_top \
-  equiv-fha_port equiv-fha_top checks-fha_port checks-fha_top model mutants-fha_port mutants-fha_top
+CI_STEPS = synth-fha_top place-fha_port route-fha_port place-fha_top route-fha_top routed-fha_top \
+  mutants-fha_top mutants-fha_port checks-fha_port routed-fha_port checks-fha_top \
+  early-fha_port early-fha_top equiv-fha_port equiv-fha_top check-router-fha_port check-router-fha_top model
 .PHONY: synth-fha_port synth-fha_top $(addprefix ci-,$(CI_STEPS))
 synth-fha_port: $(SYNTH_NETLIST_fha_port)
 synth-fha_top: $(SYNTH_NETLIST_fha_top)
