@@ -106,13 +106,14 @@ model:
 # CI steps run side by side, CI_JOBS at a time with CORES threads each, in the order of their
 # dependencies. Inside a step make runs one job at a time, since the flow's stages follow each other. Every step runs unless a step that it needs has failed, so that one CI run reports all
 # of them, and each step's time goes into build/ci/times.txt.
-# The list puts the longest chain first (both layouts, then the top's routed checks, 1,573 s by the step times
-# of run r3) and the two mutation runs beside it from the start, since make starts the ready steps in the order
-# listed; in r3's order the mutation runs started last and the whole took 2,177 s.
+# Both levels' layouts are one step (route-fha_top builds the partition and its views first), so that the
+# longest chain, the layouts and then the top's routed checks, holds one slot from the start. With the layout
+# stages as steps of their own, make gave their slots to other ready steps, and the top's placement waited for the
+# partition's mutation run: 1,869 s from a clean clone, of which 650 s the chain stood waiting.
 CI_JOBS = 4
-CI_STEPS = synth-fha_top place-fha_port route-fha_port place-fha_top route-fha_top routed-fha_top \
-  mutants-fha_top mutants-fha_port checks-fha_port routed-fha_port checks-fha_top \
-  early-fha_port early-fha_top equiv-fha_port equiv-fha_top check-router-fha_port check-router-fha_top model
+CI_STEPS = route-fha_top routed-fha_top mutants-fha_top mutants-fha_port checks-fha_port checks-fha_top \
+  routed-fha_port early-fha_port early-fha_top equiv-fha_port equiv-fha_top check-router-fha_port \
+  check-router-fha_top model
 .PHONY: synth-fha_port synth-fha_top $(addprefix ci-,$(CI_STEPS))
 synth-fha_port: $(SYNTH_NETLIST_fha_port)
 synth-fha_top: $(SYNTH_NETLIST_fha_top)
@@ -134,11 +135,8 @@ $(addprefix ci-,$(CI_STEPS)): ci-%:
 	[ $$status -eq 0 ] && touch build/ci/$*.ok
 
 # what each CI step needs built first
-ci-route-fha_port ci-early-fha_port: ci-place-fha_port
-ci-place-fha_top: ci-route-fha_port ci-synth-fha_top
-ci-route-fha_top ci-early-fha_top: ci-place-fha_top
-ci-check-router-fha_port ci-routed-fha_port ci-equiv-fha_port: ci-route-fha_port
-ci-check-router-fha_top ci-routed-fha_top ci-equiv-fha_top: ci-route-fha_top
+ci-early-fha_port ci-early-fha_top ci-check-router-fha_port ci-check-router-fha_top: ci-route-fha_top
+ci-routed-fha_port ci-routed-fha_top ci-equiv-fha_port ci-equiv-fha_top: ci-route-fha_top
 
 # whole sign-off, one level at a time, on the routed layouts, then the own checks
 # Every step runs even after a failure, so that one call reports all of them.

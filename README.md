@@ -83,8 +83,8 @@ Open:
 
 ## Release 1.0
 
-Release 1.0 is the commit that adds this section, whose layouts are those built from commit bcf8555. Its figures
-come from runs r4 and r5: `make route-fha_port route-fha_top`, the partition's release run of r4
+Release 1.0 is commit 97715b7, whose layouts are those built from commit bcf8555 (later commits change no input of
+the layouts). Its figures come from runs r4 and r5: `make route-fha_port route-fha_top`, the partition's release run of r4
 (`signoff run signoff/fha_port.toml --release`, on the same partition layout), the top's release run of r5
 (`signoff run signoff/fha_top.toml --release`, SIGNOFF PASS, 30 checks, its figures within the record of r4), a
 run with `--only placement,routing,power,slack --record` that renewed the top's recorded figures, and the own checks
