@@ -207,11 +207,45 @@ The one-corner sessions of the partition still give ``scan_out[0]`` -4.6 ps
 (typical) and -4.1 ps (fast) of shift output hold, as in r4 and for the
 reason given there; flat timing through every copy passes.
 
+CI
+--
+
+The CI run of commit 4c53c55 (the landing of r4) passed in 2,028 s against
+an aim of 30 min. ``make ci`` starts its ready steps four at a time, and
+GNU make gives a freed slot to a ready step listed after the one that waits
+before it (seen with a four-line makefile), so the layout chain, the
+longest one, waited for slots. Three orders were timed with ``make ci`` from
+a clean clone with an empty HOME on this machine, with nothing else running
+(every step passed in each):
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - steps
+     - ``make ci``
+     - where the chain waited
+   * - 54824a1
+     - layouts and mutation runs first in the list, layout stages as steps
+     - 1,869 s
+     - the top's placement waited about 650 s for the partition's mutation
+       run to free a slot
+   * - 5c0e84a
+     - both layouts as one step (``route-fha_top``)
+     - 1,848 s
+     - the top's bench check took the slot that the layouts freed, and the
+       top's routed checks started about 670 s later
+   * - f250245
+     - the bench checks of both levels as one step as well
+     - 1,307 s
+     - nowhere: the top's routed checks started when the layouts ended
+       (378 s), and the last steps followed the partition's mutation run
+
 Not run
 -------
 
-* ``make ci`` from a clean clone of the final commit; CI runs it. The CI run
-  of commit 4c53c55 passed in 2,028 s, against an aim of 30 min.
+* ``make ci`` on the CI machine for the new step order; CI runs it on the
+  landing.
 * The fault runs of the own gate-level check on the top's netlist of r5;
   they ran on the netlists of r4, whose partition netlist r5 keeps.
 * A new layout with ``PORT_PEAK`` taken from the words held plus the kept

@@ -44,7 +44,7 @@ unless an own check is named: the top's of r5, and the partition's of r4, which 
 | mutants caught | 26 of 30, 14 of 20 in control | 30 of 30 and 19 of 20 (fha_port), 30 of 30 and 18 of 20 (fha_top) | sign-off `mutants` |
 | die area | at most 15,780 um2 (fha_port), 202,971 um2 (fha_top) | 15,779.6 um2 (187.92 x 83.97 um), 202,970.1 um2 (260.118 x 780.3 um) | sign-off `goals` |
 | cells | about 310,000 | 8 x 35,960 + 19,508 = 307,188 synthesized with HYPOTHESES = 8 | sign-off `size` |
-| CI | under 180 minutes | `make ci` 34 min (2,028 s) in the CI run of commit 4c53c55 | CI |
+| CI | under 180 minutes | `make ci` 22 min (1,307 s) from a clean clone on the build machine (run r5); 34 min (2,028 s) in the CI run of commit 4c53c55, before the steps were reordered | run r5, CI |
 
 Runs are described in `runs/runs.rst`, run r5 in `runs/r5_closure.rst`. The sizing parameter `HYPOTHESES` is 8
 (run s1).
@@ -76,7 +76,8 @@ Open:
   `fha_corr_hyp`, a counter's reset in the partition). Two bench checks were added for them; chapter Design review,
   section Surviving mutants, says why no bench run can show them.
 * The top's hold margin is thin: +1.8 ps on `vd_tready` into `u_vout.count[1]` in shift mode at the fast corner.
-* CI took 34 min (2,028 s) on the landing of commit 4c53c55 against an aim of 30 min.
+* CI took 34 min (2,028 s) on the landing of commit 4c53c55 against an aim of 30 min. With the steps reordered,
+  `make ci` took 22 min from a clean clone on the build machine; the CI machine's time for that order is not yet known.
 * The reports' one-corner flat sessions, timed by the layout tool, and `make check-flat`, timed by OpenSTA, differ by
   up to 4.9 ps on the same layout of r5: worst shift hold at the fast corner +7.5 ps (on `vd_tdata`) against
   +12.4 ps, functional setup at the slow corner +7.4 ps against +6.8 ps. Both pass; the cause was not traced.
