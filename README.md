@@ -58,7 +58,8 @@ utilization, clock insertion and skew, scan shift, four-state reset), equivalenc
 RTL, gate simulation of both levels (the sign-off command's, and `make check-gatesim` with all twelve runs from
 seed 1 and from all ones on both final netlists of r5), the hand-off views and reports, and CI through detailed routing.
 
-Both levels are signed off and released. The partition's release run of r4 and the top's release run of r5 give
+Both levels are signed off by the sign-off command and released, with the items under Open still open. The
+partition's release run of r4 and the top's release run of r5 give
 SIGNOFF PASS and match the recorded figures, with gate simulation from every start, equivalence, DRC, LVS, IR and
 the port skew of the verdict registers (18.1 ps against 33.9 ps) among the top's checks. `signoff/pending` is empty.
 Flat timing across the hierarchy, one of the project's own checks, passes in both modes at both corners, one corner
@@ -91,6 +92,11 @@ the layouts). Its figures come from runs r4 and r5: `make route-fha_port route-f
 run with `--only placement,routing,power,slack --record` that renewed the top's recorded figures, and the own checks
 of `make checks` and `make check-gatesim`. The top's release run of r4 passed as well, on the layout before the
 timing ECO's window repair.
+
+Release 1.0 carries open items: the sign-off command finds nothing open, but the bench's check of `PORT_PEAK` after
+the full rule fails (`make check-full-rule`), so the partition does not meet the chapter Interface in that register,
+and the other items under Open stand. They are listed with their figures in the chapter Integration, section Open
+items.
 
 The hand-off views and reports are built from a clean checkout by `make views` (into `build/views/`) and
 `make reports REPORT_RUN=r5` (into `build/reports/`), after `make route-fha_port route-fha_top`; `make reports`
