@@ -163,13 +163,20 @@ Gate-level faults
 The fault names of ``make check-gatesim-faults`` belonged to the netlists of
 r2. ``output869`` still drives ``vd_tdata[9]`` in r4, and the AND3 that
 decodes an append at descriptor entry 5 ahead of its clock gate is
-``_37673_`` there. Both faults, on the netlists of r4 (the partition's is
-that of r5 as well), are caught:
+``_37673_`` there. Both faults, on the netlists of r4, are caught:
 
 .. code-block:: text
 
    fault output869 INVx2_ASAP7_75t_R: build 965 s; PASS gatesim fault: caught by 22 of 24 runs
    fault _37673_ OR3x1_ASAP7_75t_R: PASS gatesim fault: caught by 4 of 24 runs: test=carriers (seed 1), test=carriers (ones), test=cplane_burst (seed 1), test=cplane_burst (ones)
+
+``make check-gatesim-faults GATESIM_JOBS=12`` on the netlists of r5 (the
+same names hold there) gave the same catches in 43 min:
+
+.. code-block:: text
+
+   fault output869 INVx2_ASAP7_75t_R: build 852 s; PASS gatesim fault: caught by 22 of 24 runs
+   fault _37673_ OR3x1_ASAP7_75t_R: build 806 s; PASS gatesim fault: caught by 4 of 24 runs: test=carriers (seed 1), test=carriers (ones), test=cplane_burst (seed 1), test=cplane_burst (ones)
 
 Own checks
 ----------
@@ -246,7 +253,5 @@ Not run
 
 * ``make ci`` on the CI machine for the new step order; CI runs it on the
   landing.
-* The fault runs of the own gate-level check on the top's netlist of r5;
-  they ran on the netlists of r4, whose partition netlist r5 keeps.
 * A new layout with ``PORT_PEAK`` taken from the words held plus the kept
   beat (above).
