@@ -555,9 +555,11 @@ reset.
      - beats dropped after an rx or core reset, up to the first ``tlast``
 
 ``PORT_PEAK`` counts the words that the buffer holds as the full rule judges
-them: the write pointer minus the read pointer as synchronized to rx_clk. This
-includes the words written and not yet seen by the read side, and the words
-already read whose pointer has not yet reached the write side. The write side
+them: the write pointer minus the read pointer as synchronized to rx_clk,
+counted after each rx_clk cycle's write, so that a beat kept in a cycle counts
+in that cycle even where the synchronized read pointer moves in the same
+cycle. This includes the words written and not yet seen by the read side, and
+the words already read whose pointer has not yet reached the write side. The write side
 keeps the largest value between two transfers and hands it to core_clk by a
 request and acknowledge, so the register lags the buffer by about 12 core_clk
 cycles. A write restarts the figure from the words held when the clear reaches

@@ -155,9 +155,14 @@ module fha_eb (
   assign write_fill = write_pointer - read_pointer_rx;
 
   // write side peak
-  // The largest write_fill of each window between two requests is held in
+  // The words held counted after the cycle's write: write_fill plus the beat
+  // kept in this cycle. write_fill alone missed the word that the full rule
+  // keeps when the synchronized read pointer moved in the same cycle, so a
+  // buffer that met the rule could read 62 (full-rule test, errors run).
+  // keep_beat needs write_fill below FULL_WORDS, so the sum stays within 63.
+  // The largest such count of each window between two requests is held in
   // peak_hold and taken across by a toggle request and acknowledge. A request
-  // that carries a clear reports the fill at that moment and starts afresh.
+  // that carries a clear reports the count at that moment and starts afresh.
   logic       peak_request;
   logic       peak_request_clear;
   logic       peak_request_rx;
@@ -166,6 +171,7 @@ module fha_eb (
   logic       peak_serve;
   logic       peak_done;
   logic       peak_clear_pending;
+  logic [6:0] held_fill;
   logic [6:0] window_peak;
   logic [6:0] window_next;
   logic [6:0] peak_hold;
@@ -178,7 +184,7 @@ module fha_eb (
   );
 
   assign peak_serve = peak_request_rx != peak_acknowledge;
-  assign window_next = write_fill > window_peak ? write_fill : window_peak;
+  assign window_next = held_fill > window_peak ? held_fill : window_peak;
 
   always_ff @(posedge rx_clk) begin
     if (!write_rst_n) begin
@@ -187,8 +193,8 @@ module fha_eb (
       peak_hold <= '0;
     end else if (peak_serve) begin
       peak_acknowledge <= peak_request_rx;
-      peak_hold <= peak_request_clear ? write_fill : window_next;
-      window_peak <= write_fill;
+      peak_hold <= peak_request_clear ? held_fill : window_next;
+      window_peak <= held_fill;
     end else begin
       window_peak <= window_next;
     end
@@ -243,6 +249,8 @@ module fha_eb (
   assign fill_reached = write_fill >= FULL_WORDS;
   assign last_free = write_fill == LAST_FREE;
   assign keep_beat = beat & ~discard & ~overflow & ~fill_reached;
+  // words held after this cycle's write, for the peak above
+  assign held_fill = write_fill + 7'(keep_beat);
   assign cut_frame = keep_beat & last_free & ~in_last;
   assign drop_reset = beat & discard;
   assign drop_full = beat & ~discard & (overflow | fill_reached);
