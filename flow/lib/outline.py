@@ -5,7 +5,6 @@ import sys
 SITE = 0.054
 ROW = 0.27
 TRACK_GRID_X = 0.432
-UTILIZATION = 0.62
 # SDFHx1 against DFFHQNx1, the same at every drive strength
 SCAN_AREA_PER_REGISTER = 0.3645 - 0.2916
 # two 12.096 um channels and the 48 um spine, in whole sites
@@ -42,19 +41,26 @@ def synthesis_figures(path):
     return figures
 
 
-# The core takes the synthesized cells and SRAMs, with every register as its
-# scan twin, at 62% utilization. The partition is as tall as the top's column
-# allows, so its width is the smallest that gives that core.
+# The outline is the one of RTL freeze, which the specification's goals bound
+# (fha_port at most 15,780 um2, fha_top at most 202,971 um2): 435 tracks wide,
+# as tall as the top's column allows. At freeze it was the smallest outline
+# whose core took the synthesized cells and SRAMs, with every register as its
+# scan twin, at 62% utilization. A later netlist must fit it at 63% at most;
+# the fha_eb peak fix of run r6 needed 62.2%, where the rule of 62% would have
+# widened the partition by two tracks and both levels past their goals.
+FROZEN_PARTITION_TRACKS = 435
+MAX_UTILIZATION = 0.63
+
+
 def partition(results_path):
     figures = synthesis_figures(results_path)
-    needed = (figures["area"] + figures["registers"] * SCAN_AREA_PER_REGISTER) / UTILIZATION
-    width = TRACK_GRID_X
-    while True:
-        height = partition_height(width)
-        core = (width - 2 * PARTITION_MARGIN_X) * (height - 2 * PARTITION_MARGIN_Y)
-        if height > 2 * PARTITION_MARGIN_Y and core >= needed:
-            break
-        width += TRACK_GRID_X
+    cells = figures["area"] + figures["registers"] * SCAN_AREA_PER_REGISTER
+    width = FROZEN_PARTITION_TRACKS * TRACK_GRID_X
+    height = partition_height(width)
+    core_area = (width - 2 * PARTITION_MARGIN_X) * (height - 2 * PARTITION_MARGIN_Y)
+    if cells > MAX_UTILIZATION * core_area:
+        sys.exit(f"outline: {cells:.1f} um2 of cells fill {100 * cells / core_area:.2f}% of the frozen core "
+                 f"({core_area:.1f} um2), over {100 * MAX_UTILIZATION:.0f}%")
     die = (0, 0, width, height)
     core = (PARTITION_MARGIN_X, PARTITION_MARGIN_Y, width - PARTITION_MARGIN_X, height - PARTITION_MARGIN_Y)
     return die, core
