@@ -71,26 +71,44 @@ foreach node $trunk {
   assign_ndr -ndr clock_trunk -net [[[$node findITerm Y] getNet] getName]
 }
 
-# scan_clk feed to the core_clk multiplexer
-# scan_clk enters at the south edge, 400 um from the multiplexer, and
+# scan_clk feeds to the clock multiplexers
+# scan_clk enters at the south edge, 400 um from the core_clk multiplexer, and
 # placement's repair strings small buffers along it (520 ps at the slow
 # corner). In shift mode that delay lies on the input ports' reference clock
 # and on their capture clock alike, and no pessimism is removed between the
 # two, so the derates count it twice against the window inputs' hold.
+# The cfg_clk multiplexer had such a chain too: in run r6, 17 BUFx2 took
+# scan_clk 1.2 ns to it at the slow corner, and the register interface's port
+# registers came 559 ps after the mean of the port registers in shift mode
+# (sign-off clocks, port skew at most 500 ps; 451 ps in run r5).
+# The eight rx_clk multiplexers shared one chain of small buffers from scan_clk,
+# which passed them from south to north: in run r6 it reached u_port0's at
+# 553 ps at the fast corner and u_port7's at 187 ps, against 314 ps for
+# core_clk. The top's hold repair then put 1.3 ns of hold buffers on the fh0
+# inputs, which flat timing showed as a functional setup miss of 34 ps into
+# u_port0. Each multiplexer now has a feed of its own.
 set core_rows [core_box]
-unset_dont_touch [get_cells u_core_clkmux.u_mux_cell]
-set feed [feed_chain scan_clk [port_input_pin u_core_clkmux.u_mux_cell scan_clk] \
-  {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L} 80.0 [expr {[lindex $core_rows 1] + 2.0}]]
-set feed_nets {}
-foreach node $feed {
-  lappend feed_nets [[[[[ord::get_db_block] findInst $node] findITerm Y] getNet] getName]
+set feed_muxes {u_core_clkmux.u_mux_cell u_cfg_clkmux.u_mux_cell}
+for {set port 0} {$port < 8} {incr port} {
+  lappend feed_muxes "g_rx\[$port\].u_clkmux.u_mux_cell"
 }
-foreach net $feed_nets {
-  assign_ndr -ndr clock_trunk -net $net
+foreach mux $feed_muxes {
+  # the timer reads brackets in a name as a pattern
+  set mux_cell [get_cells [string map {[ \\[ ] \\]} $mux]]
+  unset_dont_touch $mux_cell
+  set feed [feed_chain scan_clk [port_input_pin $mux scan_clk] \
+    {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L} 80.0 [expr {[lindex $core_rows 1] + 2.0}]]
+  set feed_nets {}
+  foreach node $feed {
+    lappend feed_nets [[[[[ord::get_db_block] findInst $node] findITerm Y] getNet] getName]
+  }
+  foreach net $feed_nets {
+    assign_ndr -ndr clock_trunk -net $net
+  }
+  set_dont_touch $feed
+  set_dont_touch [get_nets $feed_nets]
+  set_dont_touch $mux_cell
 }
-set_dont_touch $feed
-set_dont_touch [get_nets $feed_nets]
-set_dont_touch [get_cells u_core_clkmux.u_mux_cell]
 
 # spine against partitions
 # The partition's pins are off the tree, so the tree builder cannot balance
