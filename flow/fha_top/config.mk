@@ -43,7 +43,13 @@ export PLACE_DENSITY = 0.60
 # clock tree, then timing repair against the port budgets of the built tree
 export FLOW_SDC = $(FLOW_ROOT)/constraints/fha_top.func.sdc
 export SHIFT_SDC = $(FLOW_ROOT)/constraints/fha_top.shift.sdc
-export SHIFT_WINDOW_HOLD_MARGIN = 25
+# Window inputs are timed this much early for shift hold. It was 25 ps, from a
+# flat shift-hold figure of run r3 (-12.6 ps) that was read with both corners
+# in one session. In run r6 the window inputs had +15.6 ps of shift hold at the
+# fast corner in a one-corner session of the top, and their functional setup
+# missed by 12.1 ps in sign-off: the hold cells that the margin asked for lie
+# on the same paths.
+export SHIFT_WINDOW_HOLD_MARGIN = 15
 export PRE_CTS_TCL = $(FLOW_ROOT)/flow/fha_top/clock.tcl
 export CTS_ARGS = -keep_tree
 export SKIP_CTS_REPAIR_TIMING = 1
