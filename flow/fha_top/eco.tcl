@@ -35,6 +35,53 @@ proc report_scene_slack {label} {
 }
 
 extract_routed before
+
+# window inputs against sign-off's reference register
+# The constraints count the window's input delay from the register nearest the
+# mean core_clk arrival. With both corners loaded, as here, that is the
+# register nearest the mean at both corners at once; sign-off times one corner
+# a session and takes the register nearest the slow corner's mean. In run r6
+# the window inputs read +11.4 ps here after their repair and -8.7 ps in a
+# one-corner session of the same layout. The difference of the two registers'
+# slow-corner arrivals is added to the window's input delay for the whole ECO,
+# so that its setup repairs and the setup guard of its hold rounds see the
+# window as sign-off does, or later. The constraints themselves are not changed.
+proc reference_offset {clock reference scene} {
+  set found [::clock_arrival::sinks $clock]
+  if {![dict exists $found $scene]} {
+    utl::error FLW 795 "no scene $scene among [dict keys $found]"
+  }
+  set pins [dict get $found $scene]
+  set mean [::clock_arrival::mean $pins]
+  set reference_name [get_full_name $reference]
+  set best ""
+  set reference_time ""
+  dict for {pin time} $pins {
+    set off [expr {abs($time - $mean)}]
+    set pin_name [get_full_name $pin]
+    if {$best == "" || $off < $best_off || ($off == $best_off && [string compare $pin_name $best] < 0)} {
+      set best $pin_name
+      set best_off $off
+      set best_time $time
+    }
+    if {$pin_name == $reference_name} {
+      set reference_time $time
+    }
+  }
+  if {$best == "" || $reference_time == ""} {
+    utl::error FLW 796 "no $scene arrival for the reference $reference_name or for any register"
+  }
+  # A reference that sign-off takes earlier is not used to relax the window.
+  set offset [expr {max(0.0, $best_time - $reference_time)}]
+  utl::info FLW 794 [format "window reference %s at %.1f ps; at the %s scene alone %s at %.1f ps (mean %.1f ps)" \
+    $reference_name $reference_time $scene $best $best_time $mean]
+  return $offset
+}
+set window_delay 340
+set window_reference [at_mean_arrival core_clk]
+set window_offset [reference_offset core_clk [lindex $window_reference end] slow]
+set_input_delay {*}$window_reference -max [expr {$window_delay + $window_offset}] [get_ports win_*]
+
 report_scene_slack before
 
 # hold ends under the margin, each with its worst path over the scenes
@@ -122,7 +169,13 @@ global_route -start_incremental
 # setup by sizing and buffering
 # Cell moves and the tree's last-gasp changes would move cells that the
 # locked placement below keeps in place.
-set setup_margin $::env(SETUP_SLACK_MARGIN)
+# The ECO repairs to 15 ps more than the flow's margin. Sign-off's timer gave
+# the core_clk trunk more delay than the flow's on the same extraction: in run
+# r6 u_port0's clock pin read 287.1 ps here and 307.9 ps in sign-off (the
+# stage from the trunk's root to its first northern node, 126 ps of slew at
+# its far end), and rb_rvalid from u_port0 into the spine +8.2 ps here against
+# -6.7 ps in sign-off.
+set setup_margin [expr {$::env(SETUP_SLACK_MARGIN) + 15}]
 repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -skip_last_gasp -skip_gate_cloning -verbose
 
 # window inputs repaired toward the flat view
@@ -134,7 +187,6 @@ repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -skip_last_gas
 # setup repair the window's input delay is taken window_setup_margin ps later,
 # and then set back. Buffers stay in, since the shift-mode hold padding on
 # these inputs sits on the same paths.
-set window_delay 340
 set window_setup_margin 8
 proc window_setup_slack {} {
   set worst INF
@@ -148,13 +200,13 @@ proc window_setup_slack {} {
   return $worst
 }
 set window_before [window_setup_slack]
-set window_reference [at_mean_arrival core_clk]
-set_input_delay {*}$window_reference -max [expr {$window_delay + $window_setup_margin}] [get_ports win_*]
+set_input_delay {*}$window_reference -max [expr {$window_delay + $window_offset + $window_setup_margin}] \
+  [get_ports win_*]
 utl::info FLW 791 [format "window inputs timed %d ps late: setup %.1f ps, was %.1f ps" $window_setup_margin \
   [window_setup_slack] $window_before]
 repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -skip_last_gasp -skip_gate_cloning \
   -skip_buffer_removal -verbose
-set_input_delay {*}$window_reference -max $window_delay [get_ports win_*]
+set_input_delay {*}$window_reference -max [expr {$window_delay + $window_offset}] [get_ports win_*]
 utl::info FLW 792 [format "window inputs timed as constrained again: setup %.1f ps" [window_setup_slack]]
 
 # repeaters on long wires that still miss setup
@@ -196,23 +248,26 @@ proc pin_center {block pin_name} {
   return [lrange [$iterm getAvgXY] 1 2]
 }
 
-set repeater_count 0
-dict for {load_name wire} [long_wires 100] {
-  lassign $wire driver_name delay
-  set driver_center [pin_center $block $driver_name]
-  set load_center [pin_center $block $load_name]
-  if {$driver_center == {} || $load_center == {}} {
-    continue
+proc place_repeaters {block label wires} {
+  set count 0
+  dict for {load_name wire} $wires {
+    lassign $wire driver_name delay
+    set driver_center [pin_center $block $driver_name]
+    set load_center [pin_center $block $load_name]
+    if {$driver_center == {} || $load_center == {}} {
+      continue
+    }
+    set x [expr {([lindex $driver_center 0] + [lindex $load_center 0]) / 2.0 / [$block getDbUnitsPerMicron]}]
+    set y [expr {([lindex $driver_center 1] + [lindex $load_center 1]) / 2.0 / [$block getDbUnitsPerMicron]}]
+    insert_buffer -buffer_cell BUFx8_ASAP7_75t_R -load_pins [get_pins $load_name] -location [list $x $y] \
+      -buffer_name eco_repeater -net_name eco_repeater_net
+    incr count
+    utl::info FLW 788 [format "%s: repeater at (%.1f, %.1f) um between %s and %s (wire %.1f ps)" \
+      $label $x $y $driver_name $load_name $delay]
   }
-  set x [expr {([lindex $driver_center 0] + [lindex $load_center 0]) / 2.0 / [$block getDbUnitsPerMicron]}]
-  set y [expr {([lindex $driver_center 1] + [lindex $load_center 1]) / 2.0 / [$block getDbUnitsPerMicron]}]
-  insert_buffer -buffer_cell BUFx8_ASAP7_75t_R -load_pins [get_pins $load_name] -location [list $x $y] \
-    -buffer_name eco_repeater -net_name eco_repeater_net
-  incr repeater_count
-  utl::info FLW 788 [format "repeater at (%.1f, %.1f) um between %s and %s (wire %.1f ps)" \
-    $x $y $driver_name $load_name $delay]
+  return $count
 }
-if {$repeater_count > 0} {
+if {[place_repeaters $block "pass 1" [long_wires 100]] > 0} {
   repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -skip_last_gasp -skip_gate_cloning -verbose
 }
 
@@ -221,7 +276,8 @@ if {$repeater_count > 0} {
 # small, and setup repair then takes the buffers out again. Each end here gets
 # one delay cell a round, ahead of the pin on its path with the most setup slack.
 set hold_margin 5
-set setup_guard 15
+# setup kept in hand by the delay cells: 20 ps, the repair's margin included
+set setup_guard [expr {20 - $setup_margin}]
 set delay_count 0
 set refused [dict create]
 for {set round 1} {$round <= 6} {incr round} {
@@ -297,118 +353,166 @@ if {[dict size [hold_misses 0]] > 0} {
 # reached 350 ps at its far pin, against the 320 ps limit at the slow corner.
 # A repeater midway drives the pins over the threshold.
 set slew_threshold 290
-set far_pins [dict create]
-foreach pin [get_pins -hierarchical -filter "direction == input"] {
-  set slew [get_property $pin slew_max]
-  if {$slew == "" || $slew == "INF" || $slew < $slew_threshold} {
-    continue
-  }
-  set net [get_nets -quiet -of_objects $pin]
-  if {$net == "" || [[$block findNet [get_full_name $net]] getSigType] == "CLOCK"} {
-    continue
-  }
-  dict lappend far_pins [get_full_name $net] [get_full_name $pin]
-}
-dict for {net_name pin_names} $far_pins {
-  set driver_center {}
-  foreach iterm [[$block findNet $net_name] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver_center [lrange [$iterm getAvgXY] 1 2]
-    }
-  }
-  set load_center [pin_center $block [lindex $pin_names 0]]
-  if {$driver_center == {} || $load_center == {}} {
-    continue
-  }
-  set x [expr {([lindex $driver_center 0] + [lindex $load_center 0]) / 2.0 / [$block getDbUnitsPerMicron]}]
-  set y [expr {([lindex $driver_center 1] + [lindex $load_center 1]) / 2.0 / [$block getDbUnitsPerMicron]}]
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_pins $pin_names] -location [list $x $y] \
-    -buffer_name eco_slew -net_name eco_slew_net
-  utl::info FLW 779 [format "repeater at (%.1f, %.1f) um on %s for %s" $x $y $net_name [join $pin_names]]
-}
-
-# legalize new and resized cells only
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $masters $name]} {
-    if {[dict get $masters $name] == [[$inst getMaster] getName]} {
-      if {[$inst getPlacementStatus] == "PLACED"} {
-        $inst setPlacementStatus LOCKED
-      }
+proc far_pins {block threshold} {
+  set far_pins [dict create]
+  foreach pin [get_pins -hierarchical -filter "direction == input"] {
+    set slew [get_property $pin slew_max]
+    if {$slew == "" || $slew == "INF" || $slew < $threshold} {
       continue
     }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net == "" || [[$block findNet [get_full_name $net]] getSigType] == "CLOCK"} {
+      continue
+    }
+    dict lappend far_pins [get_full_name $net] [get_full_name $pin]
   }
-  lappend changed $inst
+  return $far_pins
 }
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] == "LOCKED"} {
-    $inst setPlacementStatus PLACED
+proc place_slew_repeaters {block label far_pins} {
+  dict for {net_name pin_names} $far_pins {
+    set driver_center {}
+    foreach iterm [[$block findNet $net_name] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver_center [lrange [$iterm getAvgXY] 1 2]
+      }
+    }
+    set load_center [pin_center $block [lindex $pin_names 0]]
+    if {$driver_center == {} || $load_center == {}} {
+      continue
+    }
+    set x [expr {([lindex $driver_center 0] + [lindex $load_center 0]) / 2.0 / [$block getDbUnitsPerMicron]}]
+    set y [expr {([lindex $driver_center 1] + [lindex $load_center 1]) / 2.0 / [$block getDbUnitsPerMicron]}]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_pins $pin_names] -location [list $x $y] \
+      -buffer_name eco_slew -net_name eco_slew_net
+    utl::info FLW 779 [format "%s: repeater at (%.1f, %.1f) um on %s for %s" $label $x $y $net_name [join $pin_names]]
   }
 }
-check_placement -verbose
-utl::info FLW 784 "[llength $changed] cells new or resized"
+place_slew_repeaters $block "pass 1" [far_pins $block $slew_threshold]
 
-# new wires for every net whose pins changed or moved
-set touched [dict create]
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net != "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
+# legalize new and resized cells only, then route the nets that changed
+proc reroute_changes {block masters connections} {
+  # legalize new and resized cells only
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name]} {
+      if {[dict get $masters $name] == [[$inst getMaster] getName]} {
+        if {[$inst getPlacementStatus] == "PLACED"} {
+          $inst setPlacementStatus LOCKED
+        }
+        continue
+      }
+    }
+    lappend changed $inst
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] == "LOCKED"} {
+      $inst setPlacementStatus PLACED
     }
   }
-}
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$net isSpecial] || [dict exists $touched $name]} {
-    continue
-  }
-  if {![dict exists $connections $name] || [dict get $connections $name] != [net_pins $net]} {
-    dict set touched $name $net
-  }
-}
-dict for {name net} $touched {
-  if {[$net getWire] != "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-utl::info FLW 785 "[dict size $touched] nets rerouted"
+  check_placement -verbose
+  utl::info FLW 784 "[llength $changed] cells new or resized"
 
-global_route -end_incremental
+  # new wires for every net whose pins changed or moved
+  set touched [dict create]
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net != "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net isSpecial] || [dict exists $touched $name]} {
+      continue
+    }
+    if {![dict exists $connections $name] || [dict get $connections $name] != [net_pins $net]} {
+      dict set touched $name $net
+    }
+  }
+  dict for {name net} $touched {
+    if {[$net getWire] != "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  utl::info FLW 785 "[dict size $touched] nets rerouted"
 
-# detailed routing
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1]
-if {[info exists ::env(OR_SEED)]} {
-  lappend route_args -or_seed $::env(OR_SEED)
-}
-# A pin without an access point (DRT-1231) can stop the router on a net that
-# the ECO did not touch. Its wires are destroyed too and the router runs again.
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route {*}$route_args} message]} {
-    break
-  }
-  if {$attempt > 3 || ![regexp {No access point for (\S+?)\.? } $message -> pin_name]} {
-    error $message
-  }
-  set iterm [$block findITerm $pin_name]
-  if {$iterm == "NULL" || [$iterm getNet] == "NULL" || [[$iterm getNet] getWire] == "NULL"} {
-    error $message
-  }
-  utl::warn FLW 787 "no access point for $pin_name, its net [[$iterm getNet] getName] is routed again"
-  odb::dbWire_destroy [[$iterm getNet] getWire]
-}
-set violations [detailed_route_num_drvs]
-if {$violations > 0} {
-  utl::error FLW 786 "$violations router DRC violations after the ECO, see $::env(REPORTS_DIR)/5_route_drc.rpt"
-}
+  global_route -end_incremental
 
+  # detailed routing
+  set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1]
+  if {[info exists ::env(OR_SEED)]} {
+    lappend route_args -or_seed $::env(OR_SEED)
+  }
+  # A pin without an access point (DRT-1231) can stop the router on a net that
+  # the ECO did not touch. Its wires are destroyed too and the router runs again.
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route {*}$route_args} message]} {
+      break
+    }
+    if {$attempt > 3 || ![regexp {No access point for (\S+?)\.? } $message -> pin_name]} {
+      error $message
+    }
+    set iterm [$block findITerm $pin_name]
+    if {$iterm == "NULL" || [$iterm getNet] == "NULL" || [[$iterm getNet] getWire] == "NULL"} {
+      error $message
+    }
+    utl::warn FLW 787 "no access point for $pin_name, its net [[$iterm getNet] getName] is routed again"
+    odb::dbWire_destroy [[$iterm getNet] getWire]
+  }
+  set violations [detailed_route_num_drvs]
+  if {$violations > 0} {
+    utl::error FLW 786 "$violations router DRC violations after the ECO, see $::env(REPORTS_DIR)/5_route_drc.rpt"
+  }
+}
+reroute_changes $block $masters $connections
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
 extract_routed after
 report_scene_slack after
+
+# a second pass on long wires that still miss setup and on far pins whose slew
+# nears the limit, judged on the new extraction
+# The first pass sees only the wires as routed before the ECO, not the wires
+# that its repeaters and the router gave. In run r6 a bank-select input still
+# took 217 ps after one repeater, on 166 um of wire that the router had laid
+# as a staircase of short M7 and M6 pieces beside the spine SRAMs, and setup
+# ended at -7.3 ps: its wire from the repeater took 99.6 ps, just under the
+# first pass's threshold, and left a slew of 300 ps at the far pin, which
+# slowed the gate behind it by a further 80 ps. This pass takes wires from 60 ps.
+set wires [long_wires 60]
+# A slew repeater's own input can end a long wire too: in run r6 two of them
+# read 351 and 328 ps at their input in sign-off, behind 162 and 177 um of wire.
+set slew_pins [far_pins $block $slew_threshold]
+if {[dict size $wires] > 0 || [dict size $slew_pins] > 0} {
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  set connections [dict create]
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set connections [$net getName] [net_pins $net]
+    }
+  }
+  remove_fillers
+  global_route -start_incremental
+  place_repeaters $block "pass 2" $wires
+  if {[dict size $wires] > 0} {
+    repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -skip_last_gasp -skip_gate_cloning -verbose
+  }
+  place_slew_repeaters $block "pass 2" $slew_pins
+  reroute_changes $block $masters $connections
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+  extract_routed after_pass2
+  report_scene_slack "after pass 2"
+}
 
 write_db $::env(RESULTS_DIR)/5_4_eco.odb
