@@ -116,7 +116,7 @@ model:
 CI_JOBS = 4
 CI_STEPS = route-fha_top routed-fha_top mutants-fha_top mutants-fha_port bench-checks \
   routed-fha_port early-fha_port early-fha_top equiv-fha_port equiv-fha_top check-router-fha_port \
-  check-router-fha_top model
+  check-router-fha_top model check-full-rule
 .PHONY: synth-fha_port synth-fha_top $(addprefix ci-,$(CI_STEPS))
 synth-fha_port: $(SYNTH_NETLIST_fha_port)
 synth-fha_top: $(SYNTH_NETLIST_fha_top)
@@ -173,7 +173,7 @@ bench: $(BENCH_BUILD)/Vfha_tb
 	done; \
 	exit $${failed:-0}
 
-# PORT_PEAK after the full rule on every port, a listed miss: the interface asks for exactly 63
+# PORT_PEAK after the full rule on every port: the chapter Interface asks for exactly 63
 check-full-rule: $(BENCH_BUILD)/Vfha_tb
 	@$(BENCH_BUILD)/Vfha_tb +test=errors +peak_every_port +period_ns=0.678 > $(BENCH_BUILD)/full_rule.log 2>&1; \
 	grep 'PORT_PEAK after the full rule' $(BENCH_BUILD)/full_rule.log; \
@@ -181,8 +181,8 @@ check-full-rule: $(BENCH_BUILD)/Vfha_tb
 	  ! grep -q 'BENCH FAIL\|CHECK FAILED' $(BENCH_BUILD)/full_rule.log; then echo "PASS full_rule"; \
 	else echo "FAIL full_rule: see $(BENCH_BUILD)/full_rule.log"; exit 1; fi
 
-# the full rule's cuts traced inside every elastic buffer, for the cause of the listed miss above: each cut prints
-# the words held in its cycle and one rx_clk cycle later, and how far the synchronized read pointer moved
+# the full rule's cuts traced inside every elastic buffer, which showed why the check above failed before run r6:
+# each cut prints the words held in its cycle and one rx_clk cycle later, and how far the synchronized read pointer moved
 TRACE_BUILD = build/trace-full-rule
 TRACE_RUN = +test=errors +peak_every_port
 trace-full-rule: $(TRACE_BUILD)/Vfha_tb
