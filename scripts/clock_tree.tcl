@@ -2,8 +2,9 @@ source $::env(FLOW_ROOT)/scripts/check_setup.tcl
 set corner $::env(CHECK_CORNER)
 
 # insertion and skew limits by clock; skew is within a partition at that level, across the hierarchy at the top
+# The top's rows for each partition copy take the partition's limits, since their skew is the copy's own.
 set limits [dict create \
-  fha_port {core_clk {650 60} rx_clk {380 60}} \
+  fha_port {core_clk {650 60} rx_clk* {380 60}} \
   fha_top {core_clk {650 120} rx_clk* {380 60}}]
 
 if {![stage_has_tree]} {
@@ -14,8 +15,11 @@ load_timing $corner func
 # Insertion is judged without the OCV derates, which would count into skew twice.
 unset_timing_derate
 
-proc limit_of {clock} {
-  dict for {pattern pair} [dict get $::limits $::level] {
+proc limit_of {clock {level ""}} {
+  if {$level eq ""} {
+    set level $::level
+  }
+  dict for {pattern pair} [dict get $::limits $level] {
     if {[string match $pattern $clock]} {
       return $pair
     }
@@ -24,13 +28,13 @@ proc limit_of {clock} {
 }
 
 # arrival at each rising-edge register clock pin
+# SRAM and register-file clock pins count as well. An is_macro test meant to
+# leave them out never did, since the memories' Liberty views do not mark them
+# as macros (seen in run r6), and the figures of earlier runs counted them too.
 proc register_arrivals {clock} {
   set arrivals {}
   set largest 0
   foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
-    if {[get_property [get_cells -of_objects $pin] is_macro]} {
-      continue
-    }
     lappend arrivals [get_property $pin arrival_max_rise]
     set largest [expr {max($largest, [llength [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"]])}]
   }
@@ -48,8 +52,8 @@ proc mean {values} {
 say "Clock insertion and skew, $level at $stage, $corner corner, propagated clocks without derates, $parasitics"
 say [format "%-10s %-10s %8s %9s %9s %9s %9s %8s" clock part registers min max mean skew result]
 
-proc row {clock part count low high average} {
-  lassign [limit_of $clock] insertion_limit skew_limit
+proc row {clock part count low high average {level ""}} {
+  lassign [limit_of $clock $level] insertion_limit skew_limit
   if {$insertion_limit eq ""} {
     set result "no limit"
   } else {
@@ -95,7 +99,8 @@ if {$level eq "fha_port"} {
         set port [get_property [get_property $pin liberty_port] name]
         lassign [dict get $partition $port] inner_count inner_low inner_high inner_mean
         set tap [get_property $pin arrival_max_rise]
-        row $clock [get_full_name $copy] $inner_count [expr {$tap + $inner_low}] [expr {$tap + $inner_high}] [expr {$tap + $inner_mean}]
+        row $clock [get_full_name $copy] $inner_count [expr {$tap + $inner_low}] [expr {$tap + $inner_high}] \
+          [expr {$tap + $inner_mean}] fha_port
         set low [expr {min($low, $tap + $inner_low)}]
         set high [expr {max($high, $tap + $inner_high)}]
         set sum [expr {$sum + $inner_count * ($tap + $inner_mean)}]
