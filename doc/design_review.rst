@@ -343,11 +343,74 @@ Found during implementation
        The full rule judges the words held plus the beat being kept, while
        ``PORT_PEAK`` samples the words held after the write.
      - minor
-     - None in this release. Taking the peak from the words held plus the
-       beat being kept, the sum that the full rule judges, changes
-       ``fha_eb`` and needs a new layout of both levels. The check stays in
-       as a listed miss.
-     - ``make check-full-rule`` (fails), ``make trace-full-rule``, run r5
+     - The peak takes the words held plus the beat being kept in the same
+       rx_clk cycle, the sum that the full rule judges (run r6). Every port
+       reads 63 after the full rule.
+     - ``make check-full-rule`` (fails on the RTL of run r5, passes from run
+       r6), ``make trace-full-rule``, ``errors``, unit bench of ``fha_eb``
+   * - The partition's outline followed its netlist at 62% starting
+       utilization. The peak fix added a 7-bit adder, the netlist then
+       needed 62.2%, and the rule widened the partition by two tracks, which
+       took both levels past the specification's die-area goals (15,903
+       against 15,780 um2 and 204,277 against 202,971 um2, run r6).
+     - serious
+     - The partition keeps the outline of RTL freeze, and the outline script
+       stops when a netlist fills more than 63% of its core.
+     - sign-off ``goals`` and ``placement``, run r6; the script stops on a
+       netlist of 68.8%
+   * - Functional mode leaves the partition's ``scan_out`` without a hold
+       check, so no repair saw shift hold there. Chain 0 ends on an rx_clk
+       register, whose tree is about 80 ps shorter than core_clk's, and the
+       partition's output hold in shift mode failed by 4.9 ps at the fast
+       corner (run r6; it had passed on earlier layouts).
+     - moderate
+     - A delay cell ahead of each ``scan_out`` port buffer.
+     - sign-off ``slack`` of fha_port, run r6
+   * - scan_clk reached the cfg_clk multiplexer through 17 small buffers
+       (1.2 ns at the slow corner) and the eight rx_clk multiplexers through
+       one shared chain (u_port0's at 553 ps at the fast corner, u_port7's
+       at 187 ps). The register interface's shift port skew failed (558.7
+       against 500 ps), and the top's hold repair put 1.3 ns of hold buffers
+       on the fh0 inputs, which flat timing showed as a 34 ps functional
+       setup miss into ``u_port0`` (run r6).
+     - serious
+     - Each clock multiplexer gets a scan_clk feed of its own, as core_clk's
+       had since run r4.
+     - sign-off ``clocks``, ``make check-flat``, run r6
+   * - The window inputs' shift-hold margin of 25 ps in the top's repairs
+       came from a flat figure of run r3 that was read with both corners in
+       one session. The hold cells it asked for lie on the functional setup
+       paths of the same inputs, whose setup missed by 12.1 ps in sign-off
+       (run r6) while their shift hold had +15.6 ps at the fast corner.
+     - moderate
+     - The margin is 15 ps.
+     - sign-off ``slack``, ``make check-flat`` (shift sessions), run r6
+   * - The top's timing ECO judged long wires and far-pin slew only on the
+       extraction before its own changes, so a repeater's new wires went
+       unseen: a bank-select wire of 99.6 ps with 300 ps of slew (setup
+       -7.3 ps), and slew repeaters whose own input read 351 ps in sign-off.
+       Sign-off's timer also gave the core_clk trunk about 20 ps more delay
+       than the flow's (u_port0's clock pin 307.9 against 287.1 ps), so a
+       partition output into the spine read +8.2 ps in the flow and -6.7 ps
+       in sign-off (run r6).
+     - moderate
+     - A second pass of repeaters on the ECO's new extraction, and the ECO's
+       setup repair aims 15 ps past the flow's margin. The cause of the
+       trunk's difference between the two timers is not traced.
+     - sign-off ``slack`` and ``electrical`` of fha_top, run r6
+   * - The partition's core_clk skew is 96.3 ps against the specification's
+       60 ps (run r6): the register file's read clock arrives at 165.3 ps,
+       80 ps ahead of the flops (237.0 to 258.8 ps). Each memory's clock pin
+       hangs on a copy of the nearest leaf buffer, fed from that leaf's own
+       input, and the nearest leaf here lies in a shallower part of the tree.
+       The own clock check also judged the top's rows for each partition copy
+       against the top's 120 ps.
+     - moderate
+     - Open. The memory clocks are to be padded toward the registers' mean,
+       as the top pads its spine; that changes the partition's tree and needs
+       both layouts and release runs again. The clock check now judges the
+       copies' rows against 60 ps.
+     - ``make check-clocks`` (fails), run r6
 
 Surviving mutants
 -----------------

@@ -219,3 +219,45 @@ means the stage did not produce the figure.
      - 0 (router and deck)
      - 5,207
      - ``r5_closure.rst``
+   * - r6
+     - fha_port
+     - GDS with the peak fix and the outline of RTL freeze (sign-off slack
+       fails shift output hold on ``scan_out[0]``)
+     - +20.4
+     - 0
+     - -4.9 (shift, fast, output)
+     - \-
+     - \-
+     - 7,042
+     - ``r6_closure.rst``
+   * - r6
+     - fha_port
+     - GDS with delay cells ahead of ``scan_out``, release run (SIGNOFF PASS)
+     - +23.6
+     - 0
+     - +13.1 (func, fast)
+     - \-
+     - 0 (router and deck)
+     - 7,044
+     - ``r6_closure.rst``
+   * - r6
+     - fha_top
+     - GDS after ECO, attempts r6a to r6i (see the record)
+     - -12.1 to +10.5
+     - \-
+     - +1.9 to +3.9 (shift, fast)
+     - \-
+     - \-
+     - \-
+     - ``r6_closure.rst``
+   * - r6
+     - fha_top
+     - GDS after ECO with own scan_clk feeds and the second repeater pass
+       (r6l), release run
+     - +7.1
+     - 0
+     - +7.0 (func and shift, fast)
+     - \-
+     - 0 (router and deck)
+     - 4,928
+     - ``r6_closure.rst``

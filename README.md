@@ -9,97 +9,94 @@ expected-allocation map and, at each window-close strobe, sweeps one resource bl
 and streams eight 16-bit verdicts on a 128-bit AXI4-Stream. It is built on the ASAP7 PDK with a 1.47456 GHz core
 clock and 46 SRAM macros.
 
-<img src="runs/pictures/fha_top_routed_r5.png" alt="fha_top routed, run r5" height="360">
+<img src="runs/pictures/fha_top_routed_r6.png" alt="fha_top routed, run r6" height="360">
 
-The picture is the routed top of run r5: the eight partitions in one column on the west, `u_port0` at the north,
+The picture is the routed top of run r6: the eight partitions in one column on the west, `u_port0` at the north,
 and the spine with the top's SRAMs at mid-height on the east.
 
-**Both levels give SIGNOFF PASS in their release runs** (`signoff run --release`): the partition on its layout of
-r3 and r4, the top on its layout of r5. Every own check passes, flat timing now one corner a session. The items
-under Open stay open, among them the bench's listed miss on `PORT_PEAK` after the full rule, whose cause is traced.
+**Both levels give SIGNOFF PASS in their release runs of r6** (`signoff run --release`), on layouts built from
+commit 7fec88d. `PORT_PEAK` now meets the full rule on every port. One own check fails: the partition's core_clk
+skew, 96.3 ps against 60 ps, because its register file's read clock runs 80 ps ahead of its registers (Open).
+The design is therefore not signed off.
 
 ## Targets and measured results
 
-Every figure is from run r5, on layouts built from commit bcf8555 (later commits change no input of the layouts;
-the partition's layout is the same as in r3 and r4, byte for byte in its DEF and views), and from the release runs
-unless an own check is named: the top's of r5, and the partition's of r4, which judged the same partition layout.
+Every figure is from run r6, on layouts built from commit 7fec88d (later commits change no input of the layouts),
+and from the release runs of r6 unless an own check is named.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core_clk period, slow corner | 678 ps | setup slack +21.7 ps (fha_port), +9.5 ps (fha_top); hold +9.3 ps and +1.8 ps at the worst mode and corner | sign-off `slack` |
-| flat timing across the hierarchy | no negative slack | met in both modes at both corners, one corner a session; worst setup +6.8 ps (func, slow), worst hold +12.4 ps (fast) | `make check-flat` |
-| core_clk insertion and skew | at most 650 ps; 120 ps across the hierarchy, 60 ps in a partition | 486.8 to 529.4 ps, 42.6 ps flat (slow); 20.8 ps in a partition | `make check-clocks` |
-| rx_clk insertion and skew | at most 380 ps; 60 ps | 188.4 to 194.6 ps, 6.0 ps (slow) | `make check-clocks` |
-| verdict port skew | at most 33.9 ps from the mean arrival | 18.1 ps at the slow corner, 0 of 171 port registers over | sign-off `clocks` |
-| Gray pointer buses (16) | at most 600 ps delay, 100 ps bit-to-bit skew | at most 61.1 ps, 28.0 ps skew (slow) | `make check-gray` |
-| elastic-buffer peak occupancy, sustained run | at most 48 of 64 words, as the write side sees it | 3 words | bench `workload` |
+| core_clk period, slow corner | 678 ps | setup slack +23.6 ps (fha_port), +7.1 ps (fha_top); hold +13.1 ps and +7.0 ps at the worst mode and corner | sign-off `slack` |
+| flat timing across the hierarchy | no negative slack | met in both modes at both corners, one corner a session; worst setup +12.7 ps (func, slow), worst hold +7.1 ps (shift, slow) | `make check-flat` |
+| core_clk insertion and skew | at most 650 ps; 120 ps across the hierarchy, 60 ps in a partition | 438.7 to 545.9 ps, 107.1 ps flat (slow); 96.3 ps in a partition (miss: the register file's read clock at 165.3 ps, the flops at 237.0 to 258.8 ps) | `make check-clocks` |
+| rx_clk insertion and skew | at most 380 ps; 60 ps | 165.9 to 196.7 ps, 7.5 ps (slow) | `make check-clocks` |
+| verdict port skew | at most 33.9 ps from the mean arrival | 15.3 ps at the slow corner, 0 of 171 port registers over | sign-off `clocks` |
+| Gray pointer buses (16) | at most 600 ps delay, 100 ps bit-to-bit skew | at most 63.9 ps, 32.2 ps skew (slow) | `make check-gray` |
+| elastic-buffer peak occupancy, sustained run | at most 48 of 64 words, as the write side sees it | 4 words | bench `workload` |
 | words dropped, sustained run | 0 | 0 | bench `workload` |
-| `PORT_PEAK` after the full rule | exactly 63 | 63 on ports 1 and 4, 62 on the other six (miss; on those six the read pointer moved in the cycle of the cut) | `make check-full-rule`, `make trace-full-rule` |
+| `PORT_PEAK` after the full rule | exactly 63 | 63 on every port | `make check-full-rule` |
 | verdict latency of block k | at most 13 + k cycles | 11 + k, the same for every block | bench |
-| SLVT share | at most 35% of cells | 6.69% (fha_port), 7.74% (fha_top), 6.79% chip | `make check-slvt` |
-| static IR drop | 3% per rail (0.5% partition, 2.5% top) | 0.334% (fha_port), 1.31% (fha_top, worst rail, at the 75 bumps of each rail, with each partition copy at its own 46.15 mW), 1.63% together | sign-off `ir` |
-| partition starting utilization | 62% | 62.66% at the floorplan, 68.13% routed; top 69.97% routed | `make check-utilization` |
+| SLVT share | at most 35% of cells | 6.48% (fha_port), 11.50% (fha_top), 6.93% chip | `make check-slvt` |
+| static IR drop | 3% per rail (0.5% partition, 2.5% top) | 0.334% (fha_port), 1.31% (fha_top, worst rail, at the 75 bumps of each rail, with each partition copy at its own 46.33 mW), 1.64% together | sign-off `ir` |
+| partition starting utilization | 62% | 62.91% at the floorplan (the outline of RTL freeze), 68.47% routed; top 69.97% routed | `make check-utilization` |
 | router and deck DRC | none | 0 and 0 at both levels | sign-off `routing`, `drc` |
 | coverage | 90% of lines and branches | 98.0% and 97.0% (fha_port), 98.4% and 97.4% (fha_top) | sign-off `coverage` |
 | mutants caught | 26 of 30, 14 of 20 in control | 30 of 30 and 19 of 20 (fha_port), 30 of 30 and 18 of 20 (fha_top) | sign-off `mutants` |
 | die area | at most 15,780 um2 (fha_port), 202,971 um2 (fha_top) | 15,779.6 um2 (187.92 x 83.97 um), 202,970.1 um2 (260.118 x 780.3 um) | sign-off `goals` |
-| cells | about 310,000 | 8 x 35,960 + 19,508 = 307,188 synthesized with HYPOTHESES = 8 | sign-off `size` |
-| CI | under 180 minutes | `make ci` 22 min (1,307 s) from a clean clone on the build machine (run r5); 34 min (2,028 s) in the CI run of commit 4c53c55, before the steps were reordered | run r5, CI |
+| cells | about 310,000 | 8 x 36,338 + 19,508 = 310,212 synthesized with HYPOTHESES = 8 | sign-off `size` |
+| CI | under 180 minutes | 19 min (1,149 s) in the CI run of commit 577adea; the landing of run r6 adds the step `check-full-rule` | CI |
 
-Runs are described in `runs/runs.rst`, run r5 in `runs/r5_closure.rst`. The sizing parameter `HYPOTHESES` is 8
+Runs are described in `runs/runs.rst`, run r6 in `runs/r6_closure.rst`. The sizing parameter `HYPOTHESES` is 8
 (run s1).
 
 ## Status
 
 Closed: the specification and interface (`doc/`), the reference model (`model/`), the RTL, the self-checking
 testbench with its twelve runs, constraints by mode, both levels through synthesis, scan, clock trees, routing,
-the top's timing ECO and GDS, the partition's views, the own checks (flat timing, Gray buses, SLVT share,
-utilization, clock insertion and skew, scan shift, four-state reset), equivalence of both final netlists with the
-RTL, gate simulation of both levels (the sign-off command's, and `make check-gatesim` with all twelve runs from
-seed 1 and from all ones on both final netlists of r5), the hand-off views and reports, and CI through detailed routing.
+the top's timing ECO and GDS, the partition's views, equivalence of both final netlists with the RTL, gate
+simulation of both levels, the hand-off views and reports, and CI through detailed routing.
 
-Both levels are signed off by the sign-off command and released, with the items under Open still open. The
-partition's release run of r4 and the top's release run of r5 give
-SIGNOFF PASS and match the recorded figures, with gate simulation from every start, equivalence, DRC, LVS, IR and
-the port skew of the verdict registers (18.1 ps against 33.9 ps) among the top's checks. `signoff/pending` is empty.
-Flat timing across the hierarchy, one of the project's own checks, passes in both modes at both corners, one corner
-a session.
+Both levels pass their release runs of the sign-off command (SIGNOFF PASS, with gate simulation from every start,
+equivalence, DRC, LVS, IR and port skew among their checks, and their figures within the record). `signoff/pending`
+is empty. The own checks pass but one: flat timing in both modes at both corners, Gray buses, SLVT share,
+utilization, scan shift through all twelve chains, the four-state reset simulation and `make check-gatesim` (24 of 24 bench runs on both final netlists, from seed 1 and from all ones); the clock check
+fails on the partition's skew.
 
 Open:
 
-* `PORT_PEAK` must read exactly 63 on a buffer that has met the full rule (chapter Interface). After the full rule
-  on every port of the bench's errors run, ports 0, 2, 3, 5, 6 and 7 read 62 and ports 1 and 4 read 63. `make
-  check-full-rule` runs that check and fails; the twelve sign-off runs leave it off. `make trace-full-rule` shows
-  the cause: on those six ports the synchronized read pointer moved by two in the cycle in which the cut word was
-  written, so the words held went from 62 to 61, while the full rule counts the words held plus the beat it keeps.
-  Taking the peak from that sum changes the RTL and needs both layouts and release runs again.
-* Three control mutants survive every bench run (`u_port1.u_eb.peak_acknowledge` inverted, a stuck condition in
-  `fha_corr_hyp`, a counter's reset in the partition). Two bench checks were added for them; chapter Design review,
-  section Surviving mutants, says why no bench run can show them.
-* The top's hold margin is thin: +1.8 ps on `vd_tready` into `u_vout.count[1]` in shift mode at the fast corner.
-* CI took 34 min (2,028 s) on the landing of commit 4c53c55 against an aim of 30 min. With the steps reordered,
-  `make ci` took 22 min from a clean clone on the build machine; the CI machine's time for that order is not yet known.
-* The reports' one-corner flat sessions, timed by the layout tool, and `make check-flat`, timed by OpenSTA, differ by
-  up to 4.9 ps on the same layout of r5: worst shift hold at the fast corner +7.5 ps (on `vd_tdata`) against
-  +12.4 ps, functional setup at the slow corner +7.4 ps against +6.8 ps. Both pass; the cause was not traced.
+* The partition's core_clk skew is 96.3 ps against 60 ps at the slow corner (`make check-clocks`, run r6). The
+  register file's read clock (`u_eb.u_buffer.u_macro/rclk`) arrives at 165.3 ps, the flops at 237.0 to 258.8 ps
+  (21.8 ps) and the grid SRAMs at 245.0 to 261.6 ps. The layout script hangs each memory's clock pin on a copy of
+  the nearest leaf buffer, fed from that leaf's own input, which here lies in a shallower part of the tree. The
+  fix is to pad the memory's clock toward the registers' mean, as the top pads its spine; it changes the
+  partition's tree and needs both layouts and both release runs again. Sign-off timing of the register file's
+  paths passes at every corner.
+* Three control mutants survive every bench run (a counter's reset in `fha_port_regs`, and in the top's run
+  `u_port1.u_eb.peak_acknowledge` inverted and a stuck condition in `fha_corr_hyp`). Chapter Design review,
+  section Surviving mutants, says why no bench run shows them.
+* Sign-off's timer gives the core_clk trunk about 20 ps more delay than the layout tool's on the same layout
+  (u_port0's clock pin 307.9 against 287.1 ps). The top's timing ECO repairs to 20 ps to cover it; the cause is
+  not traced.
+* The reports' one-corner flat sessions, timed by the layout tool, and `make check-flat`, timed by OpenSTA, differ
+  by up to 7.0 ps on the layouts of r6: worst functional hold at the fast corner +5.2 ps against +12.2 ps, shift
+  hold at the slow corner +2.5 ps against +7.1 ps, functional setup at the slow corner +14.3 ps against +12.7 ps
+  (4.9 ps on r5). Both pass; the cause is not traced.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit 97715b7, whose layouts are those built from commit bcf8555 (later commits change no input of
-the layouts). Its figures come from runs r4 and r5: `make route-fha_port route-fha_top`, the partition's release run of r4
-(`signoff run signoff/fha_port.toml --release`, on the same partition layout), the top's release run of r5
-(`signoff run signoff/fha_top.toml --release`, SIGNOFF PASS, 30 checks, its figures within the record of r4), a
-run with `--only placement,routing,power,slack --record` that renewed the top's recorded figures, and the own checks
-of `make checks` and `make check-gatesim`. The top's release run of r4 passed as well, on the layout before the
-timing ECO's window repair.
+Release 1.1 is the landing of run r6, whose layouts are those built from commit 7fec88d (later commits change no
+input of the layouts). Its figures come from `make route-fha_top` (which builds the partition and its views
+first), the partition's release run of r6 (`signoff run signoff/fha_port.toml --release`, SIGNOFF PASS, 29 checks,
+record 19 of 19), the top's release run of r6 (`signoff run signoff/fha_top.toml --release`, SIGNOFF PASS, 30 checks, record 19 of 19), the runs with `--record` that renewed both levels'
+figures before them, and the own checks of `make checks` and `make check-gatesim`. Release 1.1 is not signed off:
+the own clock check fails on the partition's skew (Open), and the other items under Open stand. They are listed
+with their figures in the chapter Integration, section Open items.
 
-Release 1.0 carries open items: the sign-off command finds nothing open, but the bench's check of `PORT_PEAK` after
-the full rule fails (`make check-full-rule`), so the partition does not meet the chapter Interface in that register,
-and the other items under Open stand. They are listed with their figures in the chapter Integration, section Open
-items.
+Release 1.0 was commit 97715b7 (runs r4 and r5). It carried the failing `PORT_PEAK` check, which release 1.1
+closes.
 
 The hand-off views and reports are built from a clean checkout by `make views` (into `build/views/`) and
-`make reports REPORT_RUN=r5` (into `build/reports/`), after `make route-fha_port route-fha_top`; `make reports`
+`make reports REPORT_RUN=r6` (into `build/reports/`), after `make route-fha_port route-fha_top`; `make reports`
 reads the whole sign-off runs in `build/signoff/`. Chip integration is described in the chapter Integration.
 
 ## Required tools
@@ -116,10 +113,10 @@ The test command, which CI runs, is:
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off lock, design and bench checks of both levels, model tests, both levels through detailed routing and GDS, the early sign-off run on the placed layouts, the router's DRC count, the sign-off checks of constraints, macros, supplies, open nets and slack on the routed layouts, equivalence of both final netlists with the RTL, and the mutants of both levels; four steps at a time (`CI_JOBS`), each step's time in `build/ci/times.txt` |
+| `make ci` | the test command: sign-off lock, design and bench checks of both levels, model tests, both levels through detailed routing and GDS, the early sign-off run on the placed layouts, the router's DRC count, the sign-off checks of constraints, macros, supplies, open nets and slack on the routed layouts, equivalence of both final netlists with the RTL, the mutants of both levels, and the full-rule check; four steps at a time (`CI_JOBS`), each step's time in `build/ci/times.txt` |
 | `make route-fha_port`, `make route-fha_top` | one level from synthesis to GDS (the partition with its views) |
 | `make checks` | the own checks: Gray buses, SLVT share, utilization, clock insertion and skew, flat timing (one session for each mode and corner), scan shift and four-state reset simulation |
-| `make check-full-rule` | the errors run with `PORT_PEAK` read on every port after the full rule, which fails at present (a listed miss) |
+| `make check-full-rule` | the errors run with `PORT_PEAK` read on every port after the full rule, which must read 63 (it failed on the RTL of run r5) |
 | `make trace-full-rule` | the same run with a trace bound into every elastic buffer, printing each cut by the full rule with the words held and the read pointer's move |
 | `make check-gatesim` | the twelve testbench runs on both levels' final netlists together, from a random start and from all ones |
 | `make check-gatesim-faults` | the same runs on copies of the netlists with one cell changed, each of which some run must catch |
