@@ -238,8 +238,20 @@ CI
 
 The CI run of commit 577adea (the landing of r5, with the reordered steps)
 passed in 1,149 s, within the aim of 30 min. This landing adds the step
-``check-full-rule`` (a bench build and one run); its CI time is still to be
-seen.
+``check-full-rule`` (a bench build and one run). ``make ci`` from a clean
+clone of commit b817f05 with an empty HOME passed on this machine in 1,579 s
+(1,307 s for r5), with nothing else running. The clone rebuilt both routed
+DEFs with the same SHA-256 as the layouts of the release runs (d4af9aeffed1
+for the top, 9b69353e5926 for the partition).
+
+.. code-block:: text
+
+   route-fha_top 347 s, mutants-fha_port 812 s, check-full-rule 572 s, mutants-fha_top 1143 s,
+   bench-checks 1247 s, routed-fha_port 424 s, routed-fha_top 767 s, make ci: 1579 s
+
+The new step took the slot that the layouts freed at 347 s, so the top's
+routed checks waited until a mutant run ended at 812 s; they were the last
+step to end. The CI machine's time for this landing is still to be seen.
 
 The reports' flat sessions (the layout tool's timer) and ``make
 check-flat`` (OpenSTA) differ by up to 7.0 ps on these layouts (4.9 ps on

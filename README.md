@@ -44,7 +44,7 @@ and from the release runs of r6 unless an own check is named.
 | mutants caught | 26 of 30, 14 of 20 in control | 30 of 30 and 19 of 20 (fha_port), 30 of 30 and 18 of 20 (fha_top) | sign-off `mutants` |
 | die area | at most 15,780 um2 (fha_port), 202,971 um2 (fha_top) | 15,779.6 um2 (187.92 x 83.97 um), 202,970.1 um2 (260.118 x 780.3 um) | sign-off `goals` |
 | cells | about 310,000 | 8 x 36,338 + 19,508 = 310,212 synthesized with HYPOTHESES = 8 | sign-off `size` |
-| CI | under 180 minutes | 19 min (1,149 s) in the CI run of commit 577adea; the landing of run r6 adds the step `check-full-rule` | CI |
+| CI | under 180 minutes | 19 min (1,149 s) in the CI run of commit 577adea; `make ci` 26 min (1,579 s) from a clean clone of commit b817f05 on the build machine, with the new step `check-full-rule` | run r6, CI |
 
 Runs are described in `runs/runs.rst`, run r6 in `runs/r6_closure.rst`. The sizing parameter `HYPOTHESES` is 8
 (run s1).
@@ -84,7 +84,7 @@ Open:
 
 ## Releases
 
-Release 1.1 is the landing of run r6, whose layouts are those built from commit 7fec88d (later commits change no
+Release 1.1 is commit b817f05 (run r6), whose layouts are those built from commit 7fec88d (later commits change no
 input of the layouts). Its figures come from `make route-fha_top` (which builds the partition and its views
 first), the partition's release run of r6 (`signoff run signoff/fha_port.toml --release`, SIGNOFF PASS, 29 checks,
 record 19 of 19), the top's release run of r6 (`signoff run signoff/fha_top.toml --release`, SIGNOFF PASS, 30 checks, record 19 of 19), the runs with `--record` that renewed both levels'
