@@ -18,6 +18,10 @@ clock_tree_synthesis \
   -apply_ndr half
 
 attach_memory_clocks $memory_clocks
+set memory_pads [pad_memory_clocks $memory_clocks]
+if {[llength $memory_pads]} {
+  set_dont_touch [get_cells $memory_pads]
+}
 global_connect
 estimate_parasitics -placement
 report_clock_figures

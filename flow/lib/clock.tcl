@@ -129,6 +129,66 @@ proc attach_memory_clocks {detached} {
   }
 }
 
+# memory clock pins padded toward their clock's register mean
+# The nearest leaf can lie in a shallow part of the tree: run r6 clocked the
+# register file's read port at 165.3 ps against registers at 237.0 to 258.8 ps,
+# which put the partition's core_clk skew at 96.3 ps, over the 60 ps that the
+# specification allows. Pad buffers go ahead of each early pin, one at a time,
+# while the pin is more than tolerance ps ahead of the mean; a pad that leaves
+# the pin further from the mean than before is taken out again. Insertion is
+# compared without the OCV derates, as the clock check does; the repair reads
+# the constraints again. Returns the pad buffers.
+proc pad_memory_clocks {detached {tolerance 8.0} {most 10}} {
+  unset_timing_derate
+  estimate_parasitics -placement
+  set block [ord::get_db_block]
+  set all_pads {}
+  foreach item $detached {
+    lassign $item iterm root_name
+    set inst_name [[$iterm getInst] getName]
+    set pin_name [[$iterm getMTerm] getName]
+    set pin [get_pins $inst_name/$pin_name]
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1} {
+      utl::error FLW 777 "$inst_name/$pin_name has [llength $clocks] clocks"
+    }
+    set clock [get_name [lindex $clocks 0]]
+    set target [mean [register_arrivals $clock]]
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival == "" || $arrival == "INF"} {
+      utl::error FLW 778 "$inst_name/$pin_name has no clock arrival"
+    }
+    set error [expr {$arrival - $target}]
+    set before $error
+    set location [lmap value [iterm_center $iterm] {dbu_to_um $value}]
+    set tag [regsub -all {[^A-Za-z0-9]} $inst_name _]_$pin_name
+    set pads {}
+    while {$error < -$tolerance && [llength $pads] < $most} {
+      set pad [get_full_name [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins [list $pin] \
+        -location $location -buffer_name clkpad_memory_$tag -net_name clknet_pad_memory_$tag]]
+      estimate_parasitics -placement
+      set padded [expr {[get_property $pin arrival_max_rise] - $target}]
+      if {abs($padded) >= abs($error)} {
+        set inst [$block findInst $pad]
+        set feed [[$inst findITerm A] getNet]
+        set padded_net [[$inst findITerm Y] getNet]
+        $iterm disconnect
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $padded_net
+        $iterm connect $feed
+        estimate_parasitics -placement
+        break
+      }
+      lappend pads $pad
+      set error $padded
+    }
+    utl::info FLW 779 [format "%s/%s (%s): %d pad buffers, %+.1f ps from the register mean %.1f ps (was %+.1f ps)" \
+      $inst_name $pin_name $clock [llength $pads] $error $target $before]
+    lappend all_pads {*}$pads
+  }
+  return $all_pads
+}
+
 # arrivals at the register clock pins of one clock, macros aside
 proc register_arrivals {clock} {
   set arrivals {}
