@@ -28,13 +28,16 @@ proc limit_of {clock {level ""}} {
 }
 
 # arrival at each rising-edge register clock pin
-# SRAM and register-file clock pins count as well. An is_macro test meant to
-# leave them out never did, since the memories' Liberty views do not mark them
-# as macros (seen in run r6), and the figures of earlier runs counted them too.
+# SRAM and register-file clock pins count as well. The partition copies' own
+# clock pins do not: the timer lists them as registers of every clock that
+# reaches the copy, and the copy rows below count their registers.
 proc register_arrivals {clock} {
   set arrivals {}
   set largest 0
   foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] eq "fha_port"} {
+      continue
+    }
     lappend arrivals [get_property $pin arrival_max_rise]
     set largest [expr {max($largest, [llength [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"]])}]
   }
