@@ -182,7 +182,7 @@ proc pad_memory_clocks {detached {tolerance 8.0} {most 10}} {
       lappend pads $pad
       set error $padded
     }
-    utl::info FLW 779 [format "%s/%s (%s): %d pad buffers, %+.1f ps from the register mean %.1f ps (was %+.1f ps)" \
+    utl::info FLW 799 [format "%s/%s (%s): %d pad buffers, %+.1f ps from the register mean %.1f ps (was %+.1f ps)" \
       $inst_name $pin_name $clock [llength $pads] $error $target $before]
     lappend all_pads {*}$pads
   }
