@@ -395,9 +395,13 @@ Found during implementation
        in sign-off (run r6).
      - moderate
      - A second pass of repeaters on the ECO's new extraction, and the ECO's
-       setup repair aims 15 ps past the flow's margin. The cause of the
-       trunk's difference between the two timers is not traced.
-     - sign-off ``slack`` and ``electrical`` of fha_top, run r6
+       setup repair aims 15 ps past the flow's margin. The trunk's
+       difference comes from the extraction (run r7): with sign-off's
+       parasitics the layout tool's timer gives the trunk's first stage
+       117.8 ps against 92.0 ps with the flow's, for the same totals of
+       resistance and capacitance spread over 32 resistors against 119.
+     - sign-off ``slack`` and ``electrical`` of fha_top, run r6; the two
+       extractions in one timer, run r7
    * - The partition's core_clk skew is 96.3 ps against the specification's
        60 ps (run r6): the register file's read clock arrives at 165.3 ps,
        80 ps ahead of the flops (237.0 to 258.8 ps). Each memory's clock pin
@@ -406,11 +410,41 @@ Found during implementation
        The own clock check also judged the top's rows for each partition copy
        against the top's 120 ps.
      - moderate
-     - Open. The memory clocks are to be padded toward the registers' mean,
-       as the top pads its spine; that changes the partition's tree and needs
-       both layouts and release runs again. The clock check now judges the
-       copies' rows against 60 ps.
-     - ``make check-clocks`` (fails), run r6
+     - Pad buffers ahead of each memory clock pin that stands more than
+       8 ps ahead of its clock's register mean (four on the read clock).
+       The clock check judges the copies' rows against 60 ps.
+     - ``make check-clocks`` (fails on run r6; 23.8 ps in run r7)
+   * - The clock check's top session counted the partition copies' own clock
+       pins as registers of every clock that reaches them (66 ps), once the
+       test that left them out had been taken away, and read 476.9 ps of
+       flat skew (run r7).
+     - minor
+     - The copies' pins are left out by their cell; the copy rows count
+       their registers.
+     - ``make check-clocks``, run r7 (43.1 ps flat)
+   * - The two flat views disagree on output hold. The reference register at
+       the mean arrival lies in a partition, and the layout tool times its
+       clock with the late derate and reconvergence credit, OpenSTA with the
+       early derate. On the layouts of r7 the layout tool reads -5.4 ps on
+       ``vd_tdata[66]`` (fast corner) where ``make check-flat`` reads
+       +31.2 ps, and -0.1 ps of shift hold at the window inputs (slow corner)
+       where OpenSTA reads +9.7 ps. Sign-off, with the top's own reference,
+       gives those outputs +57.4 ps.
+     - moderate
+     - Open. Aiming the spine 35 ps past the partitions' view insertion
+       (layout r7w) closed the outputs in the layout tool's sessions but
+       left the window inputs at -6.4 ps there; a wider window margin cost
+       setup. ``make check-flat`` stays on OpenSTA.
+     - the reports' flat sessions and ``make check-flat``, run r7
+   * - The GDS merge writes the build's date into every header, so a level
+       rebuilt from the same DEF has a new GDS, and the sign-off command
+       takes that level's whole run as made on another layout (the top's
+       power fell back to its own 56.5 mW in run r7).
+     - moderate
+     - Open. The GDS is to be written with fixed dates, which needs new
+       release runs.
+     - the two GDS of one DEF compared byte for byte (1,554 bytes, all
+       dates), run r7
 
 Surviving mutants
 -----------------
@@ -457,6 +491,19 @@ to a copy of the RTL and every bench run passed on it.
        a known occupancy. The unit bench of the elastic buffer, which reads
        the level, fails on it (63 words after a clear at 50, where the RTL
        gives 43).
+
+       A scratch copy of the top bench swept the clear over 170 moments of
+       a fast drain from the full rule, 0.5 ns apart, with the mutant on
+       ``u_port1`` and ``u_port0`` unmutated beside it. A clear reached the
+       core 24 to 35 ns after the register request at the cfg_clk of the
+       chapter Interface (100 MHz), so the mutant's figure always came from
+       a moment after the request. It read higher than the RTL's in 103 of
+       the 170 clears (56 words against 25, for example) but never above the
+       largest occupancy from the request on, which is all that the
+       specification bounds. With cfg_clk at 500 MHz or 1 GHz, outside the
+       chapter, the same check caught it (3 and 17 clears over the bound).
+       The sweep did not go into the bench.
      - ``errors`` fills every port's buffer to the full rule, clears the
        peak while the buffer drains and expects at most 62, then clears it
-       on the idle port and expects 0.
+       on the idle port and expects 0. The bound of 62 is loose: in the
+       sweep the RTL read 0 to 55 words after such clears.
