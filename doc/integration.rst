@@ -11,7 +11,7 @@ what the chip needs to place, connect, time and test the block.
 Every figure here names the run that produced it. The tables marked as
 generated are written by ``make integration-tables`` from the final layout
 and from the sessions of ``make reports``, so they are refreshed with each
-new run. The figures below are from run r6 and from its release runs of
+new run. The figures below are from run r7 and from its release runs of
 both levels.
 
 Hand-off views
@@ -182,13 +182,13 @@ The static IR-drop limit of 3% per rail is shared as 0.5% inside a partition,
 from its M5 supply pins, and 2.5% in the top, from the M9 feed points. The
 drop of the chip grid up to the feed points is outside it. The sign-off
 command takes the power at the typical corner and gives the drop as a share
-of its 0.7 V supply. The release runs of r6 read:
+of its 0.7 V supply. The release runs of r7 read:
 
 .. include:: integration_ir.inc
 
-The top's run gives each partition copy the 46.33 mW of the partition's own
-run, so its drop includes the partitions' current. The block drew 427.2 mW
-in the sign-off command's power analysis of the top in run r6, of which the
+The top's run gives each partition copy the 46.35 mW of the partition's own
+run, so its drop includes the partitions' current. The block drew 427.4 mW
+in the sign-off command's power analysis of the top in run r7, of which the
 SRAM share rests on typical-only views.
 
 Scan
@@ -200,7 +200,7 @@ Specification, section Test, and the ports in the chapter Interface, section
 Top-level ports. For shift, ``scan_mode`` and ``scan_en`` are 1 and
 ``scan_clk`` runs at up to 100 MHz. In functional mode both must be 0. The
 chains run through the partitions' segments as the top's RTL wires them, and
-their lengths in run r6, from the own scan shift check, are:
+their lengths in run r7, from the own scan shift check, are:
 
 .. include:: integration_scan.inc
 
@@ -260,7 +260,7 @@ These figures are estimates and remain so after sign-off:
 Open items
 ----------
 
-The items below are open in run r6, each with its figure. The sign-off
+The items below are open in run r7, each with its figure. The sign-off
 command's own list of open items, ``signoff/pending``, is empty, and both
 levels pass their release runs.
 
@@ -268,19 +268,20 @@ levels pass their release runs.
    :header-rows: 1
 
    * - item
-     - figure (run r6)
-   * - The partition's core_clk skew exceeds the specification's 60 ps
-       (``make check-clocks``, slow corner). The register file's read clock
-       arrives 80 ps ahead of the flops; sign-off timing of its paths passes
-       at every corner. Flops alone span 21.8 ps.
-     - 96.3 ps (``u_eb.u_buffer.u_macro/rclk`` at 165.3 ps, flops at 237.0
-       to 258.8 ps)
+     - figure (run r7)
+   * - Flat output hold of the verdict stream, timed by the layout tool in
+       the hand-off reports, against the register at the mean arrival over
+       all registers (a partition register). ``make check-flat`` (OpenSTA)
+       takes that register's clock early and passes.
+     - ``vd_tdata[66]``: -5.4 ps (layout tool, fast corner), +31.2 ps
+       (OpenSTA), +57.4 ps in sign-off against the top's own mean
+   * - Shift hold at the window inputs in the layout tool's flat session
+     - -0.1 ps at the slow corner (+9.7 ps in ``make check-flat``)
+   * - The GDS carries its build date, so a rebuilt level's GDS differs from
+       the one that its release run judged. The geometry is the same.
+     - 1,554 bytes differ between two builds of the partition from one DEF
    * - Control mutants of the sign-off mutation check that survive every
        bench run (chapter Design review, section Surviving mutants). The
        check itself passes at both levels.
      - 19 of 20 control mutants caught in the partition, 18 of 20 in the
        top
-   * - Sign-off's timer gives the core_clk trunk more delay than the layout
-       tool's on the same layout; the top's timing ECO repairs to 20 ps to
-       cover it. The cause is not traced.
-     - u_port0's clock pin at 307.9 ps against 287.1 ps (slow corner)

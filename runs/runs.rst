@@ -261,3 +261,35 @@ means the stage did not produce the figure.
      - 0 (router and deck)
      - 4,928
      - ``r6_closure.rst``
+   * - r7
+     - fha_port
+     - GDS with the memory clocks padded to the registers' mean, release
+       run (SIGNOFF PASS)
+     - +24.6
+     - 0
+     - +12.5 (shift, fast)
+     - \-
+     - 0 (router and deck)
+     - 7,045
+     - ``r7_closure.rst``
+   * - r7
+     - fha_top
+     - GDS after ECO on the new partition views, release run (SIGNOFF PASS)
+     - +15.4
+     - 0
+     - +5.7 (shift, slow)
+     - \-
+     - 0 (router and deck)
+     - 4,794
+     - ``r7_closure.rst``
+   * - r7
+     - fha_top
+     - attempts r7x, r7y, r7v, r7w and r7w2 on the flat hold of the layout
+       tool's sessions (see the record); none released
+     - +14.3 (r7w)
+     - \-
+     - +7.4 (r7w)
+     - \-
+     - \-
+     - 4,833 (r7w)
+     - ``r7_closure.rst``

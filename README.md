@@ -9,44 +9,44 @@ expected-allocation map and, at each window-close strobe, sweeps one resource bl
 and streams eight 16-bit verdicts on a 128-bit AXI4-Stream. It is built on the ASAP7 PDK with a 1.47456 GHz core
 clock and 46 SRAM macros.
 
-<img src="runs/pictures/fha_top_routed_r6.png" alt="fha_top routed, run r6" height="360">
+<img src="runs/pictures/fha_top_routed_r7.png" alt="fha_top routed, run r7" height="360">
 
-The picture is the routed top of run r6: the eight partitions in one column on the west, `u_port0` at the north,
+The picture is the routed top of run r7: the eight partitions in one column on the west, `u_port0` at the north,
 and the spine with the top's SRAMs at mid-height on the east.
 
-**Both levels give SIGNOFF PASS in their release runs of r6** (`signoff run --release`), on layouts built from
-commit 7fec88d. `PORT_PEAK` now meets the full rule on every port. One own check fails: the partition's core_clk
-skew, 96.3 ps against 60 ps, because its register file's read clock runs 80 ps ahead of its registers (Open).
-The design is therefore not signed off.
+**Both levels give SIGNOFF PASS in their release runs of r7** (`signoff run --release`), on layouts built from
+commit 9c68788, and every own check passes, the partition's core_clk skew included (23.8 ps against 60 ps, 96.3 ps
+in r6). The flat timing of the hand-off reports, timed by the layout tool, fails output hold on `vd_tdata` by up to
+5.4 ps where `make check-flat` (OpenSTA) passes, and the GDS is not repeatable byte for byte (Open).
 
 ## Targets and measured results
 
-Every figure is from run r6, on layouts built from commit 7fec88d (later commits change no input of the layouts),
-and from the release runs of r6 unless an own check is named.
+Every figure is from run r7, on layouts built from commit 9c68788 (later commits give the same DEF of both levels),
+and from the release runs of r7 unless an own check is named.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core_clk period, slow corner | 678 ps | setup slack +23.6 ps (fha_port), +7.1 ps (fha_top); hold +13.1 ps and +7.0 ps at the worst mode and corner | sign-off `slack` |
-| flat timing across the hierarchy | no negative slack | met in both modes at both corners, one corner a session; worst setup +12.7 ps (func, slow), worst hold +7.1 ps (shift, slow) | `make check-flat` |
-| core_clk insertion and skew | at most 650 ps; 120 ps across the hierarchy, 60 ps in a partition | 438.7 to 545.9 ps, 107.1 ps flat (slow); 96.3 ps in a partition (miss: the register file's read clock at 165.3 ps, the flops at 237.0 to 258.8 ps) | `make check-clocks` |
-| rx_clk insertion and skew | at most 380 ps; 60 ps | 165.9 to 196.7 ps, 7.5 ps (slow) | `make check-clocks` |
-| verdict port skew | at most 33.9 ps from the mean arrival | 15.3 ps at the slow corner, 0 of 171 port registers over | sign-off `clocks` |
-| Gray pointer buses (16) | at most 600 ps delay, 100 ps bit-to-bit skew | at most 63.9 ps, 32.2 ps skew (slow) | `make check-gray` |
+| core_clk period, slow corner | 678 ps | setup slack +24.6 ps (fha_port), +15.4 ps (fha_top); hold +12.5 ps and +5.7 ps at the worst mode and corner | sign-off `slack` |
+| flat timing across the hierarchy | no negative slack | met in both modes at both corners, one corner a session; worst setup +12.1 ps (func, slow), worst hold +9.7 ps (shift, slow); the layout tool's sessions of `make reports` miss hold by up to 5.4 ps (Open) | `make check-flat` |
+| core_clk insertion and skew | at most 650 ps; 120 ps across the hierarchy, 60 ps in a partition | 499.7 to 542.8 ps, 43.1 ps flat (slow); 23.8 ps in a partition | `make check-clocks` |
+| rx_clk insertion and skew | at most 380 ps; 60 ps | 166.8 to 173.7 ps, 6.9 ps (slow) | `make check-clocks` |
+| verdict port skew | at most 33.9 ps from the mean arrival | 7.3 ps at the slow corner, 0 of 171 port registers over | sign-off `clocks` |
+| Gray pointer buses (16) | at most 600 ps delay, 100 ps bit-to-bit skew | at most 63.6 ps, 33.0 ps skew (slow) | `make check-gray` |
 | elastic-buffer peak occupancy, sustained run | at most 48 of 64 words, as the write side sees it | 4 words | bench `workload` |
 | words dropped, sustained run | 0 | 0 | bench `workload` |
 | `PORT_PEAK` after the full rule | exactly 63 | 63 on every port | `make check-full-rule` |
 | verdict latency of block k | at most 13 + k cycles | 11 + k, the same for every block | bench |
-| SLVT share | at most 35% of cells | 6.48% (fha_port), 11.50% (fha_top), 6.93% chip | `make check-slvt` |
-| static IR drop | 3% per rail (0.5% partition, 2.5% top) | 0.334% (fha_port), 1.31% (fha_top, worst rail, at the 75 bumps of each rail, with each partition copy at its own 46.33 mW), 1.64% together | sign-off `ir` |
-| partition starting utilization | 62% | 62.91% at the floorplan (the outline of RTL freeze), 68.47% routed; top 69.97% routed | `make check-utilization` |
+| SLVT share | at most 35% of cells | 6.75% (fha_port), 9.02% (fha_top), 6.95% chip | `make check-slvt` |
+| static IR drop | 3% per rail (0.5% partition, 2.5% top) | 0.334% (fha_port), 1.31% (fha_top, worst rail, at the 75 bumps of each rail, with each partition copy at its own 46.35 mW), 1.64% together | sign-off `ir` |
+| partition starting utilization | 62% | 62.91% at the floorplan (the outline of RTL freeze), 68.48% routed; top 69.76% routed | `make check-utilization` |
 | router and deck DRC | none | 0 and 0 at both levels | sign-off `routing`, `drc` |
 | coverage | 90% of lines and branches | 98.0% and 97.0% (fha_port), 98.4% and 97.4% (fha_top) | sign-off `coverage` |
 | mutants caught | 26 of 30, 14 of 20 in control | 30 of 30 and 19 of 20 (fha_port), 30 of 30 and 18 of 20 (fha_top) | sign-off `mutants` |
 | die area | at most 15,780 um2 (fha_port), 202,971 um2 (fha_top) | 15,779.6 um2 (187.92 x 83.97 um), 202,970.1 um2 (260.118 x 780.3 um) | sign-off `goals` |
 | cells | about 310,000 | 8 x 36,338 + 19,508 = 310,212 synthesized with HYPOTHESES = 8 | sign-off `size` |
-| CI | under 180 minutes | 19 min (1,149 s) in the CI run of commit 577adea; `make ci` 26 min (1,579 s) from a clean clone of commit b817f05 on the build machine, with the new step `check-full-rule` | run r6, CI |
+| CI | under 180 minutes | 26 min (1,554 s) in the CI run of commit 9858eba; `make ci` 26 min (1,579 s) from a clean clone of commit b817f05 on the build machine | run r6, CI |
 
-Runs are described in `runs/runs.rst`, run r6 in `runs/r6_closure.rst`. The sizing parameter `HYPOTHESES` is 8
+Runs are described in `runs/runs.rst`, run r7 in `runs/r7_closure.rst`. The sizing parameter `HYPOTHESES` is 8
 (run s1).
 
 ## Status
@@ -58,45 +58,49 @@ simulation of both levels, the hand-off views and reports, and CI through detail
 
 Both levels pass their release runs of the sign-off command (SIGNOFF PASS, with gate simulation from every start,
 equivalence, DRC, LVS, IR and port skew among their checks, and their figures within the record). `signoff/pending`
-is empty. The own checks pass but one: flat timing in both modes at both corners, Gray buses, SLVT share,
-utilization, scan shift through all twelve chains, the four-state reset simulation and `make check-gatesim` (24 of 24 bench runs on both final netlists, from seed 1 and from all ones); the clock check
-fails on the partition's skew.
+is empty. Every own check passes: flat timing in both modes at both corners (`make check-flat`), Gray buses, SLVT
+share, utilization, clock insertion and skew, scan shift through all twelve chains, the four-state reset
+simulation and `make check-gatesim` (24 of 24 bench runs on both final netlists, from seed 1 and from all ones).
 
 Open:
 
-* The partition's core_clk skew is 96.3 ps against 60 ps at the slow corner (`make check-clocks`, run r6). The
-  register file's read clock (`u_eb.u_buffer.u_macro/rclk`) arrives at 165.3 ps, the flops at 237.0 to 258.8 ps
-  (21.8 ps) and the grid SRAMs at 245.0 to 261.6 ps. The layout script hangs each memory's clock pin on a copy of
-  the nearest leaf buffer, fed from that leaf's own input, which here lies in a shallower part of the tree. The
-  fix is to pad the memory's clock toward the registers' mean, as the top pads its spine; it changes the
-  partition's tree and needs both layouts and both release runs again. Sign-off timing of the register file's
-  paths passes at every corner.
+* The hand-off reports time the flat design with the layout tool, and three of their four flat sessions fail on
+  the layouts of r7: output hold on `vd_tdata[66]` -5.4 ps (functional, fast corner) and -1.8 ps (shift, fast),
+  and shift hold at the window inputs -0.1 ps (slow). `make check-flat` (OpenSTA) passes the same paths
+  (+31.2 ps on `vd_tdata[66]`). The output delay counts from the register at the mean arrival, a partition
+  register across the hierarchy, and the layout tool takes that register's clock late while OpenSTA takes it
+  early. Sign-off, with the top's own reference, gives those outputs +57.4 ps. Aiming the spine 35 ps later
+  (layout r7w) closed the outputs in the layout tool but left the window inputs at -6.4 ps there, and was not
+  released.
+* The GDS merge writes the build's date into the GDS, so a rebuilt level has a new GDS hash and the sign-off
+  command no longer takes its whole run as made on that layout. DEF, netlists and views are repeatable.
 * Three control mutants survive every bench run (a counter's reset in `fha_port_regs`, and in the top's run
   `u_port1.u_eb.peak_acknowledge` inverted and a stuck condition in `fha_corr_hyp`). Chapter Design review,
-  section Surviving mutants, says why no bench run shows them.
-* Sign-off's timer gives the core_clk trunk about 20 ps more delay than the layout tool's on the same layout
-  (u_port0's clock pin 307.9 against 287.1 ps). The top's timing ECO repairs to 20 ps to cover it; the cause is
-  not traced.
-* The reports' one-corner flat sessions, timed by the layout tool, and `make check-flat`, timed by OpenSTA, differ
-  by up to 7.0 ps on the layouts of r6: worst functional hold at the fast corner +5.2 ps against +12.2 ps, shift
-  hold at the slow corner +2.5 ps against +7.1 ps, functional setup at the slow corner +14.3 ps against +12.7 ps
-  (4.9 ps on r5). Both pass; the cause is not traced.
+  section Surviving mutants, says why no bench run shows them; a sweep of 170 clear moments did not catch the
+  second one within the register port's specified clock.
+* The reports' one-corner sessions (layout tool) read shift hold below zero where sign-off passes: `scan_out[0]`
+  of the partition -7.4 ps at the fast corner (sign-off +22.6 ps; the session takes the late derate on the
+  reference and removes no pessimism, run r4), and the top's window inputs -5.4 ps at the slow corner (sign-off
+  +5.7 ps).
+* The reports' flat and Gray sessions write the same files as `make check-flat` and `make check-gray`, which
+  time with OpenSTA, so whichever ran last is what both read. The figures above come from runs made one at a
+  time.
 
 ## Releases
 
-Release 1.1 is commit b817f05 (run r6), whose layouts are those built from commit 7fec88d (later commits change no
-input of the layouts). Its figures come from `make route-fha_top` (which builds the partition and its views
-first), the partition's release run of r6 (`signoff run signoff/fha_port.toml --release`, SIGNOFF PASS, 29 checks,
-record 19 of 19), the top's release run of r6 (`signoff run signoff/fha_top.toml --release`, SIGNOFF PASS, 30 checks, record 19 of 19), the runs with `--record` that renewed both levels'
-figures before them, and the own checks of `make checks` and `make check-gatesim`. Release 1.1 is not signed off:
-the own clock check fails on the partition's skew (Open), and the other items under Open stand. They are listed
-with their figures in the chapter Integration, section Open items.
+Release 1.2 is the commit that adds run r7, whose layouts are those built from commit 9c68788 (later commits give
+the same DEF of both levels). Its figures come from `make route-fha_top` (which builds the partition and its views
+first), the partition's release run of r7 (`signoff run signoff/fha_port.toml --release`, SIGNOFF PASS, 29 checks,
+record 19 of 19), the top's release run of r7 (`signoff run signoff/fha_top.toml --release`, SIGNOFF PASS, 30
+checks, record 19 of 19), the runs with `--record` that renewed both levels' figures before them, and the own
+checks of `make checks` and `make check-gatesim`. The items under Open stand; they are listed with their figures in
+the chapter Integration, section Open items.
 
-Release 1.0 was commit 97715b7 (runs r4 and r5). It carried the failing `PORT_PEAK` check, which release 1.1
-closes.
+Release 1.1 was commit b817f05 (run r6), whose own clock check failed on the partition's skew. Release 1.0 was
+commit 97715b7 (runs r4 and r5), which carried the failing `PORT_PEAK` check.
 
 The hand-off views and reports are built from a clean checkout by `make views` (into `build/views/`) and
-`make reports REPORT_RUN=r6` (into `build/reports/`), after `make route-fha_port route-fha_top`; `make reports`
+`make reports REPORT_RUN=r7` (into `build/reports/`), after `make route-fha_port route-fha_top`; `make reports`
 reads the whole sign-off runs in `build/signoff/`. Chip integration is described in the chapter Integration.
 
 ## Required tools
