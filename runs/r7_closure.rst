@@ -321,4 +321,12 @@ CI
 
 The CI run of the landing of r6 (commit 9858eba) passed in 1,554 s. This
 landing changes the partition's clock script and the clock check; no CI
-step was added. ``make ci`` was not run from a clean clone for it.
+step was added. ``make ci`` from a clean clone of commit aa651d3 with an
+empty HOME passed on this machine in 1,691 s, with nothing else running,
+and rebuilt both routed DEFs with the SHA-256 of the release layouts
+(ad099223 for the top, a450b141 for the partition).
+
+.. code-block:: text
+
+   route-fha_top 367 s, mutants-fha_port 843 s, check-full-rule 609 s, mutants-fha_top 1176 s,
+   bench-checks 1304 s, routed-fha_port 442 s, routed-fha_top 847 s, make ci: 1691 s

@@ -44,7 +44,7 @@ and from the release runs of r7 unless an own check is named.
 | mutants caught | 26 of 30, 14 of 20 in control | 30 of 30 and 19 of 20 (fha_port), 30 of 30 and 18 of 20 (fha_top) | sign-off `mutants` |
 | die area | at most 15,780 um2 (fha_port), 202,971 um2 (fha_top) | 15,779.6 um2 (187.92 x 83.97 um), 202,970.1 um2 (260.118 x 780.3 um) | sign-off `goals` |
 | cells | about 310,000 | 8 x 36,338 + 19,508 = 310,212 synthesized with HYPOTHESES = 8 | sign-off `size` |
-| CI | under 180 minutes | 26 min (1,554 s) in the CI run of commit 9858eba; `make ci` 26 min (1,579 s) from a clean clone of commit b817f05 on the build machine | run r6, CI |
+| CI | under 180 minutes | 26 min (1,554 s) in the CI run of commit 9858eba; `make ci` 28 min (1,691 s) from a clean clone of commit aa651d3 on the build machine | run r7, CI |
 
 Runs are described in `runs/runs.rst`, run r7 in `runs/r7_closure.rst`. The sizing parameter `HYPOTHESES` is 8
 (run s1).
