@@ -57,8 +57,11 @@ flow-$(1)-eco:
 	cp $(call flow_results,$(1))/5_4_eco.odb $(call flow_results,$(1))/5_route.odb
 
 # The final report writes 6_final.odb and 6_final.def ahead of extraction.
+# The merge stamps the build time into the GDS, so its dates are cleared to
+# let a rebuild give the same file that sign-off judged.
 flow-$(1)-gds:
 	$$(call flow_make,$(1)) do-finish do-gds
+	python3 $(FLOW_ROOT)/scripts/gds_dates.py $(call flow_results,$(1))/6_final.gds
 	FLOW_STAGE=6_final $$(call flow_script,$(1),write_lefs)
 
 flow-$(1)-def:
