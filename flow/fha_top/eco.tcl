@@ -84,16 +84,32 @@ set_input_delay {*}$window_reference -max [expr {$window_delay + $window_offset}
 
 report_scene_slack before
 
-# hold ends under the margin, each with its worst path over the scenes
-proc hold_misses {margin} {
+# hold ends under their margin, each with its worst path over the scenes
+# The verdict outputs are asked for on their own with a margin of their own
+# (below), since over 10,000 ends in a group lie under it.
+proc hold_misses {margin {output_margin ""}} {
+  set queries [list [list $margin]]
+  if {$output_margin != ""} {
+    lappend queries [list $output_margin -to [get_ports -filter "direction == output" vd_*]]
+  }
   set misses [dict create]
   foreach scene [get_scenes] {
-    foreach path [find_timing_paths -path_delay min -scenes [get_name $scene] -group_path_count 10000 \
-      -endpoint_path_count 1 -slack_max $margin -sort_by_slack] {
-      set endpoint [get_full_name [get_property $path endpoint]]
-      set slack [get_property $path slack]
-      if {![dict exists $misses $endpoint] || $slack < [lindex [dict get $misses $endpoint] 0]} {
-        dict set misses $endpoint [list $slack $path]
+    foreach query $queries {
+      set query_margin [lindex $query 0]
+      foreach path [find_timing_paths -path_delay min -scenes [get_name $scene] -group_path_count 10000 \
+        -endpoint_path_count 1 -slack_max $query_margin -sort_by_slack {*}[lrange $query 1 end]] {
+        set endpoint [get_full_name [get_property $path endpoint]]
+        set slack [get_property $path slack]
+        set wanted $query_margin
+        if {[dict exists $misses $endpoint]} {
+          lassign [dict get $misses $endpoint] worst worst_path worst_wanted
+          set wanted [expr {max($wanted, $worst_wanted)}]
+          if {$slack >= $worst} {
+            dict set misses $endpoint [list $worst $worst_path $wanted]
+            continue
+          }
+        }
+        dict set misses $endpoint [list $slack $path $wanted]
       }
     }
   }
@@ -135,6 +151,13 @@ set delay_cells {
   {HB3xp67_ASAP7_75t_R 28}
   {HB4xp67_ASAP7_75t_R 36}
 }
+
+# A plain buffer is tried last where the smallest delay cell costs too much
+# setup. It delays about as much, with a sharper edge at the pin behind it. In
+# run r7 most of the window strobe's branches into the symbol registers kept
+# no delay for that reason, and they missed shift hold by up to 5.4 ps in
+# one-corner sessions with about 50 ps of setup slack.
+set edge_cell BUFx2_ASAP7_75t_R
 
 proc delay_cell_for {need delay_cells} {
   foreach entry $delay_cells {
@@ -276,20 +299,29 @@ if {[place_repeaters $block "pass 1" [long_wires 100]] > 0} {
 # small, and setup repair then takes the buffers out again. Each end here gets
 # one delay cell a round, ahead of the pin on its path with the most setup slack.
 set hold_margin 5
+# The verdict outputs are timed here against the mean core_clk arrival at the
+# top's own registers. Flat timing takes the mean over every register, most of
+# them in the partitions, which the tree reaches later, and the layout tool's
+# timer takes that register's clock late for hold. On the layouts of run r7
+# vd_tdata[66] read +56.3 ps at the fast corner against the top's registers
+# and -5.4 ps flat, so the verdict outputs are held to 70 ps here. In
+# one-corner sessions of that layout they had over 70 ps of setup slack at the
+# slow corner.
+set output_hold_margin 70
 # setup kept in hand by the delay cells: 20 ps, the repair's margin included
 set setup_guard [expr {20 - $setup_margin}]
 set delay_count 0
 set refused [dict create]
 for {set round 1} {$round <= 6} {incr round} {
-  set misses [hold_misses $hold_margin]
+  set misses [hold_misses $hold_margin $output_hold_margin]
   if {[dict size $misses] == 0} {
     break
   }
   set wanted [dict create]
   dict for {endpoint miss} $misses {
-    lassign $miss slack path
+    lassign $miss slack path margin
     lassign [hold_branch $path $refused] pin pin_slack
-    set need [expr {$hold_margin - $slack}]
+    set need [expr {$margin - $slack}]
     lassign [delay_cell_for $need $delay_cells] cell delay
     # A branch without setup slack for the cell that the miss needs takes a
     # smaller one, and the next round adds to it.
@@ -320,6 +352,7 @@ for {set round 1} {$round <= 6} {incr round} {
         set smaller [linsert $smaller 0 $entry]
       }
     }
+    lappend smaller [list $edge_cell 0]
     while {[get_property [get_pins $buffer/A] slack_max] < $setup_margin + $setup_guard && [llength $smaller]} {
       set cell [lindex $smaller 0 0]
       set smaller [lrange $smaller 1 end]
