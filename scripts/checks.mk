@@ -38,6 +38,9 @@ FLAT_STAGE ?= 6_final
 FLAT_TOP ?= $(call flow_results,fha_top)
 FLAT_PORT ?= $(call flow_results,fha_port)
 FLAT_TIMER ?= sta
+# The hand-off reports run the same flat sessions with the layout tool under names of their own.
+FLAT_REPORT ?= flat
+GRAY_REPORT ?= gray
 flat_settings = CHECK_FLAT_STAGE=$(FLAT_STAGE) CHECK_FLAT_TOP=$(FLAT_TOP) CHECK_FLAT_PORT=$(FLAT_PORT)
 flat_ready = $(and $(filter 5_route 6_final,$(FLAT_STAGE)),$(wildcard $(FLAT_TOP)/$(FLAT_STAGE).spef),$(wildcard $(FLAT_PORT)/$(FLAT_STAGE).spef))
 
@@ -52,13 +55,13 @@ check-gray-fha_port:
 ifneq ($(flat_ready),)
 check-gray-fha_top: check-gray-fha_port
 	@for corner in $(CHECK_CORNERS); do \
-	  $(call check_session,fha_top,gray_buses,gray_$$corner,CHECK_CORNER=$$corner CHECK_FLAT=1 $(flat_settings),OPENROAD_EXE=$(FLAT_TIMER)) || failed=1; \
+	  $(call check_session,fha_top,gray_buses,$(GRAY_REPORT)_$$corner,CHECK_CORNER=$$corner CHECK_FLAT=1 $(flat_settings),OPENROAD_EXE=$(FLAT_TIMER)) || failed=1; \
 	done; exit $${failed:-0}
 else
 check-gray-fha_top: check-gray-fha_port
 	@for corner in $(CHECK_CORNERS); do \
 	  $(PYTHON) scripts/gray_copies.py $(CHECKS_BUILD)/fha_port/gray_$$corner.txt $(call flow_results,fha_top)/1_2_yosys.v \
-	    > $(CHECKS_BUILD)/fha_top/gray_$$corner.txt; status=$$?; cat $(CHECKS_BUILD)/fha_top/gray_$$corner.txt; \
+	    > $(CHECKS_BUILD)/fha_top/$(GRAY_REPORT)_$$corner.txt; status=$$?; cat $(CHECKS_BUILD)/fha_top/$(GRAY_REPORT)_$$corner.txt; \
 	  [ $$status = 0 ] || failed=1; \
 	done; exit $${failed:-0}
 endif
@@ -91,7 +94,7 @@ check-clocks-fha_top: check-clocks-fha_port
 # levels have routed parasitics
 check-flat:
 	@for mode in func shift; do for corner in slow fast; do \
-	  $(call check_session,fha_top,flat_timing,flat_$${mode}_$$corner,CHECK_MODE=$$mode CHECK_CORNER=$$corner $(flat_settings),OPENROAD_EXE=$(FLAT_TIMER)) || failed=1; \
+	  $(call check_session,fha_top,flat_timing,$(FLAT_REPORT)_$${mode}_$$corner,CHECK_MODE=$$mode CHECK_CORNER=$$corner $(flat_settings),OPENROAD_EXE=$(FLAT_TIMER)) || failed=1; \
 	done; done; exit $${failed:-0}
 
 # scan shift through every chain, on each level's netlist of the stage judged

@@ -108,7 +108,7 @@ $(foreach scope,fha_port fha_top flat,$(foreach mode,$(VIEW_MODES),$(foreach cor
 
 # the own checks, each behind a stamp
 $(call session_stamp,flat): $(layouts) $(call session_scripts,flat_timing.tcl)
-	@$(MAKE) --no-print-directory check-flat FLAT_TIMER=$(OPENROAD_EXE) | grep '^\(PASS\|FAIL\) ' || true
+	@$(MAKE) --no-print-directory check-flat FLAT_TIMER=$(OPENROAD_EXE) FLAT_REPORT=report_flat | grep '^\(PASS\|FAIL\) ' || true
 	@mkdir -p $(dir $@) && touch $@
 
 $(call session_stamp,clocks): $(layouts) $(call session_scripts,clock_tree.tcl)
@@ -116,7 +116,7 @@ $(call session_stamp,clocks): $(layouts) $(call session_scripts,clock_tree.tcl)
 	@mkdir -p $(dir $@) && touch $@
 
 $(call session_stamp,gray): $(layouts) $(call session_scripts,gray_buses.tcl)
-	@$(MAKE) --no-print-directory check-gray FLAT_TIMER=$(OPENROAD_EXE) | grep '^\(PASS\|FAIL\) ' || true
+	@$(MAKE) --no-print-directory check-gray FLAT_TIMER=$(OPENROAD_EXE) GRAY_REPORT=report_gray | grep '^\(PASS\|FAIL\) ' || true
 	@mkdir -p $(dir $@) && touch $@
 
 $(call session_stamp,cells): $(layouts) $(call session_scripts,slvt_share.tcl utilization.tcl)

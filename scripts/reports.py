@@ -148,7 +148,7 @@ def report_timing(arguments):
     flat_judged = {}
     for mode in MODES:
         for corner in ("slow", "fast"):
-            path = checks / "fha_top" / f"flat_{mode}_{corner}.txt"
+            path = checks / "fha_top" / f"report_flat_{mode}_{corner}.txt"
             parsed, verdict = read_check(path, FLAT_PATTERNS)
             title = one(parsed, "title", path)
             if title["mode"] != mode:
@@ -190,7 +190,7 @@ def report_timing(arguments):
                            f"{match['start']} -> {match['end']}")
 
     out.append("")
-    out.append("flat timing as the own check (make check-flat) judges it, one corner a session")
+    out.append("flat timing by the script of make check-flat, timed by the layout tool, one corner a session")
     for (mode, corner), (rows, verdict) in flat_judged.items():
         for row in rows:
             if row["clock"] == "all":
@@ -418,7 +418,7 @@ def report_gray(arguments):
     out.append(f"{'corner':<7} {'bus':<24} {'first stage':<28} {'bits':>4} {'shortest':>9} {'longest':>8} "
                f"{'skew':>6} {'result':>7}")
     for corner in CHECK_CORNERS:
-        path = checks / "fha_top" / f"gray_{corner}.txt"
+        path = checks / "fha_top" / f"report_gray_{corner}.txt"
         parsed, verdict = read_check(path, GRAY_PATTERNS)
         title = one(parsed, "title", path)
         if title["corner"] != corner or not title["parasitics"].startswith("extracted, top and"):
