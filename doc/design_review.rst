@@ -422,29 +422,38 @@ Found during implementation
      - The copies' pins are left out by their cell; the copy rows count
        their registers.
      - ``make check-clocks``, run r7 (43.1 ps flat)
-   * - The two flat views disagree on output hold. The reference register at
-       the mean arrival lies in a partition, and the layout tool times its
-       clock with the late derate and reconvergence credit, OpenSTA with the
-       early derate. On the layouts of r7 the layout tool reads -5.4 ps on
-       ``vd_tdata[66]`` (fast corner) where ``make check-flat`` reads
-       +31.2 ps, and -0.1 ps of shift hold at the window inputs (slow corner)
-       where OpenSTA reads +9.7 ps. Sign-off, with the top's own reference,
-       gives those outputs +57.4 ps.
+   * - The two flat views disagree on hold at the top's ports. The
+       reference register at the mean arrival lies in a partition, later
+       than the top's registers; neither timer gives an input delay
+       reconvergence credit, and the layout tool takes the reference's
+       clock late for an output's hold check. On the layouts of r7 the
+       layout tool read -5.4 ps on ``vd_tdata[66]`` (fast corner) where
+       ``make check-flat`` read +31.2 ps, and -0.1 ps of shift hold at the
+       window inputs (slow corner) where OpenSTA read +9.7 ps. The top's ECO
+       could not slow the window strobe's branches, since one delay cell
+       there left less than its setup reserve.
      - moderate
-     - Open. Aiming the spine 35 ps past the partitions' view insertion
-       (layout r7w) closed the outputs in the layout tool's sessions but
-       left the window inputs at -6.4 ps there; a wider window margin cost
-       setup. ``make check-flat`` stays on OpenSTA.
-     - the reports' flat sessions and ``make check-flat``, run r7
+     - The ECO holds the verdict outputs to 70 ps, asked for on their own,
+       and tries a BUFx2 where the smallest delay cell costs too much setup.
+       All four flat sessions of both timers pass on the layouts of r8 (the
+       layout tool's worst hold +1.6 ps, shift, slow); sign-off setup went
+       from +15.4 to +10.3 ps.
+     - the reports' flat sessions and ``make check-flat``, runs r7 and r8
    * - The GDS merge writes the build's date into every header, so a level
-       rebuilt from the same DEF has a new GDS, and the sign-off command
-       takes that level's whole run as made on another layout (the top's
+       rebuilt from the same DEF had a new GDS, and the sign-off command
+       took that level's whole run as made on another layout (the top's
        power fell back to its own 56.5 mW in run r7).
      - moderate
-     - Open. The GDS is to be written with fixed dates, which needs new
-       release runs.
+     - The GDS stage clears both dates after the merge. Two builds give the
+       same file at both levels, and the release runs of r8 judged it.
      - the two GDS of one DEF compared byte for byte (1,554 bytes, all
-       dates), run r7
+       dates, run r7; none, run r8)
+   * - The reports' flat and Gray sessions (layout tool) wrote the same files
+       as ``make check-flat`` and ``make check-gray`` (OpenSTA), so the
+       reports read whichever ran last (run r7).
+     - minor
+     - The reports' sessions write files of their own.
+     - ``make reports`` after ``make checks``, run r8
 
 Surviving mutants
 -----------------

@@ -11,7 +11,7 @@ what the chip needs to place, connect, time and test the block.
 Every figure here names the run that produced it. The tables marked as
 generated are written by ``make integration-tables`` from the final layout
 and from the sessions of ``make reports``, so they are refreshed with each
-new run. The figures below are from run r7 and from its release runs of
+new run. The figures below are from run r8 and from its release runs of
 both levels.
 
 Hand-off views
@@ -182,13 +182,13 @@ The static IR-drop limit of 3% per rail is shared as 0.5% inside a partition,
 from its M5 supply pins, and 2.5% in the top, from the M9 feed points. The
 drop of the chip grid up to the feed points is outside it. The sign-off
 command takes the power at the typical corner and gives the drop as a share
-of its 0.7 V supply. The release runs of r7 read:
+of its 0.7 V supply. The release runs of r8 read:
 
 .. include:: integration_ir.inc
 
 The top's run gives each partition copy the 46.35 mW of the partition's own
 run, so its drop includes the partitions' current. The block drew 427.4 mW
-in the sign-off command's power analysis of the top in run r7, of which the
+in the sign-off command's power analysis of the top in run r8, of which the
 SRAM share rests on typical-only views.
 
 Scan
@@ -200,7 +200,7 @@ Specification, section Test, and the ports in the chapter Interface, section
 Top-level ports. For shift, ``scan_mode`` and ``scan_en`` are 1 and
 ``scan_clk`` runs at up to 100 MHz. In functional mode both must be 0. The
 chains run through the partitions' segments as the top's RTL wires them, and
-their lengths in run r7, from the own scan shift check, are:
+their lengths in run r8, from the own scan shift check, are:
 
 .. include:: integration_scan.inc
 
@@ -230,8 +230,9 @@ taken the partitions' power from the partition's own whole run.
      - content
    * - ``timing.txt``
      - setup and hold at every mode and corner for each level and flat across
-       the hierarchy, worst paths, the flat verdicts of the own check, and the
-       ports' slack against their budgets
+       the hierarchy, worst paths, the verdicts of the own flat check's
+       script timed by the layout tool, and the ports' slack against their
+       budgets
    * - ``clocks.txt``
      - core_clk and rx_clk insertion and skew across the hierarchy and within
        a partition
@@ -260,7 +261,7 @@ These figures are estimates and remain so after sign-off:
 Open items
 ----------
 
-The items below are open in run r7, each with its figure. The sign-off
+The items below are open in run r8, each with its figure. The sign-off
 command's own list of open items, ``signoff/pending``, is empty, and both
 levels pass their release runs.
 
@@ -268,18 +269,15 @@ levels pass their release runs.
    :header-rows: 1
 
    * - item
-     - figure (run r7)
-   * - Flat output hold of the verdict stream, timed by the layout tool in
-       the hand-off reports, against the register at the mean arrival over
-       all registers (a partition register). ``make check-flat`` (OpenSTA)
-       takes that register's clock early and passes.
-     - ``vd_tdata[66]``: -5.4 ps (layout tool, fast corner), +31.2 ps
-       (OpenSTA), +57.4 ps in sign-off against the top's own mean
-   * - Shift hold at the window inputs in the layout tool's flat session
-     - -0.1 ps at the slow corner (+9.7 ps in ``make check-flat``)
-   * - The GDS carries its build date, so a rebuilt level's GDS differs from
-       the one that its release run judged. The geometry is the same.
-     - 1,554 bytes differ between two builds of the partition from one DEF
+     - figure (run r8)
+   * - Shift hold in the hand-off reports' one-corner sessions (layout
+       tool), which take the reference register's clock late and give an
+       input delay no reconvergence credit. Sign-off, flat timing in both
+       timers and the own checks pass the same paths.
+     - the top's window inputs -3.7 ps at the slow corner
+       (``win_strobe`` to ``u_sweep.symbol_q[19]``; sign-off +7.6 ps); the
+       partition's ``scan_out[0]`` -7.4 ps at the fast corner (sign-off
+       +22.6 ps)
    * - Control mutants of the sign-off mutation check that survive every
        bench run (chapter Design review, section Surviving mutants). The
        check itself passes at both levels.

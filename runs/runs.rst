@@ -293,3 +293,25 @@ means the stage did not produce the figure.
      - \-
      - 4,833 (r7w)
      - ``r7_closure.rst``
+   * - r8
+     - fha_port
+     - the layout of r7, GDS written without dates, release run (SIGNOFF
+       PASS)
+     - +24.6
+     - 0
+     - +12.5 (shift, fast)
+     - \-
+     - 0 (router and deck)
+     - 7,045
+     - ``r8_closure.rst``
+   * - r8
+     - fha_top
+     - GDS after ECO with the verdict outputs held to 70 ps and BUFx2 on the
+       window strobe's branches, release run (SIGNOFF PASS)
+     - +10.3
+     - 0
+     - +6.6 (func, fast)
+     - \-
+     - 0 (router and deck)
+     - 4,802
+     - ``r8_closure.rst``

@@ -9,26 +9,27 @@ expected-allocation map and, at each window-close strobe, sweeps one resource bl
 and streams eight 16-bit verdicts on a 128-bit AXI4-Stream. It is built on the ASAP7 PDK with a 1.47456 GHz core
 clock and 46 SRAM macros.
 
-<img src="runs/pictures/fha_top_routed_r7.png" alt="fha_top routed, run r7" height="360">
+<img src="runs/pictures/fha_top_routed_r8.png" alt="fha_top routed, run r8" height="360">
 
-The picture is the routed top of run r7: the eight partitions in one column on the west, `u_port0` at the north,
+The picture is the routed top of run r8: the eight partitions in one column on the west, `u_port0` at the north,
 and the spine with the top's SRAMs at mid-height on the east.
 
-**Both levels give SIGNOFF PASS in their release runs of r7** (`signoff run --release`), on layouts built from
-commit 9c68788, and every own check passes, the partition's core_clk skew included (23.8 ps against 60 ps, 96.3 ps
-in r6). The flat timing of the hand-off reports, timed by the layout tool, fails output hold on `vd_tdata` by up to
-5.4 ps where `make check-flat` (OpenSTA) passes, and the GDS is not repeatable byte for byte (Open).
+**Dado-FHA is signed off: both levels give SIGNOFF PASS in their release runs of r8** (`signoff run --release`),
+on layouts built from commit 9c6ac46, and every own check passes. Flat timing now passes in the layout tool's
+sessions of the hand-off reports as well as in `make check-flat` (OpenSTA), and a rebuilt GDS is the same file
+that sign-off judged. The reports' one-corner sessions still read shift hold below zero on two ports where
+sign-off passes (Open).
 
 ## Targets and measured results
 
-Every figure is from run r7, on layouts built from commit 9c68788 (later commits give the same DEF of both levels),
-and from the release runs of r7 unless an own check is named.
+Every figure is from run r8, on layouts built from commit 9c6ac46 (the partition's layout is that of run r7), and
+from the release runs of r8 unless an own check is named.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core_clk period, slow corner | 678 ps | setup slack +24.6 ps (fha_port), +15.4 ps (fha_top); hold +12.5 ps and +5.7 ps at the worst mode and corner | sign-off `slack` |
-| flat timing across the hierarchy | no negative slack | met in both modes at both corners, one corner a session; worst setup +12.1 ps (func, slow), worst hold +9.7 ps (shift, slow); the layout tool's sessions of `make reports` miss hold by up to 5.4 ps (Open) | `make check-flat` |
-| core_clk insertion and skew | at most 650 ps; 120 ps across the hierarchy, 60 ps in a partition | 499.7 to 542.8 ps, 43.1 ps flat (slow); 23.8 ps in a partition | `make check-clocks` |
+| core_clk period, slow corner | 678 ps | setup slack +24.6 ps (fha_port), +10.3 ps (fha_top); hold +12.5 ps and +6.6 ps at the worst mode and corner | sign-off `slack` |
+| flat timing across the hierarchy | no negative slack | met in both modes at both corners, one corner a session; worst setup +10.3 ps (func, slow), worst hold +11.6 ps (shift, slow); in the layout tool's sessions of `make reports` +10.8 ps and +1.6 ps | `make check-flat` |
+| core_clk insertion and skew | at most 650 ps; 120 ps across the hierarchy, 60 ps in a partition | 499.6 to 542.8 ps, 43.2 ps flat (slow); 23.8 ps in a partition | `make check-clocks` |
 | rx_clk insertion and skew | at most 380 ps; 60 ps | 166.8 to 173.7 ps, 6.9 ps (slow) | `make check-clocks` |
 | verdict port skew | at most 33.9 ps from the mean arrival | 7.3 ps at the slow corner, 0 of 171 port registers over | sign-off `clocks` |
 | Gray pointer buses (16) | at most 600 ps delay, 100 ps bit-to-bit skew | at most 63.6 ps, 33.0 ps skew (slow) | `make check-gray` |
@@ -36,7 +37,7 @@ and from the release runs of r7 unless an own check is named.
 | words dropped, sustained run | 0 | 0 | bench `workload` |
 | `PORT_PEAK` after the full rule | exactly 63 | 63 on every port | `make check-full-rule` |
 | verdict latency of block k | at most 13 + k cycles | 11 + k, the same for every block | bench |
-| SLVT share | at most 35% of cells | 6.75% (fha_port), 9.02% (fha_top), 6.95% chip | `make check-slvt` |
+| SLVT share | at most 35% of cells | 6.75% (fha_port), 8.99% (fha_top), 6.94% chip | `make check-slvt` |
 | static IR drop | 3% per rail (0.5% partition, 2.5% top) | 0.334% (fha_port), 1.31% (fha_top, worst rail, at the 75 bumps of each rail, with each partition copy at its own 46.35 mW), 1.64% together | sign-off `ir` |
 | partition starting utilization | 62% | 62.91% at the floorplan (the outline of RTL freeze), 68.48% routed; top 69.76% routed | `make check-utilization` |
 | router and deck DRC | none | 0 and 0 at both levels | sign-off `routing`, `drc` |
@@ -44,9 +45,9 @@ and from the release runs of r7 unless an own check is named.
 | mutants caught | 26 of 30, 14 of 20 in control | 30 of 30 and 19 of 20 (fha_port), 30 of 30 and 18 of 20 (fha_top) | sign-off `mutants` |
 | die area | at most 15,780 um2 (fha_port), 202,971 um2 (fha_top) | 15,779.6 um2 (187.92 x 83.97 um), 202,970.1 um2 (260.118 x 780.3 um) | sign-off `goals` |
 | cells | about 310,000 | 8 x 36,338 + 19,508 = 310,212 synthesized with HYPOTHESES = 8 | sign-off `size` |
-| CI | under 180 minutes | 26 min (1,554 s) in the CI run of commit 9858eba; `make ci` 28 min (1,691 s) from a clean clone of commit aa651d3 on the build machine | run r7, CI |
+| CI | under 180 minutes | 29 min (1,725 s) in the CI run of commit 7dbe57e; `make ci` 28 min (1,691 s) from a clean clone of commit aa651d3 on the build machine | runs r7 and r8, CI |
 
-Runs are described in `runs/runs.rst`, run r7 in `runs/r7_closure.rst`. The sizing parameter `HYPOTHESES` is 8
+Runs are described in `runs/runs.rst`, run r8 in `runs/r8_closure.rst`. The sizing parameter `HYPOTHESES` is 8
 (run s1).
 
 ## Status
@@ -64,43 +65,32 @@ simulation and `make check-gatesim` (24 of 24 bench runs on both final netlists,
 
 Open:
 
-* The hand-off reports time the flat design with the layout tool, and three of their four flat sessions fail on
-  the layouts of r7: output hold on `vd_tdata[66]` -5.4 ps (functional, fast corner) and -1.8 ps (shift, fast),
-  and shift hold at the window inputs -0.1 ps (slow). `make check-flat` (OpenSTA) passes the same paths
-  (+31.2 ps on `vd_tdata[66]`). The output delay counts from the register at the mean arrival, a partition
-  register across the hierarchy, and the layout tool takes that register's clock late while OpenSTA takes it
-  early. Sign-off, with the top's own reference, gives those outputs +57.4 ps. Aiming the spine 35 ps later
-  (layout r7w) closed the outputs in the layout tool but left the window inputs at -6.4 ps there, and was not
-  released.
-* The GDS merge writes the build's date into the GDS, so a rebuilt level has a new GDS hash and the sign-off
-  command no longer takes its whole run as made on that layout. DEF, netlists and views are repeatable.
+* The reports' one-corner sessions (layout tool) read shift hold below zero where sign-off passes: the top's
+  window inputs -3.7 ps at the slow corner (`win_strobe` to `u_sweep.symbol_q[19]`, sign-off +7.6 ps), and
+  `scan_out[0]` of the partition -7.4 ps at the fast corner (sign-off +22.6 ps). These sessions take the
+  reference register's clock late and give an input delay no reconvergence credit (run r8); the flat sessions of
+  both timers pass.
 * Three control mutants survive every bench run (a counter's reset in `fha_port_regs`, and in the top's run
   `u_port1.u_eb.peak_acknowledge` inverted and a stuck condition in `fha_corr_hyp`). Chapter Design review,
   section Surviving mutants, says why no bench run shows them; a sweep of 170 clear moments did not catch the
   second one within the register port's specified clock.
-* The reports' one-corner sessions (layout tool) read shift hold below zero where sign-off passes: `scan_out[0]`
-  of the partition -7.4 ps at the fast corner (sign-off +22.6 ps; the session takes the late derate on the
-  reference and removes no pessimism, run r4), and the top's window inputs -5.4 ps at the slow corner (sign-off
-  +5.7 ps).
-* The reports' flat and Gray sessions write the same files as `make check-flat` and `make check-gray`, which
-  time with OpenSTA, so whichever ran last is what both read. The figures above come from runs made one at a
-  time.
 
 ## Releases
 
-Release 1.2 is the commit that adds run r7, whose layouts are those built from commit 9c68788 (later commits give
-the same DEF of both levels). Its figures come from `make route-fha_top` (which builds the partition and its views
-first), the partition's release run of r7 (`signoff run signoff/fha_port.toml --release`, SIGNOFF PASS, 29 checks,
-record 19 of 19), the top's release run of r7 (`signoff run signoff/fha_top.toml --release`, SIGNOFF PASS, 30
-checks, record 19 of 19), the runs with `--record` that renewed both levels' figures before them, and the own
-checks of `make checks` and `make check-gatesim`. The items under Open stand; they are listed with their figures in
-the chapter Integration, section Open items.
+Release 1.3 is the commit that adds run r8, whose layouts are those built from commit 9c6ac46 (the partition's
+layout is that of r7, its GDS now without dates). Its figures come from `make route-fha_top` (which builds the
+partition and its views first), the partition's release run of r8 (`signoff run signoff/fha_port.toml --release`,
+SIGNOFF PASS, 29 checks, record 19 of 19), the top's release run of r8 (`signoff run signoff/fha_top.toml
+--release`, SIGNOFF PASS, 30 checks, record 19 of 19), the top's run with `--record` before it, and the own checks
+of `make checks` and `make check-gatesim`. The items under Open stand; they are listed with their figures in the
+chapter Integration, section Open items.
 
-Release 1.1 was commit b817f05 (run r6), whose own clock check failed on the partition's skew. Release 1.0 was
-commit 97715b7 (runs r4 and r5), which carried the failing `PORT_PEAK` check.
+Release 1.2 was commit aa651d3 (run r7), whose flat timing failed in the layout tool's sessions and whose GDS
+was not repeatable. Release 1.1 was commit b817f05 (run r6), whose own clock check failed on the partition's
+skew. Release 1.0 was commit 97715b7 (runs r4 and r5), which carried the failing `PORT_PEAK` check.
 
 The hand-off views and reports are built from a clean checkout by `make views` (into `build/views/`) and
-`make reports REPORT_RUN=r7` (into `build/reports/`), after `make route-fha_port route-fha_top`; `make reports`
+`make reports REPORT_RUN=r8` (into `build/reports/`), after `make route-fha_port route-fha_top`; `make reports`
 reads the whole sign-off runs in `build/signoff/`. Chip integration is described in the chapter Integration.
 
 ## Required tools
