@@ -64,6 +64,7 @@ module fha_bfp
   logic [3:0]  chunk_valid;
   logic [63:0] chunk_bits [4];
   logic [3:0]  chunk_abort;
+  logic [3:0]  chunk_count [4];
   logic [63:0] pl_stream;
 
   logic push;
@@ -98,8 +99,10 @@ module fha_bfp
   logic flow;
   logic need_next;
   logic crossing;
-  logic head_ok;
-  logic next_ok;
+  logic [5:0] head_good;
+  logic [5:0] next_good;
+  logic head_fits;
+  logic next_fits;
   logic issue;
   logic hit_abort;
   logic skip;
@@ -109,11 +112,15 @@ module fha_bfp
   assign flow = !re_valid || re_ready;
   assign need_next = reach[5] && reach[4:0] != 5'd0;
   assign crossing = reach[5];
-  assign head_ok = chunk_valid[0] && !chunk_abort[0];
-  assign next_ok = !need_next || (chunk_valid[1] && !chunk_abort[1]);
-  assign issue = flow && run_active && head_ok && next_ok;
-  assign hit_abort = flow && run_active && chunk_valid[0] && chunk_abort[0];
-  assign skip = flow && run_active && head_ok && need_next && chunk_valid[1] && chunk_abort[1];
+  // an element is issued when its bits lie in the good bytes of an aborted chunk
+  assign head_good = chunk_abort[0] ? {chunk_count[0], 2'b00} : 6'd32;
+  assign next_good = chunk_abort[1] ? {chunk_count[1], 2'b00} : 6'd32;
+  assign head_fits = reach <= head_good;
+  assign next_fits = !chunk_abort[0] && chunk_valid[1] && ({1'b0, reach[4:0]} <= next_good);
+  assign issue = flow && run_active && chunk_valid[0] && (need_next ? next_fits : head_fits);
+  assign hit_abort = flow && run_active && chunk_valid[0] && chunk_abort[0] && (need_next || !head_fits);
+  assign skip = flow && run_active && chunk_valid[0] && !chunk_abort[0] && need_next && chunk_valid[1] &&
+                chunk_abort[1] && !next_fits;
   assign done = (issue && run_final) || hit_abort;
   assign start = queued_valid && (!run_active || done);
   assign pop = (issue && (crossing || run_final)) || hit_abort || skip;
@@ -148,24 +155,30 @@ module fha_bfp
       if (push_here[i]) begin
         chunk_bits[i] <= pl_stream;
         chunk_abort[i] <= pl_abort;
+        chunk_count[i] <= pl_count;
       end else if (pop_both) begin
         chunk_bits[i] <= chunk_bits[i+2];
         chunk_abort[i] <= chunk_abort[i+2];
+        chunk_count[i] <= chunk_count[i+2];
       end else if (pop) begin
         chunk_bits[i] <= chunk_bits[i+1];
         chunk_abort[i] <= chunk_abort[i+1];
+        chunk_count[i] <= chunk_count[i+1];
       end
     end
     if (push_here[2]) begin
       chunk_bits[2] <= pl_stream;
       chunk_abort[2] <= pl_abort;
+      chunk_count[2] <= pl_count;
     end else if (pop) begin
       chunk_bits[2] <= chunk_bits[3];
       chunk_abort[2] <= chunk_abort[3];
+      chunk_count[2] <= chunk_count[3];
     end
     if (push_here[3]) begin
       chunk_bits[3] <= pl_stream;
       chunk_abort[3] <= pl_abort;
+      chunk_count[3] <= pl_count;
     end
   end
 
@@ -257,10 +270,13 @@ module fha_bfp
       run_first <= 1'b0;
       run_final <= run_sc == 4'd10 && run_left == 9'd0;
       run_prb_first <= run_bfp && run_sc == 4'd11;
+      // the RB number stops at 1023, above any num_rb, so that it never wraps
       if (run_sc == 4'd11) begin
         run_sc <= 4'd0;
         run_left <= run_left - 9'd1;
-        run_rb <= run_rb + 10'd1;
+        if (run_rb != 10'h3ff) begin
+          run_rb <= run_rb + 10'd1;
+        end
       end else begin
         run_sc <= run_sc + 4'd1;
       end
@@ -394,6 +410,7 @@ module fha_bfp
 
   // the section length comes from the context, so the chunk marks are only checked
   a_abort_ends: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) pl_valid && pl_abort |-> pl_end);
-  a_count_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) pl_valid |-> pl_count != 4'd0 && pl_count <= 4'd8);
+  a_count_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) pl_valid && !pl_abort |-> pl_count != 4'd0 && pl_count <= 4'd8);
+  a_abort_count: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) pl_valid && pl_abort |-> pl_count < 4'd8);
 
 endmodule

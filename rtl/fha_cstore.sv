@@ -172,8 +172,9 @@ module fha_cstore
   // Arrivals come at a fixed delay after their grant and cannot wait, so
   // they take the write port first. A write-back waits here, and grants stop
   // while it waits, so the write port is free within one round trip. The
-  // expander needs more than a round trip per descriptor, so the holding
-  // register is empty again before its next write-back.
+  // expander takes at least nine cycles per descriptor, one more than the
+  // last arrival of a round trip, so the holding register is written at the
+  // latest in the cycle of the next write-back.
   logic [63:0] hold_data;
   logic        requeue_write;
 
@@ -202,7 +203,7 @@ module fha_cstore
   a_reset_seen: assert property (@(posedge clk) 1'b1) if (rst_n === 1'b0) reset_seen = 1'b1;
 
   property requeue_spacing;
-    @(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) requeue_valid |-> !hold_valid;
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) requeue_valid |-> !hold_valid || requeue_write;
   endproperty
 
   assert property (requeue_spacing);

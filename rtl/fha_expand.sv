@@ -325,8 +325,11 @@ module fha_expand
             state <= EMPTY;
             ev_dropped <= 1'b1;
           end else if (current > 8'sd2) begin
+            // a section for a later symbol goes to the back of the store, so
+            // that the sections behind it are not held up
             if (fresh) begin
-              state <= EVAL;
+              state <= EMPTY;
+              requeue_valid <= 1'b1;
             end else begin
               state <= EMPTY;
               ev_dropped <= 1'b1;
@@ -355,10 +358,11 @@ module fha_expand
     end
   end
 
-  // remainder, later symbols only
+  // write-back of a waiting section or of a remainder
   // The descriptor registers hold until the next pop, which is registered in
-  // the same edge as the write-back, so only the flag needs a copy.
+  // the same edge as the write-back, so only the flags need a copy.
   logic requeue_partial;
+  logic requeue_whole;
 
   always_ff @(posedge clk) begin
     if (finish) begin
@@ -366,7 +370,17 @@ module fha_expand
     end
   end
 
-  assign requeue_data = {resume_symbol, desc_start, desc_num, desc_mask, desc_nsym - sym_index - 4'd1, 2'b00, requeue_partial, desc_port};
+  always_ff @(posedge clk) begin
+    requeue_whole <= state == DECIDE;
+  end
+
+  always_comb begin
+    if (requeue_whole) begin
+      requeue_data = {desc_symbol, desc_start, desc_num, desc_mask, desc_nsym, 2'b00, partial, desc_port};
+    end else begin
+      requeue_data = {resume_symbol, desc_start, desc_num, desc_mask, desc_nsym - sym_index - 4'd1, 2'b00, requeue_partial, desc_port};
+    end
+  end
 
   // position in the descriptor
   always_ff @(posedge clk) begin

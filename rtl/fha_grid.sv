@@ -30,7 +30,6 @@ module fha_grid
 );
 
   localparam int BANKS = 4;
-  localparam logic [7:0] LAST_ADDRESS = 8'(SLOTS * SLOT_WORDS - 1);
 
   // symbol table
   logic [SLOTS-1:0]       slot_open;
@@ -75,17 +74,42 @@ module fha_grid
   end
 
   // clearing pass
+  // The pass clears the words of blocks 0 to gr_rb in every slot, gr_rb
+  // coming with gr_clear, and every word after a reset.
+  localparam logic [6:0] SLOT_LAST_WORD = 7'(SLOT_WORDS - 1);
+
   logic       clearing;
   logic [7:0] pass_address;
+  logic [6:0] pass_word;
+  logic [6:0] pass_last_word;
+  logic [1:0] pass_slot;
 
   always_ff @(posedge clk) begin
     if (!rst_n || gr_clear) begin
       clearing <= 1'b1;
+    end else if (clearing && pass_word == pass_last_word && pass_slot == 2'(SLOTS - 1)) begin
+      clearing <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || gr_clear) begin
       pass_address <= '0;
+      pass_word <= '0;
+      pass_slot <= '0;
+      if (!rst_n || gr_rb[8:2] > SLOT_LAST_WORD) begin
+        pass_last_word <= SLOT_LAST_WORD;
+      end else begin
+        pass_last_word <= gr_rb[8:2];
+      end
     end else if (clearing) begin
-      pass_address <= pass_address + 8'd1;
-      if (pass_address == LAST_ADDRESS) begin
-        clearing <= 1'b0;
+      if (pass_word == pass_last_word) begin
+        pass_word <= '0;
+        pass_slot <= pass_slot + 2'd1;
+        pass_address <= (pass_slot == 2'd0) ? 8'(SLOT_WORDS) : 8'(2 * SLOT_WORDS);
+      end else begin
+        pass_word <= pass_word + 7'd1;
+        pass_address <= pass_address + 8'd1;
       end
     end
   end

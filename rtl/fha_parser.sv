@@ -28,7 +28,8 @@ module fha_parser
   output logic        sec_bfp,
   output logic        sec_new_msg,
 
-  // section payload, realigned to byte 0
+  // section payload, realigned to byte 0; an aborted chunk counts the bytes
+  // that may still be decompressed
   output logic        pl_valid,
   input  logic        pl_ready,
   output logic [63:0] pl_data,
@@ -311,9 +312,36 @@ module fha_parser
     csec_desc[DESC_NSYM_LSB +: 4] = view_byte[5][3:0];
   end
 
-  logic chunk_bad;
+  // bytes of a chunk that may be decompressed: those ahead of the error
+  // beat, of the frame's end and of the message's end
+  logic       chunk_bad;
+  logic [4:0] error_limit;
+  logic [4:0] frame_limit;
+  logic [4:0] message_limit;
+  logic [4:0] good_frame;
+  // at most the step's 8 bytes
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [4:0] good_bytes;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   assign chunk_bad = (error_seen && touch_last) || msg_overrun;
+
+  always_comb begin
+    if (!error_seen || !beat_valid[0]) begin
+      error_limit = 5'd16;
+    end else if (beat_last[0]) begin
+      error_limit = 5'd0;
+    end else if (beat_valid[1] && beat_last[1]) begin
+      error_limit = 5'd8 - {2'b00, head};
+    end else begin
+      error_limit = 5'd16;
+    end
+  end
+
+  assign frame_limit = enough ? {1'b0, take} : avail;
+  assign message_limit = msg_short ? msg_left[4:0] : 5'd16;
+  assign good_frame = (frame_limit < error_limit) ? frame_limit : error_limit;
+  assign good_bytes = (good_frame < message_limit) ? good_frame : message_limit;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -540,7 +568,7 @@ module fha_parser
           end else if (consume) begin
             pl_valid <= 1'b1;
             pl_data <= view;
-            pl_count <= payload_take;
+            pl_count <= chunk_bad ? good_bytes[3:0] : payload_take;
             pl_end <= payload_final || chunk_bad;
             pl_abort <= chunk_bad;
             chunks_left <= chunks_left - 12'd1;
@@ -555,7 +583,7 @@ module fha_parser
           end else if (short_frame && pl_free) begin
             pl_valid <= 1'b1;
             pl_data <= view;
-            pl_count <= payload_take;
+            pl_count <= good_bytes[3:0];
             pl_end <= 1'b1;
             pl_abort <= 1'b1;
             fault <= 1'b1;
@@ -566,7 +594,7 @@ module fha_parser
         S_PAYLOAD_ABORT: begin
           if (pl_free) begin
             pl_valid <= 1'b1;
-            pl_count <= payload_take;
+            pl_count <= 4'd0;
             pl_end <= 1'b1;
             pl_abort <= 1'b1;
             state <= S_DRAIN;

@@ -51,7 +51,8 @@ module fha_sweep
   output logic             ev_stall
 );
 
-  localparam logic [8:0] CLEAR_LAST = 9'd299;
+  localparam logic [6:0] SLOT_LAST_WORD = 7'(SLOT_WORDS - 1);
+  localparam logic [8:0] FULL_LAST_BLOCK = 9'(4 * SLOT_WORDS - 4);
 
   typedef enum logic [2:0] {
     IDLE,
@@ -76,8 +77,18 @@ module fha_sweep
   logic [8:0]  last_block;
   logic [1:0]  resync_step;
   logic        clearing;
-  logic [8:0]  clear_count;
+  logic        clear_writing;
+  logic [6:0]  clear_word;
+  logic [6:0]  clear_last_word;
+  logic [1:0]  clear_slot;
+  logic [7:0]  clear_address;
+  logic [1:0]  clear_tail;
   logic        post_reset;
+  logic        rb_changed;
+  logic        change_pending;
+  logic        clear_full;
+  logic        clear_begin;
+  logic        blocked;
   logic [23:0] succ_q;
   logic [1:0]  load_index;
 
@@ -108,7 +119,8 @@ module fha_sweep
   logic [1:0]  newest;
 
   assign start_symbol = queue_valid ? queue_symbol : symbol_q;
-  assign start = (state == IDLE) && !clearing && (queue_valid || strobe_q);
+  assign blocked = clearing || change_pending;
+  assign start = (state == IDLE) && !blocked && (queue_valid || strobe_q);
   // compares of both candidates against every slot run in parallel, so
   // that only a few gates follow the queue and slot selects
   logic [2:0] strobe_equal;
@@ -343,27 +355,73 @@ module fha_sweep
   end
 
   // clearing pass of the map and the grids
+  // A core reset or a new num_rb clears every word of the three slots. A
+  // resynchronization clears only the blocks that a sweep at this num_rb
+  // reads, so that the pass ends under the resynchronizing sweep; words above
+  // num_rb are never read before the next change of num_rb clears them.
+  assign rb_changed = (num_rb - 9'd1) != last_block;
+  assign clear_full = post_reset || (change_pending && (state == IDLE));
+  assign clear_begin = clear_full || (resync_step == 2'd3);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      change_pending <= 1'b0;
+    end else if (rb_changed) begin
+      change_pending <= 1'b1;
+    end else if (clear_full) begin
+      change_pending <= 1'b0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       clearing <= 1'b1;
-      clear_count <= 9'd0;
+      clear_writing <= 1'b0;
+      clear_tail <= 2'd0;
       post_reset <= 1'b1;
     end else begin
       post_reset <= 1'b0;
-      if (resync_step == 2'd3) begin
+      if (clear_begin) begin
         clearing <= 1'b1;
-        clear_count <= 9'd0;
+        clear_writing <= 1'b1;
+        clear_tail <= 2'd0;
+      end else if (clear_writing) begin
+        if (clear_word == clear_last_word && clear_slot == 2'd2) begin
+          clear_writing <= 1'b0;
+        end
       end else if (clearing) begin
-        clear_count <= clear_count + 9'd1;
-        if (clear_count == CLEAR_LAST) begin
+        clear_tail <= clear_tail + 2'd1;
+        if (clear_tail == 2'd3) begin
           clearing <= 1'b0;
         end
       end
     end
   end
 
-  assign clr_write = clearing && !clear_count[8];
-  assign clr_addr = clear_count[7:0];
+  always_ff @(posedge clk) begin
+    if (clear_begin) begin
+      clear_word <= 7'd0;
+      clear_slot <= 2'd0;
+      clear_address <= 8'd0;
+      if (clear_full || last_block[8:2] > SLOT_LAST_WORD) begin
+        clear_last_word <= SLOT_LAST_WORD;
+      end else begin
+        clear_last_word <= last_block[8:2];
+      end
+    end else if (clear_writing) begin
+      if (clear_word == clear_last_word) begin
+        clear_word <= 7'd0;
+        clear_slot <= clear_slot + 2'd1;
+        clear_address <= (clear_slot == 2'd0) ? 8'(SLOT_WORDS) : 8'(2 * SLOT_WORDS);
+      end else begin
+        clear_word <= clear_word + 7'd1;
+        clear_address <= clear_address + 8'd1;
+      end
+    end
+  end
+
+  assign clr_write = clear_writing;
+  assign clr_addr = clear_address;
 
   // command register
   logic        next_tab_we;
@@ -403,16 +461,25 @@ module fha_sweep
     end else begin
       gr_rd <= issue && !resync;
       map_rd <= issue && !resync;
-      gr_clear <= post_reset || (resync_step == 2'd3);
+      gr_clear <= clear_begin;
       gr_tab_we <= next_tab_we;
       blk_valid <= issue;
+    end
+  end
+
+  // the grids take the last block of their pass from gr_rb with gr_clear,
+  // which never comes with a read
+  always_ff @(posedge clk) begin
+    if (clear_begin) begin
+      gr_rb <= clear_full ? FULL_LAST_BLOCK : last_block;
+    end else if (issue) begin
+      gr_rb <= block;
     end
   end
 
   always_ff @(posedge clk) begin
     if (issue) begin
       gr_slot <= sweep_slot;
-      gr_rb <= block;
       map_addr <= slot_base + {1'b0, block[8:2]};
       blk_last <= is_last;
       blk_resync <= resync;
@@ -442,13 +509,13 @@ module fha_sweep
   assign win_open = open;
   assign win_loaded = loaded;
   assign win_oldest = oldest;
-  assign pause = (state != IDLE) || strobe_q || queue_valid || clearing;
+  assign pause = (state != IDLE) || strobe_q || queue_valid || blocked;
 
   assign st_clearing = clearing;
   assign st_busy = (state != IDLE);
   assign ev_strobe = strobe_q;
   assign ev_resync = start && !match;
-  assign ev_overrun = strobe_q && (((state == IDLE) && clearing) || ((state != IDLE) && queue_valid));
+  assign ev_overrun = strobe_q && (((state == IDLE) && blocked) || ((state != IDLE) && queue_valid));
   assign ev_stall = (state == RUN) && !credit;
 
 endmodule

@@ -142,6 +142,7 @@ module fha_bfp_tb;
     int length;
     int chunks;
     int complete_bits;
+    int good_bytes = 0;
 
     section.symbol = 24'($urandom);
     section.start = 10'($urandom_range(0, 700));
@@ -181,16 +182,19 @@ module fha_bfp_tb;
       end
       chunk.last = c == chunks - 1;
       chunk.abort = 1'b0;
+      // an aborted chunk keeps a few good bytes, whose whole elements are still decompressed
       if (abort_chunk == c) begin
         chunk.last = 1'b1;
         chunk.abort = 1'b1;
+        good_bytes = $urandom_range(0, int'(chunk.count) - 1);
+        chunk.count = 4'(good_bytes);
         chunk_queue.push_back(chunk);
         break;
       end
       chunk_queue.push_back(chunk);
     end
 
-    complete_bits = abort_chunk >= 0 ? 64 * abort_chunk : length * 8;
+    complete_bits = abort_chunk >= 0 ? 64 * abort_chunk + 8 * good_bytes : length * 8;
     for (int r = 0; r < prbs; r++) begin
       int base = r * prb_bits;
       int exponent = compressed ? int'(bytes[base / 8][3:0]) : 0;

@@ -335,6 +335,7 @@ module fha_expand_tb;
 
   logic [23:0] w0;
   logic [23:0] s;
+  logic [63:0] ahead;
 
   initial begin
     repeat (4) @(negedge clk);
@@ -404,11 +405,15 @@ module fha_expand_tb;
       check(requeue_seen.size() == 1, $sformatf("long section, move %0d: one write-back", move));
       back = requeue_seen.pop_front();
       check(int'(back[DESC_NSYM_LSB+:4]) == 11 - move, $sformatf("long section, move %0d: %0d symbols left", move, back[DESC_NSYM_LSB+:4]));
+      // the remainder is ahead of the window, so it goes back unchanged
+      requeue_expected.push_back(back);
       push_word(back);
       repeat (60) @(negedge clk);
-      check(u_expand.state != 2'd0 && !ex_valid, $sformatf("long section, move %0d: remainder waits at the head", move));
+      check(requeue_seen.size() == 1 && !ex_valid, $sformatf("long section, move %0d: remainder written back unchanged", move));
+      requeue_seen.delete();
       advance_window();
       model_descriptor(3, back[DESC_SYMBOL_LSB+:24], 10, 25, 12'h0F3, int'(back[DESC_NSYM_LSB+:4]), back[3]);
+      push_word(back);
       wait_quiet();
       compare_map($sformatf("long section after move %0d", move));
     end
@@ -423,10 +428,19 @@ module fha_expand_tb;
     w0 = {8'd3, 4'd2, 6'd1, 6'd5};
     load_window(w0, 0);
     s = successor(successor(successor(w0)));
-    push(6, s, 4, 8, 12'h3C3, 1);
+    ahead = '0;
+    ahead[DESC_SYMBOL_LSB+:24] = s;
+    ahead[DESC_START_LSB+:10] = 10'd4;
+    ahead[DESC_NUM_LSB+:8] = 8'd8;
+    ahead[DESC_MASK_LSB+:12] = 12'h3C3;
+    ahead[DESC_NSYM_LSB+:4] = 4'd1;
+    ahead[2:0] = 3'd6;
+    requeue_expected.push_back(ahead);
+    push_word(ahead);
     repeat (100) @(negedge clk);
-    check(u_expand.state != 2'd0, "ahead descriptor held");
+    check(requeue_seen.size() == 1 && u_expand.state == 2'd0, "ahead descriptor written back, expander free");
     check(u_expand.ex_valid == 1'b0, "nothing written for it");
+    requeue_seen.delete();
     pause = 1'b1;
     @(negedge clk);
     win_tag[0] = s;
@@ -434,6 +448,7 @@ module fha_expand_tb;
     @(negedge clk);
     pause = 1'b0;
     model_descriptor(6, s, 4, 8, 12'h3C3, 1);
+    push_word(ahead);
     wait_quiet();
     compare_map("ahead descriptor after the window moved");
 

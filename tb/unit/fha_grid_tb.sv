@@ -249,9 +249,11 @@ module fha_grid_tb;
     err_valid = 1'b0;
   endtask
 
+  // a full pass, gr_rb giving the last block
   task automatic clear();
     @(negedge clk);
     gr_clear = 1'b1;
+    gr_rb = 9'd272;
     @(negedge clk);
     gr_clear = 1'b0;
   endtask
@@ -419,6 +421,7 @@ module fha_grid_tb;
     rec_rb = 9'd100;
     rec_data = 64'h8000_0000_0000_1234;
     gr_clear = 1'b1;
+    gr_rb = 9'd272;
     @(negedge clk);
     rec_symbol = tags[2];
     rec_rb = 9'd101;

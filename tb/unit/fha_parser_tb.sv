@@ -432,18 +432,35 @@ module fha_parser_tb;
         chunk_t chunk;
         int at = payload + 8 * c;
         int count = bytes - 8 * c > 8 ? 8 : bytes - 8 * c;
+        int good;
         bit bad = at + count > available || (ending == END_ERROR && at + count - 1 >= last_beat);
         chunk.data = 64'd0;
         for (int k = 0; k < count; k++) begin
           chunk.data[8*k +: 8] = frame[at + k];
         end
-        chunk.count = 4'(count);
+        // a bad chunk counts its bytes ahead of the cut, the error beat and the message's end
+        good = count;
+        if (bad) begin
+          if (ending == END_ABORT) begin
+            good = 0;
+          end
+          if (at + good > available) begin
+            good = available - at;
+          end
+          if (ending == END_ERROR && at + good > last_beat) begin
+            good = last_beat - at;
+          end
+          if (good < 0) begin
+            good = 0;
+          end
+        end
+        chunk.count = 4'(good);
         chunk.last = bad || 8 * c + count == bytes;
         chunk.abort = bad;
         chunk_expected.push_back(chunk);
         if (bad) begin
           element_t marker;
-          expect_elements(payload, sections[n].start, prbs, width, compressed, 64 * c);
+          expect_elements(payload, sections[n].start, prbs, width, compressed, 64 * c + 8 * good);
           marker = '{default: '0};
           marker.abort = 1'b1;
           element_expected.push_back(marker);

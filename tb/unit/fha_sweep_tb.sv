@@ -282,11 +282,11 @@ module fha_sweep_tb;
         table_open[p][in_tab_slot[p]] = in_tab_open[p];
         table_tag[p][in_tab_slot[p]] = in_tab_tag[p];
       end
+      // a pass clears the words of blocks up to gr_rb and leaves the table, as the grid does
       if (in_clear[p] && reset_edges == 4) begin
         clears_seen++;
         for (int s = 0; s < 3; s++) begin
-          table_open[p][s] = 1'b0;
-          for (int r = 0; r < 512; r++) begin
+          for (int r = 0; r < 4 * (int'(in_rb[p][8:2]) + 1); r++) begin
             grid[p][s][r] = 64'd0;
           end
         end
@@ -522,6 +522,17 @@ module fha_sweep_tb;
     wait_cycles(4);
   endtask
 
+  // a new num_rb clears the map and the grids, and the window stays
+  task automatic change_num_rb(logic [8:0] value);
+    num_rb = value;
+    wait_cycles(2);
+    check(st_clearing, "clearing pass after a change of num_rb");
+    wait_idle();
+    for (int p = 0; p < 8; p++) begin
+      map_model[p].delete();
+    end
+  endtask
+
   task automatic check_window(logic [23:0] first);
     logic [23:0] s;
     s = first;
@@ -659,8 +670,7 @@ module fha_sweep_tb;
     s = successor(s);
 
     // vd_tready low and random: nothing lost, stall counted
-    num_rb = 9'd40;
-    wait_cycles(4);
+    change_num_rb(9'd40);
     fill_symbol(s, 80);
     wait_cycles(700);
     mark = stalls;
@@ -713,8 +723,7 @@ module fha_sweep_tb;
     s = successor(s);
 
     // descriptor of s + 3 waits, then lands in the slot freed by s
-    num_rb = 9'd24;
-    wait_cycles(4);
+    change_num_rb(9'd24);
     fill_symbol(s, 40);
     mark = taken;
     wait_cycles(700);
@@ -766,8 +775,7 @@ module fha_sweep_tb;
     check(s == symbol_of(0, 0, 0, 2), $sformatf("frame wrap reached %h", s));
 
     // full carrier, timed
-    num_rb = 9'd273;
-    wait_cycles(4);
+    change_num_rb(9'd273);
     fill_symbol(s, 70);
     fill_symbol(successor(s), 70);
     sweep_timed(s);
@@ -796,8 +804,7 @@ module fha_sweep_tb;
     wait_idle();
     check(clears_seen == mark + 8, "grids cleared after the reset");
     check(u_map.g_bank[1].u_ram.u_macro.mem[70] == 128'd0, "map cleared after the reset");
-    num_rb = 9'd30;
-    wait_cycles(1);
+    change_num_rb(9'd30);
     strobe(s, 0, 1);
     wait_idle();
     check_window(successor(s));
