@@ -169,16 +169,18 @@ frame of any other stream, message type, revision or EtherType is counted in
 ``PORT_SKIPPED`` and discarded whole. The message ends after the
 ecpriPayload bytes that follow the eCPRI common header, and the bytes after
 it (Ethernet padding) are ignored. A frame that ends before its message
-ends as errored.
+ends as errored, and so does a message whose ecpriPayload ends inside a
+header or a section.
 
 U-plane messages carry the O-RAN application header (dataDirection,
 payloadVersion 1, filterIndex, frameId, subframeId, slotId, symbolId) and one
 or more sections, each with sectionId, rb, symInc, startPrbu, numPrbu, and
-udCompHdr with a reserved byte. numPrbu = 0 means every RB of the carrier
-(``PORT_CARRIER.num_rb``). Each PRB is an udCompParam byte (reserved 7:4,
-exponent 3:0) followed by 12 resource elements of I then Q mantissas of
-udIqWidth bits, most significant bit first (udIqWidth = 0 means 16). With
-udCompMeth = 0 there is no udCompParam byte and the mantissas are 16 bits.
+udCompHdr with a reserved byte. numPrbu = 0 means num_rb PRBs from
+startPrbu (``PORT_CARRIER.num_rb``). Each PRB is an udCompParam byte
+(reserved 7:4, exponent 3:0) followed by 12 resource elements of I then Q
+mantissas of udIqWidth bits, most significant bit first (udIqWidth = 0
+means 16). With udCompMeth = 0 there is no udCompParam byte and the
+mantissas are 16 bits.
 Other udCompMeth values end the frame as errored. symInc must be 0, and a
 section with symInc = 1 ends the frame as errored.
 
@@ -189,6 +191,8 @@ bytes: sectionId, rb, symInc, startPrbc, numPrbc, reMask, numSymbol, ef and
 beamId. Sections are read up to the end of the message, and
 numberOfSections is not checked. A section with ef = 1, a section type other
 than 1, or a frame that ends inside a section ends the frame as errored.
+The rb bit must be 0 in both planes, and symInc must be 0 in C-plane
+sections.
 
 Decompression
 -------------
@@ -234,7 +238,8 @@ the NR families. For LTE CRS n_s = 2 subframeId + symbolId div 7,
 l = symbolId mod 7, N_CP = 1 and the scrambling bit is ignored. The pilot is
 r(m) = (1 - 2 c(2m)) + j (1 - 2 c(2m + 1)), with c the length-31 Gold
 sequence of TS 38.211 section 5.2.1 (the same as TS 36.211 section 7.2),
-Nc = 1600.
+Nc = 1600. Family 2 is defined for num_rb up to 110. Above that its sequence
+index can be negative, and its metric is free.
 
 Each hypothesis accumulates over the pilot REs of one RB:
 
@@ -259,7 +264,8 @@ Records
 
 One record is written for each RB of a U-plane section whose symbol has a
 window slot, after the RB's last resource element. RBs at or above num_rb
-get no record.
+get no record, and neither do RBs past 1023 (startPrbu + k at or above
+1024), because RB numbers do not wrap.
 
 .. list-table:: Record (64 bits)
    :header-rows: 1
@@ -269,7 +275,7 @@ get no record.
    * - 63
      - valid
    * - 62
-     - errored: set on a read when the port's frame of that symbol ended with an error
+     - errored: set on a read when the port's U-plane frame of that symbol ended with an error
    * - 61:54
      - tag, the symbol number's bits 7:0
    * - 53:50
@@ -293,11 +299,16 @@ whose last element comes fewer than 12 cycles after that of the previous
 ranked RB (possible only in a section cut short by an error) is closed
 without a record.
 
-Elements that arrive in the beat that carries a frame's error, or after an
-abort, are not decompressed, so an RB that would end in that beat gets no
-record and its section is not counted in ``PORT_SECTIONS``. The symbol is
-flagged as errored for the port, and every verdict of that port in that
-symbol has bit 13 set, with or without a record.
+An element is decompressed when all its bits lie in bytes that arrived
+before the frame's error beat (its last beat, when ``tuser`` is set), before
+the end of a frame that ends early or is cut by an abort, and inside the
+eCPRI message. Every RB whose last element is decompressed gets its record.
+A frame that ends before its message ends has no error beat, so every RB
+whose last element is in the frame gets its record. A section with an
+element that is not decompressed is not counted in ``PORT_SECTIONS``. An
+errored U-plane frame flags its symbol as errored for the port, and every
+verdict of that port in that symbol has bit 13 set, with or without a
+record.
 
 Expected-allocation map
 -----------------------
@@ -308,14 +319,17 @@ num_rb - 1; RBs at or above num_rb are ignored) in each of its numSymbol
 symbols, starting at the message's symbol and counting with the successor
 rule below.
 
-A section is expanded in the symbols that have a window slot. Symbols behind
-the window are lost. When symbols later than the newest window symbol remain,
-the section is written back at the tail of the descriptor store with its
-first symbol set to the one after the newest window symbol and numSymbol
-reduced by the symbols already passed, so a section of up to 14 symbols is
-carried across window moves. A section whose first symbol is ahead of the
-window waits at the head of the store until that symbol enters the window,
-and the sections behind it wait with it. A section that is being expanded
+The expander takes the sections from the descriptor store in order and
+pauses while a sweep runs. A section is expanded in the symbols that have a
+window slot. Symbols behind the window are lost. When symbols later than the
+newest window symbol remain, the section is written back at the tail of the
+descriptor store with its first symbol set to the one after the newest
+window symbol and numSymbol reduced by the symbols already passed, so a
+section of up to 14 symbols is carried across window moves. A section whose
+next symbol is ahead of the window (more than two symbols after the oldest
+window symbol) is written back unchanged at the tail of the store, and the
+expander takes the next section. A section for a window symbol is therefore
+never held up by one for a later symbol. A section that is being expanded
 when a resynchronizing strobe moves the window past its next symbol is
 dropped.
 
@@ -352,7 +366,7 @@ Verdicts
      - 0 idle (no record, not allocated), 1 match (record and allocated),
        2 missing (allocated, no record), 3 unexpected (record, not allocated)
    * - 13
-     - the port's frame of this symbol ended with an error
+     - the port's U-plane frame of this symbol ended with an error
    * - 12
      - map field bit 14
    * - 11:7
@@ -373,13 +387,22 @@ subframe 0; frame 255 is followed by frame 0. mu is ``TOP_CONFIG.mu``.
 
 The window holds three consecutive symbols, each in one slot. After a core
 reset the window is empty. A strobe for a symbol s that is the oldest in the
-window sweeps it; when that sweep ends, s leaves the window and the symbol
-after the newest enters it in the freed slot. Any other strobe (the first
-after reset, a skipped symbol, a strobe for a newer symbol) resynchronizes:
-its sweep emits 0xFFFF verdicts for every block, every slot is cleared, and
-the window is then loaded with the three successors of s. Records and
-descriptors of a symbol outside the window are counted and dropped; a
-descriptor of a symbol that will enter the window later waits for it.
+window sweeps it, and when that sweep ends, s leaves the window and the
+symbol after the newest enters it in the freed slot. Any other strobe (the
+first after reset, a skipped symbol, a strobe for a newer symbol)
+resynchronizes. Its sweep emits 0xFFFF verdicts for every block, and in
+parallel the map and the grids are cleared over the words that a sweep at
+the current num_rb reads (blocks 0 to num_rb - 1 of all three slots). The
+four banks of each memory are written together, so this takes
+3 ceil(num_rb / 4) cycles plus a few cycles of latency, and ``TOP_STATUS``
+bit 0 reads 1 while it runs. When both the sweep and the clearing have
+ended, the window is loaded with the three successors of s, as quickly as
+after an ordinary sweep.
+
+Records and descriptors of a symbol outside the window are counted and
+dropped. A descriptor of a symbol that will enter the window later waits for
+it. Descriptors that arrive while the window is empty wait for the first
+resynchronizing strobe and are judged against the window that it loads.
 
 A symbol stops taking records and map writes when its strobe is sampled, and
 those that arrive later are counted and dropped.
@@ -387,17 +410,38 @@ those that arrive later are counted and dropped.
 Strobe contract
 ---------------
 
-The strobe for symbol s must come after every port's last beat of s and its
-C-plane sections have been taken in, plus 200 core_clk cycles for the
-pipeline, 9 core_clk cycles for every C-plane section that marks s (its
-evaluation in the expander, again for a written-back section), one core_clk
-cycle for every block that these sections mark in the map, and two more for
-every symbol of a section of one or two RBs (2,184 cycles for the blocks
-alone when all eight ports allocate a 273-RB carrier), and at least num_rb + 40 core_clk cycles before
-any port delivers the first beat of s + 3. Strobes must be at least
-num_rb + 40 cycles apart; one strobe that comes earlier is held and served
-after the running sweep, and a further one is counted in
-``TOP_STROBE_OVERRUN`` and ignored.
+The strobe for symbol s must meet three conditions:
+
+* It comes at least 200 core_clk cycles after every port's last beat of s,
+  plus the time that the port needs to work off what its elastic buffer
+  holds at that beat, which is 12 core_clk cycles for every PRB and up to 3
+  for every section. Below 9-bit mantissas a port at line rate builds up
+  such a backlog (chapter Specification, section Throughput).
+* It comes at least 200 core_clk cycles after the expander can have marked
+  every C-plane section for s in the map, counted as below.
+* It comes at least num_rb + 40 core_clk cycles before any port delivers the
+  first beat of s + 3, plus every cycle after the strobe in which a low
+  ``vd_tready`` held a sweep, up to the end of the sweep of s.
+
+The expander takes the descriptor store in order (section Expected-allocation
+map). The store holds the sections in order of arrival, each arriving after
+the last beat of its frame (chapter Specification, section Descriptor FIFO
+and C-plane bursts), and a section written back joins the tail. Every section
+taken costs 9 core_clk cycles (the pop, seven evaluation cycles and the
+decision), again on every pass of a section written back. A section expanded
+in window symbols costs one more cycle for every block that it marks in each
+symbol, and up to two more for every symbol after the first of a section of
+one or two RBs. A section starts no earlier than its arrival and the end of
+the section ahead of it, and a section for s no earlier than the entry of s
+into the window. Cycles in which a sweep runs or waits to start, and those of
+a clearing pass, do not count, and a section under work when a sweep starts
+takes its eight evaluation and decision cycles again. When all eight ports
+allocate a 273-RB carrier in s with one section each, the blocks alone take
+2,184 cycles and the sections 2,256.
+
+Strobes must be at least num_rb + 40 cycles apart. One strobe that comes
+earlier is held and served after the running sweep, and a further one is
+counted in ``TOP_STROBE_OVERRUN`` and ignored.
 
 Verdict timing
 --------------
@@ -417,14 +461,16 @@ design raises ``reg_ack`` when the write has been done or ``reg_rdata`` is
 valid; the requester drops ``reg_req``; the design drops ``reg_ack``. A new
 request may start once ``reg_ack`` is low. Every access completes, and an
 unmapped address reads 0 and ignores writes. Reads of counters take a
-snapshot in the core domain.
+snapshot in the core domain. A request still high when ``cfg_rst_n`` is
+released is served as a new access.
 
 Registers
 ---------
 
 Addresses are word addresses. Port p's registers lie at 0x100 (p + 1) plus
 the offsets below. Counters are 32 bits, wrap, and are cleared by the core
-reset.
+reset. RW registers take their reset values at ``core_rst_n``, and
+``cfg_rst_n`` leaves them. Reserved bits read 0 and ignore writes.
 
 .. list-table:: Top registers
    :header-rows: 1
@@ -448,12 +494,12 @@ reset.
      - ``TOP_STATUS``
      - RO
      - 0
-     - 0 clearing pass running, 1 sweep running, 4:2 one bit for each window slot that holds a symbol
+     - 0 clearing pass running (after a core reset, a change of num_rb or a resynchronizing strobe), 1 sweep running, 4:2 one bit for each window slot that holds a symbol
    * - 0x003
      - ``TOP_STROBES``
      - RO
      - 0
-     - strobes sampled
+     - every strobe sampled, those ignored included
    * - 0x004
      - ``TOP_RESYNCS``
      - RO
@@ -478,7 +524,7 @@ reset.
      - ``TOP_STALL_CYCLES``
      - RO
      - 0
-     - cycles in which a sweep waited for ``vd_tready``
+     - cycles in which the sweep could not issue its next block for lack of ``vd_tready`` (not after the last block, nor short stalls that the output stage absorbs)
 
 .. list-table:: Port registers (offsets)
    :header-rows: 1
@@ -492,7 +538,7 @@ reset.
      - ``PORT_CONTROL``
      - RW
      - 0x00010000
-     - rtcid 15:0 (ecpriRtcid of the measured stream), enable 16
+     - rtcid 15:0 (ecpriRtcid of the measured stream), enable 16 (0: every frame of the port counts in ``PORT_SKIPPED``, and none gives a record or a descriptor)
    * - 0x01
      - ``PORT_CARRIER``
      - RW
@@ -512,7 +558,7 @@ reset.
      - ``PORT_ERRORED``
      - RO
      - 0
-     - frames that ended with an error
+     - frames of the measured stream that ended with an error
    * - 0x42
      - ``PORT_DROPPED``
      - RO
@@ -537,7 +583,7 @@ reset.
      - ``PORT_DESC_CANCELLED``
      - RO
      - 0
-     - descriptors of errored frames
+     - sections of errored frames read before the one that ended the frame, except those beyond the FIFO's 32, which count in ``PORT_DESC_DROPPED``
    * - 0x47
      - ``PORT_PEAK``
      - RO, write clears
@@ -567,7 +613,12 @@ the write side. A buffer that has met the full rule reads exactly 63.
 
 A hypothesis change takes effect at the next U-plane message. Writes to
 ``PORT_CARRIER`` and ``TOP_CONFIG`` take effect at once and should be made
-with traffic stopped.
+with traffic stopped. A write that changes ``TOP_CONFIG.num_rb`` starts the
+clearing pass of the map and of every grid, as after a core reset.
+``TOP_STATUS`` bit 0 reads 1 while it runs, a strobe in it is counted in
+``TOP_STROBES`` and ``TOP_STROBE_OVERRUN`` and ignored, and the window keeps
+its symbols. No map or grid word written at the old num_rb is reported
+afterwards. A write of an unchanged value has no effect.
 
 Resets
 ------
@@ -587,7 +638,7 @@ timed reset.
      - 4 cfg_clk periods (40 ns)
      - all core-domain logic of the top and the partitions; then a clearing
        pass of every grid buffer and the map (300 core_clk cycles), during
-       which strobes are ignored
+       which strobes are counted and ignored
      - both sides of every elastic buffer; each write side then drops beats
        up to and including the next ``tlast``. A register request waits and
        completes after the reset.
@@ -595,7 +646,8 @@ timed reset.
      - 8 rx_clk<p> periods
      - the write side of port p's elastic buffer
      - the read side of port p's buffer; a frame in progress in the parser
-       ends as errored
+       ends as errored, and a frame that ends, or is cut by a reset, before
+       its ecpriRtcid counts in ``PORT_SKIPPED``
    * - ``cfg_rst_n``
      - 4 cfg_clk periods
      - the register port's cfg side; ``reg_ack`` low
