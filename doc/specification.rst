@@ -431,46 +431,72 @@ k frames is carried in full when (k - 1) g + n is at most 32.
 
 The store's drain falls short of one descriptor per 8 cycles by the latency
 from a commit to the first grant and by the cycles in which a port's FIFO
-holds only uncommitted descriptors. The figures below are therefore those of
-the unit testbench of the descriptor store, which drives the partitions'
-own FIFOs with such frames on all eight ports at once and reports the first
-burst length that loses a descriptor. They match the estimate above with an
-effective drain of one descriptor per about 9.1 cycles per port.
+holds only uncommitted descriptors. The unit testbench of the descriptor
+store, which drives the partitions' own FIFOs with such frames on all eight
+ports at once, shows an effective drain of one descriptor per about 9.1
+cycles per port, so the FIFO limit in the table takes g = n - P / 9.1.
+
+The whole top holds no more of a burst than its FIFOs, its store and its
+expander take: 32 entries in each of the eight FIFOs, the 512 entries of the
+store, and the sections that the expander retires during the burst. The
+expander takes about 11 cycles for a one-symbol section of one or two RBs
+(9 cycles of evaluation and one per block), and it starts once the first
+frame's descriptors have been committed, about one frame period into the
+burst. A burst of k frames on each of the eight ports is therefore carried
+in full only when 8 k n is at most 8 x 32 + 512 + (k - 1) P / 11. The table
+gives the longest burst that meets both limits. Its figures hold for
+one-symbol sections of one or two RBs for window symbols. Wider sections
+leave the expander fewer retirements, and sections for symbols ahead of the
+window are written back without freeing their entries, so both carry less.
 
 .. list-table:: Longest burst carried in full, all eight ports busy
    :header-rows: 1
 
    * - sections per frame
      - frame period (cycles)
+     - frames by the FIFO limit
+     - frames by the store limit
      - frames carried in full
-     - sections
+     - sections per port
    * - 7
      - 51.9
      - 20
-     - 140
+     - 14
+     - 14
+     - 98
    * - 8
      - 55.7
      - 13
-     - 104
+     - 12
+     - 12
+     - 96
    * - 12
      - 70.8
+     - 5
+     - 8
      - 5
      - 60
    * - 16
      - 85.9
      - 3
+     - 6
+     - 3
      - 48
    * - 24
      - 116.1
+     - 1
+     - 4
      - 1
      - 24
    * - 32
      - 146.3
      - 1
+     - 3
+     - 1
      - 32
 
-The FIFO thus carries in full any frame of up to 32 sections that finds it
-empty. Frames below 60 bytes are padded, which only lengthens the period. A
+The top thus carries in full any frame of up to 32 sections that finds the
+FIFO empty. Frames below 60 bytes are padded, which only lengthens the period. A
 VLAN tag adds 4 bytes per frame and helps in the same way. With fewer ports
 busy a port gets its grants more often, up to one per 8 cycles for a port
 alone.
