@@ -116,10 +116,12 @@ the hypotheses within the next 12 cycles and writes the record.
 
 C-plane sections become 64-bit descriptors. They wait in the descriptor FIFO
 until the last beat of their frame and are cancelled if the frame ends with
-an error. The top pulls them in round robin into the descriptor store. A
-descriptor is expanded into the map once its symbol has a window slot. The
-expander pauses while a sweep runs, so the map words that a sweep reads and
-clears are never modified under it.
+an error. The top pulls them in round robin into the descriptor store. The
+expander takes the store in order and expands a descriptor into the map once
+its symbol has a window slot. A descriptor for a later symbol goes back to
+the tail of the store, so it holds up no descriptor behind it. The expander
+pauses while a sweep runs, so the map words that a sweep reads and clears
+are never modified under it.
 
 At a strobe the sweep reads one RB per cycle from the eight grid buffers and
 from the map, and the reconciler turns each record and map field into a
@@ -315,49 +317,64 @@ cleared every RB. The window therefore advances when a sweep ends, never
 when a strobe arrives, and symbol s + 3 cannot take the slot of s while s is
 still being read.
 
+A resynchronization clears only the words that a sweep at the current
+num_rb reads, 3 ceil(num_rb / 4) words with the four banks written together.
+It runs beside the 0xFFFF sweep, takes about three quarters of the sweep's
+length at large num_rb, and fits in the num_rb + 40 cycles of the contract
+at every num_rb. The words above num_rb are never read until num_rb changes,
+and a change of num_rb clears every word, as a core reset does.
+
 Strobe contract and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The contract is stated in the chapter Interface, section Strobe contract. It
-has two parts:
+The contract is stated in the chapter Interface, section Strobe contract.
+Its first term covers the port pipeline, 200 cycles from a port's last beat
+to the record in the grid, and the backlog that mantissas below 9 bits build
+up in the elastic buffer. Its second term follows the expander, which takes
+the store in order and works only between sweeps. C-plane sections normally
+arrive well ahead of their symbol and are expanded as soon as the symbol
+enters the window, so this term then adds nothing at the strobe. The last
+term is the length of a sweep with its pipeline, num_rb + 40 cycles, plus
+the cycles in which ``vd_tready`` holds it.
 
-* The strobe for s comes at least 600 cycles after the last beat of s and
-  the last C-plane section for s on any port, so that the port pipeline has
-  written every record and the last descriptor has been expanded.
-* The strobe comes at least num_rb + 40 cycles before the first beat of
-  s + 3 on any port, which is the length of a sweep with its pipeline.
-
-The 600 cycles cover the expansion of one full-carrier descriptor (273 map
-words) after the last section has arrived. C-plane sections normally arrive
-well ahead of their symbol and are expanded as soon as the symbol enters the
-window, so the expander is rarely busy at the strobe.
-
-Together they require 913 cycles (619 ns at num_rb = 273) between the latest
-last beat of s and the earliest first beat of s + 3. When each port sends a
-symbol within one symbol period T, the skew between ports that the window
-absorbs is 2T less 619 ns.
+Between the latest last beat of s and the earliest first beat of s + 3 the
+contract therefore requires 200 + num_rb + 40 cycles, which is 513 cycles
+(348 ns) at num_rb = 273, when no port holds a backlog, the sections of s
+have been expanded before the last beat and ``vd_tready`` stays high.
+Sections that are still to be expanded add their expansion. When the eight
+ports each send one 273-RB section for s that arrives with the last beat,
+the expander needs 8 x (9 + 273) = 2,256 cycles after it, and the gap grows
+to 2,769 cycles (1.878 us). Every cycle of backlog or of ``vd_tready``
+stall adds one more. When each port sends a symbol within one symbol period
+T, the skew between ports that the window absorbs is 2T less this gap.
 
 .. list-table:: Absorbed skew at num_rb = 273
    :header-rows: 1
 
    * - mu
      - symbol period T
-     - absorbed skew
+     - sections expanded ahead
+     - eight 273-RB sections with the last beat
    * - 0
      - 71.4 us
-     - 142.2 us
+     - 142.5 us
+     - 141.0 us
    * - 1
      - 35.7 us
-     - 70.8 us
+     - 71.1 us
+     - 69.6 us
    * - 2
      - 17.9 us
-     - 35.1 us
+     - 35.4 us
+     - 33.8 us
    * - 3
      - 8.93 us
-     - 17.2 us
+     - 17.5 us
+     - 16.0 us
    * - 4
      - 4.46 us
-     - 8.3 us
+     - 8.6 us
+     - 7.1 us
 
 Throughput
 ----------
@@ -368,6 +385,8 @@ per beat. At w-bit mantissas a PRB is 1 + 3w bytes for 12 elements, which
 gives 768 / (8 + 24w) elements per beat. This is 3.43 at 9 bits and 3.84 at
 8 bits, so 9 bits is the narrowest width that a port takes at full line rate
 (10% margin). Without the exponent byte the margin at 9 bits is 6%.
+Narrower sections queue in the elastic buffer at line rate, and the strobe
+contract counts the time that the port needs to work them off.
 
 The smallest U-plane section is one PRB at 9 bits: a 4-byte section header,
 udCompHdr and its reserved byte, and 28 bytes of PRB, 34 bytes in all. It
