@@ -539,7 +539,7 @@ reset. RW registers take their reset values at ``core_rst_n``, and
      - ``PORT_CONTROL``
      - RW
      - 0x00010000
-     - rtcid 15:0 (ecpriRtcid of the measured stream), enable 16 (0: every frame of the port counts in ``PORT_SKIPPED``, and none gives a record or a descriptor)
+     - rtcid 15:0 (ecpriRtcid of the measured stream), enable 16 (while it is 0, every frame of the port counts in ``PORT_SKIPPED``, and none gives a record or a descriptor)
    * - 0x01
      - ``PORT_CARRIER``
      - RW
