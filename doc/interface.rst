@@ -394,11 +394,10 @@ resynchronizes. Its sweep emits 0xFFFF verdicts for every block, and in
 parallel the map and the grids are cleared over the words that a sweep at
 the current num_rb reads (blocks 0 to num_rb - 1 of all three slots). The
 four banks of each memory are written together, so this takes
-3 ceil(num_rb / 4) cycles plus a few cycles of latency. ``TOP_STATUS`` bit 0
-reads 1 while it runs, and a strobe in this time is held as one during a
-sweep. When both the sweep and the clearing have
-ended, the window is loaded with the three successors of s, as quickly as
-after an ordinary sweep.
+3 ceil(num_rb / 4) cycles plus a few cycles of latency. ``TOP_STATUS`` bit 0 reads 1 while
+it runs, and a strobe in this time is held as one during a sweep. When both
+the sweep and the clearing have ended, the window is loaded with the three
+successors of s, as quickly as after an ordinary sweep.
 
 Records and descriptors of a symbol outside the window are counted and
 dropped. A descriptor of a symbol that will enter the window later waits for
