@@ -55,7 +55,8 @@ Plan review
      - The window advances when the sweep ends. The strobe contract requires
        the strobe after every port's last beat of s has drained and at least
        one sweep length before any beat of s + 3, which leaves two symbols
-       less about 0.2 us of absorbed skew. Early writes are counted and
+       less the contract's gap of absorbed skew (chapter Specification,
+       section Strobe contract and skew). Early writes are counted and
        dropped.
      - ``window`` with pending s + 3 descriptors, a reversed-order s + 3
        section right after the strobe and a late last section of s, and

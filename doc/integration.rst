@@ -150,7 +150,7 @@ clears its pointer only once it sees the other side in reset.
 
 At power-up all resets may be asserted together and released in any order
 once their minimum lengths have passed with the clocks running. After
-``core_rst_n`` is released the block runs a clearing pass of 300 core_clk
+``core_rst_n`` is released the block runs a clearing pass of 212 core_clk
 cycles, during which strobes are ignored, so the timing unit should start its
 strobes after it. The first strobe after a reset resynchronizes the window
 and its sweep gives 0xFFFF verdicts.

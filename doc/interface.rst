@@ -614,8 +614,8 @@ the write side. A buffer that has met the full rule reads exactly 63.
 A hypothesis change takes effect at the next U-plane message. Writes to
 ``PORT_CARRIER`` and ``TOP_CONFIG`` take effect at once and should be made
 with traffic stopped. A write that changes ``TOP_CONFIG.num_rb`` starts the
-clearing pass of the map and of every grid, as after a core reset.
-``TOP_STATUS`` bit 0 reads 1 while it runs, a strobe in it is counted in
+clearing pass of the map and of every grid, as after a core reset, once no
+sweep runs. ``TOP_STATUS`` bit 0 reads 1 while it runs, a strobe in it is counted in
 ``TOP_STROBES`` and ``TOP_STROBE_OVERRUN`` and ignored, and the window keeps
 its symbols. No map or grid word written at the old num_rb is reported
 afterwards. A write of an unchanged value has no effect.
@@ -637,7 +637,7 @@ timed reset.
    * - ``core_rst_n``
      - 4 cfg_clk periods (40 ns)
      - all core-domain logic of the top and the partitions; then a clearing
-       pass of every grid buffer and the map (300 core_clk cycles), during
+       pass of every grid buffer and the map (212 core_clk cycles), during
        which strobes are counted and ignored
      - both sides of every elastic buffer; each write side then drops beats
        up to and including the next ``tlast``. A register request waits and
