@@ -79,7 +79,7 @@ reason = "the registered core reset, and the reset requests and acknowledges bet
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_eb.write_gray", "u_eb.read_gray", "u_eb.dropped_gray", "u_eb.reset_dropped_gray", "u_eb.peak_request", "u_eb.peak_acknowledge"]
-gated_by = ["u_eb.read_reset_n", "u_eb.write_reset_n", "u_eb.u_read_ack.stage2", "u_eb.u_write_ack.stage2"]
+gated_by = ["u_eb.write_side_rst_n", "u_eb.u_read_ack.stage2", "rst_n", "u_eb.read_side_rst_n", "u_eb.u_write_ack.stage2"]
 reason = "Gray write and read pointers, Gray drop counts and the toggles that request and acknowledge the write side's peak, each through a two-stage synchronizer that is cleared only while the other side is in reset"
 
 [[crossing]]
