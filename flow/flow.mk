@@ -77,8 +77,10 @@ flow-$(1)-picture:
 	  FLOW_STAGE=$$(or $$(STAGE),3_place) \
 	  $(FLOW_DEF_READER) -gui -exit -no_init $(FLOW_ROOT)/flow/lib/picture.tcl
 
-flow-$(1)-check:
-	FLOW_ROOT=$(FLOW_ROOT) FLOW_LEVEL=$(1) FLOW_RESULTS=$(call flow_results,$(1)) \
+# The check builds the layout that it reads, unless FLOW_CHECK_RESULTS names
+# another folder, such as a copy with a planted fault.
+flow-$(1)-check: $$(if $$(FLOW_CHECK_RESULTS),,$(call flow_results,$(1))/$$(or $$(STAGE),3_place).def)
+	FLOW_ROOT=$(FLOW_ROOT) FLOW_LEVEL=$(1) FLOW_RESULTS=$$(or $$(FLOW_CHECK_RESULTS),$(call flow_results,$(1))) \
 	  FLOW_STAGE=$$(or $$(STAGE),3_place) \
 	  $(FLOW_DEF_READER) -exit -no_init $(FLOW_ROOT)/scripts/check_floorplan.tcl
 
