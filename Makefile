@@ -106,17 +106,17 @@ model:
 # CI steps run side by side, CI_JOBS at a time with CORES threads each, in the order of their
 # dependencies. Inside a step make runs one job at a time, since the flow's stages follow each other. Every step runs unless a step that it needs has failed, so that one CI run reports all
 # of them, and each step's time goes into build/ci/times.txt.
-# The longest chain is both layouts and then the top's routed checks. Both layouts are one step (route-fha_top
-# builds the partition and its views first), and the bench checks of both levels are another, so that the four
-# steps that start together are, with the model tests (2 s), the only ones without a prerequisite. When a slot
-# frees, make starts a ready step listed after the one that waits before that one, so no long step may be left
-# over when the layouts end: with the layout stages as steps of their own the chain waited about 650 s for slots
-# (1,869 s from a clean clone), and with the two bench checks apart the second one took the slot that the top's
-# routed checks were waiting for (1,848 s).
+# When a slot frees, make starts a ready step listed after the one that waits before that one, so only the
+# four steps that start together may be ready from the start: with the layout stages as steps of their own the
+# chain waited about 650 s for slots (1,869 s from a clean clone), and with the two bench checks apart the second
+# one took the slot that the top's routed checks were waiting for (1,848 s). Both layouts are therefore one step
+# (route-fha_top builds the partition and its views first), and the bench checks and the coverage of both levels
+# are one step each. The partition's mutants and the full-rule check wait for the layouts as well, behind the
+# top's routed checks, so a failed layout step leaves them out of that CI run.
 CI_JOBS = 4
-CI_STEPS = route-fha_top routed-fha_top mutants-fha_top mutants-fha_port bench-checks \
-  routed-fha_port early-fha_port early-fha_top equiv-fha_port equiv-fha_top check-router-fha_port \
-  check-router-fha_top model check-full-rule
+CI_STEPS = route-fha_top routed-fha_top mutants-fha_port check-full-rule mutants-fha_top coverage bench-checks \
+  routed-fha_port flow-fha_port-check flow-fha_top-check early-fha_port early-fha_top equiv-fha_port \
+  equiv-fha_top check-router-fha_port check-router-fha_top model
 .PHONY: synth-fha_port synth-fha_top $(addprefix ci-,$(CI_STEPS))
 synth-fha_port: $(SYNTH_NETLIST_fha_port)
 synth-fha_top: $(SYNTH_NETLIST_fha_top)
@@ -140,12 +140,21 @@ $(addprefix ci-,$(CI_STEPS)): ci-%:
 # what each CI step needs built first
 ci-early-fha_port ci-early-fha_top ci-check-router-fha_port ci-check-router-fha_top: ci-route-fha_top
 ci-routed-fha_port ci-routed-fha_top ci-equiv-fha_port ci-equiv-fha_top: ci-route-fha_top
+ci-flow-fha_port-check ci-flow-fha_top-check: ci-route-fha_top
+ci-mutants-fha_port ci-check-full-rule: ci-route-fha_top
 
 # the sign-off lock, design and bench checks of both levels, one after the other, as one CI step
 .PHONY: bench-checks
 bench-checks:
 	@$(MAKE) --no-print-directory checks-fha_port; port=$$?; \
 	$(MAKE) --no-print-directory checks-fha_top; top=$$?; \
+	[ $$port -eq 0 ] && [ $$top -eq 0 ]
+
+# the sign-off coverage of both levels, one after the other, as one CI step
+.PHONY: coverage
+coverage:
+	@$(MAKE) --no-print-directory coverage-fha_port; port=$$?; \
+	$(MAKE) --no-print-directory coverage-fha_top; top=$$?; \
 	[ $$port -eq 0 ] && [ $$top -eq 0 ]
 
 # whole sign-off, one level at a time, on the routed layouts, then the own checks
