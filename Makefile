@@ -106,13 +106,12 @@ model:
 # CI steps run side by side, CI_JOBS at a time with CORES threads each, in the order of their
 # dependencies. Inside a step make runs one job at a time, since the flow's stages follow each other. Every step runs unless a step that it needs has failed, so that one CI run reports all
 # of them, and each step's time goes into build/ci/times.txt.
-# When a slot frees, make starts a ready step listed after the one that waits before that one, so only the
-# four steps that start together may be ready from the start: with the layout stages as steps of their own the
-# chain waited about 650 s for slots (1,869 s from a clean clone), and with the two bench checks apart the second
-# one took the slot that the top's routed checks were waiting for (1,848 s). Both layouts are therefore one step
-# (route-fha_top builds the partition and its views first), and the bench checks and the coverage of both levels
-# are one step each. The partition's mutants and the full-rule check wait for the layouts as well, behind the
-# top's routed checks, so a failed layout step leaves them out of that CI run.
+# When a slot frees, make starts a ready step listed after the one that waits before that one, so a step that is
+# ready from the start and listed after the first four takes the slot that the layouts free, and the top's routed
+# checks wait for the next one. Only the first four steps and the model tests (2 s) are therefore ready from the
+# start: both layouts are one step (route-fha_top builds the partition and its views first), the bench checks and
+# the coverage of both levels are one step each, and the partition's mutants and the full-rule check wait for the
+# layouts, behind the top's routed checks. A failed layout step leaves those two out of that CI run.
 CI_JOBS = 4
 CI_STEPS = route-fha_top routed-fha_top mutants-fha_port check-full-rule mutants-fha_top coverage bench-checks \
   routed-fha_port flow-fha_port-check flow-fha_top-check early-fha_port early-fha_top equiv-fha_port \
