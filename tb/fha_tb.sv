@@ -566,6 +566,9 @@ module fha_tb;
           count_port(port, PORT_REC_DROPPED, complete ? 1 : 0, 1);
           continue;
         end
+        if (start + prb >= num_rb) begin
+          continue;
+        end
         uplane_values(frame.usections[i], prb, re_i, re_q);
         record = record_of(port_hyps[port], frame.symbol, mu, num_rb, start + prb, re_i, re_q);
         state.record[port][start + prb] = record;
@@ -2293,6 +2296,13 @@ module fha_tb;
       send(6, cplane_frame(6, symbol, num_rb - 3, 3, 12'hfff, 1), index, -1);
       send(6, frames[0], index, -1);
 
+      // port 7: one section that runs past RB 1023
+      sections.delete();
+      frames.delete();
+      sections.push_back(make_section(7, symbol, 1000 + 10 * c, 30 + 10 * c, 9, 1, PATTERN_RANDOM, -1));
+      pack_uplane(7, symbol, sections, port_rtcid[7], frames);
+      send(7, frames[0], index, -1);
+
       strobe_after(index, symbol, 0);
       wait_sweeps();
       index++;
@@ -2305,7 +2315,7 @@ module fha_tb;
       index++;
     end
     strobe_in_expansion();
-    check_counters("end", COUNT_FRAMES | COUNT_SECTIONS, 8'h47);
+    check_counters("end", COUNT_FRAMES | COUNT_SECTIONS, 8'hc7);
   endtask
 
   // strobes that come while the expander writes a section of their symbol. The blocks written before the strobe
