@@ -435,6 +435,10 @@ module fha_tb;
 
   function automatic void model_strobe(logic [23:0] symbol, longint cycle);
     count_top(TOP_STROBES, 1, 1);
+    if (clearing_expected) begin
+      count_top(TOP_STROBE_OVERRUN, 1, 1);
+      return;
+    end
     if (in_window(symbol)) begin
       states[int'(symbol)].closed = 1;
     end
@@ -932,6 +936,18 @@ module fha_tb;
   endtask
 
   task automatic strobe_after(int index, logic [23:0] symbol, int extra);
+    wait_strobe_time(index, extra);
+    strobe(symbol);
+  endtask
+
+  task automatic strobe_spaced(logic [23:0] symbol);
+    while (core_cycle < last_strobe_cycle + num_rb + 40) begin
+      @(posedge core_clk);
+    end
+    strobe(symbol);
+  endtask
+
+  task automatic wait_strobe_time(int index, int extra);
     longint start;
     step = $sformatf("waiting to strobe entry %0d", index);
     start = core_cycle;
@@ -946,7 +962,6 @@ module fha_tb;
            core_cycle < last_strobe_cycle + num_rb + 40) begin
       @(posedge core_clk);
     end
-    strobe(symbol);
   endtask
 
   // register port
@@ -1117,19 +1132,49 @@ module fha_tb;
     reg_write_word(port_address(port, PORT_HYP + 12'(index)), hypothesis_word(h));
   endtask
 
+  // a new num_rb clears the map and every grid, and the window keeps its symbols
+  task automatic write_carrier(int rbs, int numerology, bit check_pass = 0, bit strobe_in_pass = 0);
+    logic [31:0] carrier;
+    logic [31:0] status;
+    bit changed;
+    symbol_state state;
+    carrier = 32'(numerology << 12) | 32'(rbs);
+    changed = rbs != num_rb;
+    fork
+      reg_write_word(TOP_CONFIG, carrier);
+      // reg_ack rises once the core has taken the write, so the strobe comes early in the pass
+      if (strobe_in_pass) begin
+        wait (reg_ack === 1'b1);
+        clearing_expected = 1;
+        strobe(window[0]);
+        clearing_expected = 0;
+      end
+    join
+    if (check_pass) begin
+      reg_read_word(TOP_STATUS, status);
+      expect_equal(status[0], 1, "TOP_STATUS clearing bit right after a num_rb change");
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      reg_write_word(port_address(p, PORT_CARRIER), carrier);
+    end
+    mu = numerology;
+    if (changed) begin
+      num_rb = rbs;
+      foreach (window[i]) begin
+        state = new(window[i]);
+        state.closed = states[int'(window[i])].closed;
+        states[int'(window[i])] = state;
+      end
+      wait_clearing();
+    end
+  endtask
+
   // only registers that change are written, because every access takes about seven cfg_clk cycles
   task automatic configure(int rbs, int numerology, int hypotheses, bit own_streams = 0);
-    logic [31:0] carrier;
     int stream;
     hypothesis_t h;
-    carrier = 32'(numerology << 12) | 32'(rbs);
     if (rbs != num_rb || numerology != mu) begin
-      num_rb = rbs;
-      mu = numerology;
-      reg_write_word(TOP_CONFIG, carrier);
-      for (int p = 0; p < PORTS; p++) begin
-        reg_write_word(port_address(p, PORT_CARRIER), carrier);
-      end
+      write_carrier(rbs, numerology);
     end
     for (int p = 0; p < PORTS; p++) begin
       stream = own_streams ? 16'h0100 + 16'h0011 * p : 0;
@@ -2315,7 +2360,31 @@ module fha_tb;
       index++;
     end
     strobe_in_expansion();
+    carrier_narrowed();
     check_counters("end", COUNT_FRAMES | COUNT_SECTIONS, 8'hc7);
+  endtask
+
+  // allocations in s and records in s + 1 at 273 RBs, swept at 30 RBs and at 273 again
+  task automatic carrier_narrowed();
+    logic [23:0] base;
+    step = "num_rb lowered and raised";
+    base = window[0];
+    for (int p = 0; p < PORTS; p++) begin
+      send(p, cplane_frame(p, base, 200, 50, 12'hfff, 1), 20, -1);
+      send(p, uplane_frame(p, window[1], 250 + p, 251 + p, 9, PATTERN_PILOT), 20, -1);
+    end
+    wait_strobe_time(20, 0);
+    write_carrier(30, mu, 1);
+    strobe(base);
+    wait_sweeps();
+    write_carrier(MAX_RB, mu, 1);
+    for (int i = 1; i <= 3; i++) begin
+      strobe_spaced(symbol_advance(base, i, mu));
+    end
+    wait_sweeps();
+
+    step = "strobe in the clearing pass of a num_rb change";
+    write_carrier(106, mu, 1, 1);
   endtask
 
   // strobes that come while the expander writes a section of their symbol. The blocks written before the strobe
