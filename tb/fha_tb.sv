@@ -2615,7 +2615,38 @@ module fha_tb;
     wait_core(num_rb + 40);
     resync(symbol_advance(symbol, 100, mu));
     wait_core(100);
-    check_counters("end", COUNT_FRAMES | COUNT_DESC_DROPPED, 8'h0e);
+    check_counters("after the resynchronization past a written-back section", COUNT_FRAMES | COUNT_DESC_DROPPED,
+                   8'h0e);
+    sections_ahead_of_window();
+  endtask
+
+  // A section for s + 3, alone or written back after s to s + 2, waits for its symbol while a later one for s is
+  // expanded. The two are sent 400 cycles apart, so that the waiting one is in the descriptor store first.
+  task automatic sections_ahead_of_window();
+    logic [23:0] base;
+    step = "sections ahead of the window";
+    base = window[0];
+    send(0, cplane_frame(0, symbol_advance(base, 3, mu), 4, 4, 12'hfff, 1), 12, -1);
+    wait_ports_idle();
+    wait_core(400);
+    send(1, cplane_frame(1, base, 16, 4, 12'hfff, 1), 12, -1);
+    strobe_after(12, base, 0);
+    for (int i = 1; i <= 3; i++) begin
+      strobe_spaced(symbol_advance(base, i, mu));
+    end
+    wait_sweeps();
+
+    base = window[0];
+    send(0, cplane_frame(0, base, 0, 4, 12'hfff, 5), 13, -1);
+    wait_ports_idle();
+    wait_core(400);
+    send(1, cplane_frame(1, base, 10, 4, 12'hfff, 1), 13, -1);
+    strobe_after(13, base, 0);
+    for (int i = 1; i <= 4; i++) begin
+      strobe_spaced(symbol_advance(base, i, mu));
+    end
+    wait_sweeps();
+    check_counters("after the sections ahead of the window", COUNT_FRAMES | COUNT_DESC_DROPPED, 8'h03);
   endtask
 
   // MAC errors, the full rule and an rx reset inside a frame
