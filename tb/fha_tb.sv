@@ -2618,6 +2618,7 @@ module fha_tb;
     check_counters("after the resynchronization past a written-back section", COUNT_FRAMES | COUNT_DESC_DROPPED,
                    8'h0e);
     sections_ahead_of_window();
+    strobes_after_resync();
   endtask
 
   // A section for s + 3, alone or written back after s to s + 2, waits for its symbol while a later one for s is
@@ -2647,6 +2648,33 @@ module fha_tb;
     end
     wait_sweeps();
     check_counters("after the sections ahead of the window", COUNT_FRAMES | COUNT_DESC_DROPPED, 8'h03);
+  endtask
+
+  // strobes num_rb + 40 apart from a resynchronization on, then a record of s + 3 whose first beat comes at the
+  // earliest time that the strobe contract allows
+  task automatic strobes_after_resync();
+    logic [23:0] base;
+    step = "strobes after a resynchronization";
+    base = symbol_of(10, 4, 1, 2);
+    strobe_spaced(base);
+    for (int i = 1; i <= 3; i++) begin
+      strobe_spaced(symbol_advance(base, i, mu));
+    end
+    wait_sweeps();
+    check_counters("after strobes num_rb + 40 apart", 0, 8'h00);
+
+    step = "record of s + 3 after a resynchronization";
+    base = symbol_advance(base, 10, mu);
+    strobe_spaced(base);
+    while (core_cycle < last_strobe_cycle + num_rb + 40) begin
+      @(posedge core_clk);
+    end
+    send(0, uplane_frame(0, symbol_advance(base, 3, mu), 5, 5, 9, PATTERN_PILOT), 14, -1);
+    for (int i = 1; i <= 3; i++) begin
+      strobe_after(14, symbol_advance(base, i, mu), 0);
+    end
+    wait_sweeps();
+    check_counters("after a record of s + 3", COUNT_FRAMES | COUNT_REC_DROPPED | COUNT_SECTIONS, 8'h01);
   endtask
 
   // MAC errors, the full rule and an rx reset inside a frame
