@@ -2814,7 +2814,70 @@ module fha_tb;
       reg_expect(port_address(p, PORT_PEAK), 0, $sformatf("port %0d PORT_PEAK after a clear when idle", p));
     end
     check_counters("full rule", COUNT_DROPPED, 8'hff, 0);
+    records_before_error();
   endtask
+
+  // RB 5 complete ahead of a cut (the first two window symbols, and ports 0 to 2 of the third) or of the errored
+  // beat (ports 3 to 7 of the third), in the same eight payload bytes as elements that are lost
+  task automatic records_before_error();
+    logic [23:0] symbols [3];
+    step = "records ahead of a cut or an errored beat";
+    for (int i = 0; i < 3; i++) begin
+      symbols[i] = window[i];
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      send(p, rb_before_cut(p, symbols[0], p + 1, 1 + p % 3), 5, -1);
+      send(p, rb_before_cut(p, symbols[1], p + 9, 1 + (p + 1) % 3), 5, -1);
+    end
+    for (int p = 0; p < 3; p++) begin
+      send(p, rb_before_cut(p, symbols[2], 0, p + 1), 5, -1);
+    end
+    send(3, rb_before_error(3, symbols[2], 9, 1), 5, -1);
+    send(4, rb_before_error(4, symbols[2], 3, 1), 5, -1);
+    send(5, rb_before_error(5, symbols[2], 14, 1), 5, -1);
+    send(6, rb_before_error(6, symbols[2], 8, 2), 5, -1);
+    send(7, rb_before_error(7, symbols[2], 16, 2), 5, -1);
+    strobe_after(5, symbols[0], 0);
+    strobe_spaced(symbols[1]);
+    strobe_spaced(symbols[2]);
+    wait_sweeps();
+    check_counters("after the records ahead of an error", COUNT_SECTIONS, 8'hff, 0);
+  endtask
+
+  // RB 0, RBs 1 to 4 uncompressed and RBs 5 to 7 of 9 bits, behind one PRB on RB 8 when lead_width is not 0, cut
+  // after the given bytes of RB 6
+  function automatic fh_frame rb_before_cut(int port, logic [23:0] symbol, int lead_width, int kept);
+    uplane_section sections [$];
+    fh_frame frames [$];
+    int rb_end;
+    if (lead_width > 0) begin
+      sections.push_back(make_section(port, symbol, 8, 1, lead_width % 16, 1, PATTERN_PILOT, -1));
+    end
+    sections.push_back(make_section(port, symbol, 0, 1, 0, 0, PATTERN_PILOT, -1));
+    sections.push_back(make_section(port, symbol, 1, 4, 0, 0, PATTERN_PILOT, -1));
+    sections.push_back(make_section(port, symbol, 5, 3, 9, 1, PATTERN_PILOT, -1));
+    pack_uplane(port, symbol, sections, port_rtcid[port], frames);
+    rb_end = frames[0].byte_length() - 2 * sections[sections.size() - 1].prb_bytes();
+    frames[0].cut_bytes = frames[0].byte_length() - rb_end - kept;
+    frames[0].build();
+    return frames[0];
+  endfunction
+
+  // RB 0 of 9 bits, RB 1 of lead_width bits, then RBs 5 and 6 of one or two bits with the MAC error, where RB 5
+  // ends in the beat before the errored one
+  function automatic fh_frame rb_before_error(int port, logic [23:0] symbol, int lead_width, int width);
+    uplane_section sections [$];
+    fh_frame frames [$];
+    int rb_end;
+    sections.push_back(make_section(port, symbol, 0, 1, 9, 1, PATTERN_PILOT, -1));
+    sections.push_back(make_section(port, symbol, 1, 1, lead_width % 16, 1, PATTERN_PILOT, -1));
+    sections.push_back(make_section(port, symbol, 5, 2, width, 1, PATTERN_PILOT, -1));
+    pack_uplane(port, symbol, sections, port_rtcid[port], frames);
+    frames[0].tuser = 1;
+    rb_end = frames[0].byte_length() - sections[2].prb_bytes();
+    expect_equal((rb_end - 1) / 8, frames[0].beats() - 2, "beat of the last byte of RB 5 before the errored beat");
+    return frames[0];
+  endfunction
 
   // one-block sections of two alternating widths, which the decompressor takes slower than they arrive
   function automatic fh_frame narrow_frame(int port, logic [23:0] symbol, int first_width, int second_width);
