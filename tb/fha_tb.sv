@@ -2741,10 +2741,6 @@ module fha_tb;
 
     strobe_after(0, s1, 1500);
     wait_sweeps();
-    reg_read_word(port_address(3, PORT_PEAK), value);
-    $display("port 3 buffer peak after the full rule: %0d words", value);
-    expect_range(value, 63, 63, "port 3 PORT_PEAK after the full rule");
-    reg_write_word(port_address(3, PORT_PEAK), 0);
 
     // MAC errors next to section boundaries on every port
     step = "errors at section boundaries";
@@ -2788,16 +2784,18 @@ module fha_tb;
     step = "full rule and peak clear on every port";
     s4 = symbol_advance(s3, 2, mu);
     for (int p = 0; p < PORTS; p++) begin
+      reg_write_word(port_address(p, PORT_PEAK), 0);
+    end
+    for (int p = 0; p < PORTS; p++) begin
       send(p, overflow_frame(p, s4), 4, -1);
     end
     wait_ports_idle();
 
-    // every port at exactly 63, which six of eight ports miss by one word; run alone by make check-full-rule
-    if ($test$plusargs("peak_every_port")) begin
-      for (int p = 0; p < PORTS; p++) begin
-        reg_read_word(port_address(p, PORT_PEAK), value);
-        expect_range(value, 63, 63, $sformatf("port %0d PORT_PEAK after the full rule", p));
-      end
+    // each buffer that met the full rule reads exactly 63
+    for (int p = 0; p < PORTS; p++) begin
+      reg_read_word(port_address(p, PORT_PEAK), value);
+      $display("port %0d buffer peak after the full rule: %0d words", p, value);
+      expect_range(value, 63, 63, $sformatf("port %0d PORT_PEAK after the full rule", p));
     end
 
     for (int p = 0; p < PORTS; p++) begin
