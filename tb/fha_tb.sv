@@ -435,6 +435,10 @@ module fha_tb;
 
   function automatic void model_strobe(logic [23:0] symbol, longint cycle);
     count_top(TOP_STROBES, 1, 1);
+    if (clearing_expected) begin
+      count_top(TOP_STROBE_OVERRUN, 1, 1);
+      return;
+    end
     if (in_window(symbol)) begin
       states[int'(symbol)].closed = 1;
     end
@@ -564,6 +568,9 @@ module fha_tb;
         end
         if (state == null) begin
           count_port(port, PORT_REC_DROPPED, complete ? 1 : 0, 1);
+          continue;
+        end
+        if (start + prb >= num_rb) begin
           continue;
         end
         uplane_values(frame.usections[i], prb, re_i, re_q);
@@ -929,6 +936,18 @@ module fha_tb;
   endtask
 
   task automatic strobe_after(int index, logic [23:0] symbol, int extra);
+    wait_strobe_time(index, extra);
+    strobe(symbol);
+  endtask
+
+  task automatic strobe_spaced(logic [23:0] symbol);
+    while (core_cycle < last_strobe_cycle + num_rb + 40) begin
+      @(posedge core_clk);
+    end
+    strobe(symbol);
+  endtask
+
+  task automatic wait_strobe_time(int index, int extra);
     longint start;
     step = $sformatf("waiting to strobe entry %0d", index);
     start = core_cycle;
@@ -943,7 +962,6 @@ module fha_tb;
            core_cycle < last_strobe_cycle + num_rb + 40) begin
       @(posedge core_clk);
     end
-    strobe(symbol);
   endtask
 
   // register port
@@ -1114,19 +1132,49 @@ module fha_tb;
     reg_write_word(port_address(port, PORT_HYP + 12'(index)), hypothesis_word(h));
   endtask
 
+  // a new num_rb clears the map and every grid, and the window keeps its symbols
+  task automatic write_carrier(int rbs, int numerology, bit check_pass = 0, bit strobe_in_pass = 0);
+    logic [31:0] carrier;
+    logic [31:0] status;
+    bit changed;
+    symbol_state state;
+    carrier = 32'(numerology << 12) | 32'(rbs);
+    changed = rbs != num_rb;
+    fork
+      reg_write_word(TOP_CONFIG, carrier);
+      // reg_ack rises once the core has taken the write, so the strobe comes early in the pass
+      if (strobe_in_pass) begin
+        wait (reg_ack === 1'b1);
+        clearing_expected = 1;
+        strobe(window[0]);
+        clearing_expected = 0;
+      end
+    join
+    if (check_pass) begin
+      reg_read_word(TOP_STATUS, status);
+      expect_equal(status[0], 1, "TOP_STATUS clearing bit right after a num_rb change");
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      reg_write_word(port_address(p, PORT_CARRIER), carrier);
+    end
+    mu = numerology;
+    if (changed) begin
+      num_rb = rbs;
+      foreach (window[i]) begin
+        state = new(window[i]);
+        state.closed = states[int'(window[i])].closed;
+        states[int'(window[i])] = state;
+      end
+      wait_clearing();
+    end
+  endtask
+
   // only registers that change are written, because every access takes about seven cfg_clk cycles
   task automatic configure(int rbs, int numerology, int hypotheses, bit own_streams = 0);
-    logic [31:0] carrier;
     int stream;
     hypothesis_t h;
-    carrier = 32'(numerology << 12) | 32'(rbs);
     if (rbs != num_rb || numerology != mu) begin
-      num_rb = rbs;
-      mu = numerology;
-      reg_write_word(TOP_CONFIG, carrier);
-      for (int p = 0; p < PORTS; p++) begin
-        reg_write_word(port_address(p, PORT_CARRIER), carrier);
-      end
+      write_carrier(rbs, numerology);
     end
     for (int p = 0; p < PORTS; p++) begin
       stream = own_streams ? 16'h0100 + 16'h0011 * p : 0;
@@ -2293,6 +2341,13 @@ module fha_tb;
       send(6, cplane_frame(6, symbol, num_rb - 3, 3, 12'hfff, 1), index, -1);
       send(6, frames[0], index, -1);
 
+      // port 7: one section that runs past RB 1023
+      sections.delete();
+      frames.delete();
+      sections.push_back(make_section(7, symbol, 1000 + 10 * c, 30 + 10 * c, 9, 1, PATTERN_RANDOM, -1));
+      pack_uplane(7, symbol, sections, port_rtcid[7], frames);
+      send(7, frames[0], index, -1);
+
       strobe_after(index, symbol, 0);
       wait_sweeps();
       index++;
@@ -2305,7 +2360,31 @@ module fha_tb;
       index++;
     end
     strobe_in_expansion();
-    check_counters("end", COUNT_FRAMES | COUNT_SECTIONS, 8'h47);
+    carrier_narrowed();
+    check_counters("end", COUNT_FRAMES | COUNT_SECTIONS, 8'hc7);
+  endtask
+
+  // allocations in s and records in s + 1 at 273 RBs, swept at 30 RBs and at 273 again
+  task automatic carrier_narrowed();
+    logic [23:0] base;
+    step = "num_rb lowered and raised";
+    base = window[0];
+    for (int p = 0; p < PORTS; p++) begin
+      send(p, cplane_frame(p, base, 200, 50, 12'hfff, 1), 20, -1);
+      send(p, uplane_frame(p, window[1], 250 + p, 251 + p, 9, PATTERN_PILOT), 20, -1);
+    end
+    wait_strobe_time(20, 0);
+    write_carrier(30, mu, 1);
+    strobe(base);
+    wait_sweeps();
+    write_carrier(MAX_RB, mu, 1);
+    for (int i = 1; i <= 3; i++) begin
+      strobe_spaced(symbol_advance(base, i, mu));
+    end
+    wait_sweeps();
+
+    step = "strobe in the clearing pass of a num_rb change";
+    write_carrier(106, mu, 1, 1);
   endtask
 
   // strobes that come while the expander writes a section of their symbol. The blocks written before the strobe
@@ -2536,7 +2615,66 @@ module fha_tb;
     wait_core(num_rb + 40);
     resync(symbol_advance(symbol, 100, mu));
     wait_core(100);
-    check_counters("end", COUNT_FRAMES | COUNT_DESC_DROPPED, 8'h0e);
+    check_counters("after the resynchronization past a written-back section", COUNT_FRAMES | COUNT_DESC_DROPPED,
+                   8'h0e);
+    sections_ahead_of_window();
+    strobes_after_resync();
+  endtask
+
+  // A section for s + 3, alone or written back after s to s + 2, waits for its symbol while a later one for s is
+  // expanded. The two are sent 400 cycles apart, so that the waiting one is in the descriptor store first.
+  task automatic sections_ahead_of_window();
+    logic [23:0] base;
+    step = "sections ahead of the window";
+    base = window[0];
+    send(0, cplane_frame(0, symbol_advance(base, 3, mu), 4, 4, 12'hfff, 1), 12, -1);
+    wait_ports_idle();
+    wait_core(400);
+    send(1, cplane_frame(1, base, 16, 4, 12'hfff, 1), 12, -1);
+    strobe_after(12, base, 0);
+    for (int i = 1; i <= 3; i++) begin
+      strobe_spaced(symbol_advance(base, i, mu));
+    end
+    wait_sweeps();
+
+    base = window[0];
+    send(0, cplane_frame(0, base, 0, 4, 12'hfff, 5), 13, -1);
+    wait_ports_idle();
+    wait_core(400);
+    send(1, cplane_frame(1, base, 10, 4, 12'hfff, 1), 13, -1);
+    strobe_after(13, base, 0);
+    for (int i = 1; i <= 4; i++) begin
+      strobe_spaced(symbol_advance(base, i, mu));
+    end
+    wait_sweeps();
+    check_counters("after the sections ahead of the window", COUNT_FRAMES | COUNT_DESC_DROPPED, 8'h03);
+  endtask
+
+  // strobes num_rb + 40 apart from a resynchronization on, then a record of s + 3 whose first beat comes at the
+  // earliest time that the strobe contract allows
+  task automatic strobes_after_resync();
+    logic [23:0] base;
+    step = "strobes after a resynchronization";
+    base = symbol_of(10, 4, 1, 2);
+    strobe_spaced(base);
+    for (int i = 1; i <= 3; i++) begin
+      strobe_spaced(symbol_advance(base, i, mu));
+    end
+    wait_sweeps();
+    check_counters("after strobes num_rb + 40 apart", 0, 8'h00);
+
+    step = "record of s + 3 after a resynchronization";
+    base = symbol_advance(base, 10, mu);
+    strobe_spaced(base);
+    while (core_cycle < last_strobe_cycle + num_rb + 40) begin
+      @(posedge core_clk);
+    end
+    send(0, uplane_frame(0, symbol_advance(base, 3, mu), 5, 5, 9, PATTERN_PILOT), 14, -1);
+    for (int i = 1; i <= 3; i++) begin
+      strobe_after(14, symbol_advance(base, i, mu), 0);
+    end
+    wait_sweeps();
+    check_counters("after a record of s + 3", COUNT_FRAMES | COUNT_REC_DROPPED | COUNT_SECTIONS, 8'h01);
   endtask
 
   // MAC errors, the full rule and an rx reset inside a frame
@@ -2603,10 +2741,6 @@ module fha_tb;
 
     strobe_after(0, s1, 1500);
     wait_sweeps();
-    reg_read_word(port_address(3, PORT_PEAK), value);
-    $display("port 3 buffer peak after the full rule: %0d words", value);
-    expect_range(value, 63, 63, "port 3 PORT_PEAK after the full rule");
-    reg_write_word(port_address(3, PORT_PEAK), 0);
 
     // MAC errors next to section boundaries on every port
     step = "errors at section boundaries";
@@ -2650,16 +2784,18 @@ module fha_tb;
     step = "full rule and peak clear on every port";
     s4 = symbol_advance(s3, 2, mu);
     for (int p = 0; p < PORTS; p++) begin
+      reg_write_word(port_address(p, PORT_PEAK), 0);
+    end
+    for (int p = 0; p < PORTS; p++) begin
       send(p, overflow_frame(p, s4), 4, -1);
     end
     wait_ports_idle();
 
-    // every port at exactly 63, which six of eight ports miss by one word; run alone by make check-full-rule
-    if ($test$plusargs("peak_every_port")) begin
-      for (int p = 0; p < PORTS; p++) begin
-        reg_read_word(port_address(p, PORT_PEAK), value);
-        expect_range(value, 63, 63, $sformatf("port %0d PORT_PEAK after the full rule", p));
-      end
+    // each buffer that met the full rule reads exactly 63
+    for (int p = 0; p < PORTS; p++) begin
+      reg_read_word(port_address(p, PORT_PEAK), value);
+      $display("port %0d buffer peak after the full rule: %0d words", p, value);
+      expect_range(value, 63, 63, $sformatf("port %0d PORT_PEAK after the full rule", p));
     end
 
     for (int p = 0; p < PORTS; p++) begin
@@ -2676,7 +2812,70 @@ module fha_tb;
       reg_expect(port_address(p, PORT_PEAK), 0, $sformatf("port %0d PORT_PEAK after a clear when idle", p));
     end
     check_counters("full rule", COUNT_DROPPED, 8'hff, 0);
+    records_before_error();
   endtask
+
+  // RB 5 complete ahead of a cut (the first two window symbols, and ports 0 to 2 of the third) or of the errored
+  // beat (ports 3 to 7 of the third), in the same eight payload bytes as elements that are lost
+  task automatic records_before_error();
+    logic [23:0] symbols [3];
+    step = "records ahead of a cut or an errored beat";
+    for (int i = 0; i < 3; i++) begin
+      symbols[i] = window[i];
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      send(p, rb_before_cut(p, symbols[0], p + 1, 1 + p % 3), 5, -1);
+      send(p, rb_before_cut(p, symbols[1], p + 9, 1 + (p + 1) % 3), 5, -1);
+    end
+    for (int p = 0; p < 3; p++) begin
+      send(p, rb_before_cut(p, symbols[2], 0, p + 1), 5, -1);
+    end
+    send(3, rb_before_error(3, symbols[2], 9, 1), 5, -1);
+    send(4, rb_before_error(4, symbols[2], 3, 1), 5, -1);
+    send(5, rb_before_error(5, symbols[2], 14, 1), 5, -1);
+    send(6, rb_before_error(6, symbols[2], 8, 2), 5, -1);
+    send(7, rb_before_error(7, symbols[2], 16, 2), 5, -1);
+    strobe_after(5, symbols[0], 0);
+    strobe_spaced(symbols[1]);
+    strobe_spaced(symbols[2]);
+    wait_sweeps();
+    check_counters("after the records ahead of an error", COUNT_SECTIONS, 8'hff, 0);
+  endtask
+
+  // RB 0, RBs 1 to 4 uncompressed and RBs 5 to 7 of 9 bits, behind one PRB on RB 8 when lead_width is not 0, cut
+  // after the given bytes of RB 6
+  function automatic fh_frame rb_before_cut(int port, logic [23:0] symbol, int lead_width, int kept);
+    uplane_section sections [$];
+    fh_frame frames [$];
+    int rb_end;
+    if (lead_width > 0) begin
+      sections.push_back(make_section(port, symbol, 8, 1, lead_width % 16, 1, PATTERN_PILOT, -1));
+    end
+    sections.push_back(make_section(port, symbol, 0, 1, 0, 0, PATTERN_PILOT, -1));
+    sections.push_back(make_section(port, symbol, 1, 4, 0, 0, PATTERN_PILOT, -1));
+    sections.push_back(make_section(port, symbol, 5, 3, 9, 1, PATTERN_PILOT, -1));
+    pack_uplane(port, symbol, sections, port_rtcid[port], frames);
+    rb_end = frames[0].byte_length() - 2 * sections[sections.size() - 1].prb_bytes();
+    frames[0].cut_bytes = frames[0].byte_length() - rb_end - kept;
+    frames[0].build();
+    return frames[0];
+  endfunction
+
+  // RB 0 of 9 bits, RB 1 of lead_width bits, then RBs 5 and 6 of one or two bits with the MAC error, where RB 5
+  // ends in the beat before the errored one
+  function automatic fh_frame rb_before_error(int port, logic [23:0] symbol, int lead_width, int width);
+    uplane_section sections [$];
+    fh_frame frames [$];
+    int rb_end;
+    sections.push_back(make_section(port, symbol, 0, 1, 9, 1, PATTERN_PILOT, -1));
+    sections.push_back(make_section(port, symbol, 1, 1, lead_width % 16, 1, PATTERN_PILOT, -1));
+    sections.push_back(make_section(port, symbol, 5, 2, width, 1, PATTERN_PILOT, -1));
+    pack_uplane(port, symbol, sections, port_rtcid[port], frames);
+    frames[0].tuser = 1;
+    rb_end = frames[0].byte_length() - sections[2].prb_bytes();
+    expect_equal((rb_end - 1) / 8, frames[0].beats() - 2, "beat of the last byte of RB 5 before the errored beat");
+    return frames[0];
+  endfunction
 
   // one-block sections of two alternating widths, which the decompressor takes slower than they arrive
   function automatic fh_frame narrow_frame(int port, logic [23:0] symbol, int first_width, int second_width);
