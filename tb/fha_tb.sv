@@ -7,7 +7,7 @@ module fha_tb;
   localparam int HYPOTHESES = fha_pkg::HYPOTHESES;
   localparam int LATENCY = 11;
   localparam int STROBE_PIPELINE = 202;
-  localparam int CLEARING_CYCLES = 300;
+  localparam int CLEARING_CYCLES = 212;
   localparam int REGISTER_TIMEOUT = 2000;
   localparam int PEAK_LIMIT = 48;
   localparam int BURST_SECTIONS = 16;
