@@ -110,10 +110,11 @@ model:
 # ready from the start and listed after the first four takes the slot that the layouts free, and the top's routed
 # checks wait for the next one. Only the first four steps and the model tests (2 s) are therefore ready from the
 # start: both layouts are one step (route-fha_top builds the partition and its views first), the bench checks and
-# the coverage of both levels are one step each, and the partition's mutants and the full-rule check wait for the
-# layouts, behind the top's routed checks. A failed layout step leaves those two out of that CI run.
+# the coverage of both levels are one step each, and the partition's mutants wait for the layouts, behind the top's
+# routed checks. A failed layout step leaves them out of that CI run. The full-rule check is not a step of its own,
+# since the errors run of the bench checks reads PORT_PEAK on every port.
 CI_JOBS = 4
-CI_STEPS = route-fha_top routed-fha_top mutants-fha_port check-full-rule mutants-fha_top coverage bench-checks \
+CI_STEPS = route-fha_top routed-fha_top mutants-fha_port mutants-fha_top coverage bench-checks \
   routed-fha_port flow-fha_port-check flow-fha_top-check early-fha_port early-fha_top equiv-fha_port \
   equiv-fha_top check-router-fha_port check-router-fha_top model
 .PHONY: synth-fha_port synth-fha_top $(addprefix ci-,$(CI_STEPS))
@@ -140,7 +141,7 @@ $(addprefix ci-,$(CI_STEPS)): ci-%:
 ci-early-fha_port ci-early-fha_top ci-check-router-fha_port ci-check-router-fha_top: ci-route-fha_top
 ci-routed-fha_port ci-routed-fha_top ci-equiv-fha_port ci-equiv-fha_top: ci-route-fha_top
 ci-flow-fha_port-check ci-flow-fha_top-check: ci-route-fha_top
-ci-mutants-fha_port ci-check-full-rule: ci-route-fha_top
+ci-mutants-fha_port: ci-route-fha_top
 
 # the sign-off lock, design and bench checks of both levels, one after the other, as one CI step
 .PHONY: bench-checks

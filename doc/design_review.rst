@@ -456,6 +456,65 @@ Found during implementation
      - The reports' sessions write files of their own.
      - ``make reports`` after ``make checks``, run r8
 
+Found at the ports of release 1.3
+---------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 30 20
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - A resynchronizing strobe started the 300-cycle clearing pass of the
+       map and the grids whatever num_rb, and the window was loaded only
+       after it. Strobes num_rb + 40 apart were held or ignored, and records
+       of s + 3 that the strobe contract allows were dropped.
+     - serious
+     - A resynchronization clears only the words that a sweep at this num_rb
+       reads (3 ceil(num_rb / 4) words, four banks together) beside the
+       0xFFFF sweep. The grids take the pass's last block with
+       ``gr_clear``.
+     - ``window``, steps ``strobes after a resynchronization`` and ``record of s + 3 after a resynchronization``: strobes num_rb + 40 apart
+       after a resynchronization at num_rb 24, and a record of s + 3 whose
+       first beat comes num_rb + 40 cycles after the strobe
+   * - A section whose first symbol was ahead of the window waited at the
+       head of the descriptor store, and the sections behind it, for window
+       symbols, were lost when the window moved past them.
+     - serious
+     - Such a section goes back unchanged to the tail of the store, and the
+       expander takes the next one.
+     - ``window``, step ``sections ahead of the window``: a section for s + 3
+       and a written-back remainder ahead of sections of another port for s
+   * - Blocks above a lowered num_rb kept their map and grid words, which
+       came back as allocations and records when num_rb was raised again.
+     - moderate
+     - A change of ``TOP_CONFIG.num_rb`` starts the full clearing pass once
+       no sweep runs.
+     - ``carriers``, step ``num_rb lowered and raised``: allocations and records at
+       273 RBs swept at 30 and again at 273, and a strobe inside the pass
+   * - A payload chunk that reached past a frame's end or into its error
+       beat was aborted whole, so an RB whose last element arrived before
+       the cut lost its record.
+     - moderate
+     - An aborted chunk carries the bytes that may still be decompressed,
+       and every element inside them is decompressed.
+     - ``errors``, step ``records ahead of a cut or an errored beat``: frames cut 1 to 3 bytes
+       after an RB, behind a lead section of every width, and frames with
+       ``tuser`` on the beat after an RB of 1- or 2-bit mantissas
+   * - The decompressor's RB number wrapped from 1023 to 0, so RBs past 1023
+       were written as records of RB 0 and up.
+     - moderate
+     - The RB number stops at 1023, above any num_rb.
+     - ``carriers``, port 7: sections from RB 1000 to 1020 of 30 to 50 PRBs
+   * - ``PORT_PEAK`` after the full rule was read on every port only under a
+       bench option that no sign-off run set, so the bench, the gate-level
+       runs, the mutants and coverage read port 3 alone.
+     - moderate
+     - The ``errors`` run clears and reads ``PORT_PEAK`` of every port.
+     - ``errors``, step ``full rule and peak clear on every port``
+
 Surviving mutants
 -----------------
 
