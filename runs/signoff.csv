@@ -3,19 +3,19 @@ fha_port,bench_cycles,39542
 fha_port,bench_dropped_words,0
 fha_port,bench_eb_peak_words,4
 fha_port,bench_verdict_latency_cycles,11
-fha_port,cell_area_um2,7044.69
+fha_port,cell_area_um2,7121.34
 fha_port,core_area_um2,14795.8
 fha_port,die_area_um2,15779.6
 fha_port,excepted_endpoints,194
 fha_port,exceptions,10
-fha_port,hold_slack_ns,0.012538
+fha_port,hold_slack_ns,0.011218
 fha_port,max_delays_ns,0.6
 fha_port,period_ns,0.678
-fha_port,power_mw,46.3542
-fha_port,setup_slack_ns,0.024567
-fha_port,synth_cells,35960
+fha_port,power_mw,46.4468
+fha_port,setup_slack_ns,0.046581
+fha_port,synth_cells,36940
 fha_port,timed_endpoints,37838
-fha_port,wire_length_um,232125
+fha_port,wire_length_um,229164
 fha_top,bench_cycles,39542
 fha_top,bench_dropped_words,0
 fha_top,bench_eb_peak_words,4
