@@ -20,16 +20,16 @@ fha_top,bench_cycles,39542
 fha_top,bench_dropped_words,0
 fha_top,bench_eb_peak_words,4
 fha_top,bench_verdict_latency_cycles,11
-fha_top,cell_area_um2,4802.01
+fha_top,cell_area_um2,4937.2
 fha_top,core_area_um2,198494
 fha_top,die_area_um2,202970
 fha_top,excepted_endpoints,532
 fha_top,exceptions,16
-fha_top,hold_slack_ns,0.006631
+fha_top,hold_slack_ns,0.002652
 fha_top,max_delays_ns,4.5
 fha_top,period_ns,0.678
 fha_top,power_mw,427.387
-fha_top,setup_slack_ns,0.010257
-fha_top,synth_cells,19508
+fha_top,setup_slack_ns,0.003592
+fha_top,synth_cells,19631
 fha_top,timed_endpoints,28974
-fha_top,wire_length_um,607960
+fha_top,wire_length_um,604272
