@@ -11,7 +11,7 @@ what the chip needs to place, connect, time and test the block.
 Every figure here names the run that produced it. The tables marked as
 generated are written by ``make integration-tables`` from the final layout
 and from the sessions of ``make reports``, so they are refreshed with each
-new run. The figures below are from run r8 and from its release runs of
+new run. The figures below are from run r9 and from its release runs of
 both levels.
 
 Hand-off views
@@ -182,11 +182,11 @@ The static IR-drop limit of 3% per rail is shared as 0.5% inside a partition,
 from its M5 supply pins, and 2.5% in the top, from the M9 feed points. The
 drop of the chip grid up to the feed points is outside it. The sign-off
 command takes the power at the typical corner and gives the drop as a share
-of its 0.7 V supply. The release runs of r8 read:
+of its 0.7 V supply. The release runs of r9 read:
 
 .. include:: integration_ir.inc
 
-The top's run gives each partition copy the 46.35 mW of the partition's own
+The top's run gives each partition copy the 46.45 mW of the partition's own
 run, so its drop includes the partitions' current. The block drew 427.4 mW
 in the sign-off command's power analysis of the top in run r8, of which the
 SRAM share rests on typical-only views.
@@ -200,7 +200,7 @@ Specification, section Test, and the ports in the chapter Interface, section
 Top-level ports. For shift, ``scan_mode`` and ``scan_en`` are 1 and
 ``scan_clk`` runs at up to 100 MHz. In functional mode both must be 0. The
 chains run through the partitions' segments as the top's RTL wires them, and
-their lengths in run r8, from the own scan shift check, are:
+their lengths in run r9, from the own scan shift check, are:
 
 .. include:: integration_scan.inc
 

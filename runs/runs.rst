@@ -315,3 +315,24 @@ means the stage did not produce the figure.
      - 0 (router and deck)
      - 4,802
      - ``r8_closure.rst``
+   * - c2
+     - both
+     - placed layouts of 85298a8, floorplan and scan check, sign-off
+       coverage and crossings
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``c2_ci_checks.rst``
+   * - r9
+     - fha_port
+     - GDS from the repaired RTL of 6bfb0fb, release run (SIGNOFF PASS)
+     - +46.6
+     - 0
+     - +11.2 (shift, fast)
+     - \-
+     - 0 (router and deck)
+     - 7,121
+     - ``r9_closure.rst``
