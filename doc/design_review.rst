@@ -518,11 +518,16 @@ Found at the ports of release 1.3
 Surviving mutants
 -----------------
 
-Three control mutants of the sign-off mutation check survive every bench
-run. Two change nothing at the ports for inputs that the chapter Interface
-allows, and the third changes ``PORT_PEAK`` only in a case that the register
-port cannot set up, so no bench run fails on them. Each was applied by hand
-to a copy of the RTL and every bench run passed on it.
+The control mutants below survived every bench run in the mutation check
+of run r8. Two change nothing at the ports for inputs that the chapter
+Interface allows, and the third changes ``PORT_PEAK`` only in a case that the
+register port cannot set up, so no bench run fails on them. Each was applied
+by hand to a copy of the RTL and every bench run passed on it. In run r9 the
+partition's check caught all 20 control mutants it drew, and the top's check
+kept the second and third survivors below and one more: the condition
+``short_frame && pl_free`` inverted where the parser sets ``pl_count`` for a
+chunk cut by the frame's end (``u_port4.u_parser``). No bench step catches
+that one yet, and it is listed as open.
 
 .. list-table::
    :header-rows: 1

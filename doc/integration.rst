@@ -187,8 +187,8 @@ of its 0.7 V supply. The release runs of r9 read:
 .. include:: integration_ir.inc
 
 The top's run gives each partition copy the 46.45 mW of the partition's own
-run, so its drop includes the partitions' current. The block drew 427.4 mW
-in the sign-off command's power analysis of the top in run r8, of which the
+run, so its drop includes the partitions' current. The block drew 428.5 mW
+in the sign-off command's power analysis of the top in run r9, of which the
 SRAM share rests on typical-only views.
 
 Scan
@@ -261,7 +261,7 @@ These figures are estimates and remain so after sign-off:
 Open items
 ----------
 
-The items below are open in run r8, each with its figure. The sign-off
+The items below are open in run r9, each with its figure. The sign-off
 command's own list of open items, ``signoff/pending``, is empty, and both
 levels pass their release runs.
 
@@ -269,17 +269,15 @@ levels pass their release runs.
    :header-rows: 1
 
    * - item
-     - figure (run r8)
-   * - Shift hold in the hand-off reports' one-corner sessions (layout
-       tool), which take the reference register's clock late and give an
-       input delay no reconvergence credit. Sign-off, flat timing in both
-       timers and the own checks pass the same paths.
-     - the top's window inputs -3.7 ps at the slow corner
-       (``win_strobe`` to ``u_sweep.symbol_q[19]``; sign-off +7.6 ps); the
-       partition's ``scan_out[0]`` -7.4 ps at the fast corner (sign-off
-       +22.6 ps)
+     - figure (run r9)
    * - Control mutants of the sign-off mutation check that survive every
        bench run (chapter Design review, section Surviving mutants). The
-       check itself passes at both levels.
-     - 19 of 20 control mutants caught in the partition, 18 of 20 in the
+       check itself passes at both levels. One survivor, the parser's
+       condition for the count of a chunk cut by a frame's end, has no
+       test that catches it yet.
+     - 20 of 20 control mutants caught in the partition, 17 of 20 in the
        top
+   * - The channel between the partition column and the spine holds spine
+       logic, where the chapter Specification gives channels only
+       repeaters, clock taps and port buffers.
+     - 811 scan flops and about 1,500 gates on the placed top of run c2

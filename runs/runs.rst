@@ -336,3 +336,14 @@ means the stage did not produce the figure.
      - 0 (router and deck)
      - 7,121
      - ``r9_closure.rst``
+   * - r9
+     - fha_top
+     - GDS after ECO from the repaired RTL of 6bfb0fb, release run (SIGNOFF
+       PASS)
+     - +3.6
+     - 0
+     - +2.7 (shift, fast)
+     - \-
+     - 0 (router and deck)
+     - 4,937
+     - ``r9_closure.rst``

@@ -9,45 +9,43 @@ expected-allocation map and, at each window-close strobe, sweeps one resource bl
 and streams eight 16-bit verdicts on a 128-bit AXI4-Stream. It is built on the ASAP7 PDK with a 1.47456 GHz core
 clock and 46 SRAM macros.
 
-<img src="runs/pictures/fha_top_routed_r8.png" alt="fha_top routed, run r8" height="360">
+<img src="runs/pictures/fha_top_routed_r9.png" alt="fha_top routed, run r9" height="360">
 
-The picture is the routed top of run r8: the eight partitions in one column on the west, `u_port0` at the north,
+The picture is the routed top of run r9: the eight partitions in one column on the west, `u_port0` at the north,
 and the spine with the top's SRAMs at mid-height on the east.
 
-**Dado-FHA is signed off: both levels give SIGNOFF PASS in their release runs of r8** (`signoff run --release`),
-on layouts built from commit 9c6ac46, and every own check passes. Flat timing now passes in the layout tool's
-sessions of the hand-off reports as well as in `make check-flat` (OpenSTA), and a rebuilt GDS is the same file
-that sign-off judged. The reports' one-corner sessions still read shift hold below zero on two ports where
-sign-off passes (Open).
+**Dado-FHA is signed off: both levels give SIGNOFF PASS in their release runs of r9** (`signoff run --release`),
+on layouts built from commit 063480e, whose RTL repairs five defects seen at the ports of release 1.3 (run r9), and
+every own check passes. The items under Open stand.
 
 ## Targets and measured results
 
-Every figure is from run r8, on layouts built from commit 9c6ac46 (the partition's layout is that of run r7), and
-from the release runs of r8 unless an own check is named.
+Every figure is from run r9, on layouts built from commit 063480e, and from the release runs of r9 unless an own
+check is named.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core_clk period, slow corner | 678 ps | setup slack +24.6 ps (fha_port), +10.3 ps (fha_top); hold +12.5 ps and +6.6 ps at the worst mode and corner | sign-off `slack` |
-| flat timing across the hierarchy | no negative slack | met in both modes at both corners, one corner a session; worst setup +10.3 ps (func, slow), worst hold +11.6 ps (shift, slow); in the layout tool's sessions of `make reports` +10.8 ps and +1.6 ps | `make check-flat` |
-| core_clk insertion and skew | at most 650 ps; 120 ps across the hierarchy, 60 ps in a partition | 499.6 to 542.8 ps, 43.2 ps flat (slow); 23.8 ps in a partition | `make check-clocks` |
-| rx_clk insertion and skew | at most 380 ps; 60 ps | 166.8 to 173.7 ps, 6.9 ps (slow) | `make check-clocks` |
-| verdict port skew | at most 33.9 ps from the mean arrival | 7.3 ps at the slow corner, 0 of 171 port registers over | sign-off `clocks` |
-| Gray pointer buses (16) | at most 600 ps delay, 100 ps bit-to-bit skew | at most 63.6 ps, 33.0 ps skew (slow) | `make check-gray` |
+| core_clk period, slow corner | 678 ps | setup slack +46.6 ps (fha_port), +3.6 ps (fha_top, `win_symbol[20]` to `u_sweep.symbol_q[20]`); hold +11.2 ps and +2.7 ps at the worst mode and corner | sign-off `slack` |
+| flat timing across the hierarchy | no negative slack | met in both modes at both corners, one corner a session; worst setup +8.6 ps (func, slow), worst hold +12.6 ps (shift, slow) | `make check-flat` |
+| core_clk insertion and skew | at most 650 ps; 120 ps across the hierarchy, 60 ps in a partition | 517.1 to 565.5 ps, 48.4 ps flat (slow), 58.3 ps flat (fast); 34.6 ps in a partition | `make check-clocks` |
+| rx_clk insertion and skew | at most 380 ps; 60 ps | 173.4 to 215.2 ps, 4.0 ps in each clock (slow) | `make check-clocks` |
+| verdict port skew | at most 33.9 ps from the mean arrival | 3.6 ps at the slow corner, 0 of 171 port registers over | sign-off `clocks` |
+| Gray pointer buses (16) | at most 600 ps delay, 100 ps bit-to-bit skew | at most 64.5 ps, 30.5 ps skew (slow) | `make check-gray` |
 | elastic-buffer peak occupancy, sustained run | at most 48 of 64 words, as the write side sees it | 4 words | bench `workload` |
 | words dropped, sustained run | 0 | 0 | bench `workload` |
-| `PORT_PEAK` after the full rule | exactly 63 | 63 on every port | `make check-full-rule` |
+| `PORT_PEAK` after the full rule | exactly 63 | 63 on every port | bench `errors` |
 | verdict latency of block k | at most 13 + k cycles | 11 + k, the same for every block | bench |
-| SLVT share | at most 35% of cells | 6.75% (fha_port), 8.99% (fha_top), 6.94% chip | `make check-slvt` |
-| static IR drop | 3% per rail (0.5% partition, 2.5% top) | 0.334% (fha_port), 1.31% (fha_top, worst rail, at the 75 bumps of each rail, with each partition copy at its own 46.35 mW), 1.64% together | sign-off `ir` |
-| partition starting utilization | 62% | 62.91% at the floorplan (the outline of RTL freeze), 68.48% routed; top 69.76% routed | `make check-utilization` |
+| SLVT share | at most 35% of cells | 9.50% (fha_port), 8.61% (fha_top), 9.42% chip | `make check-slvt` |
+| static IR drop | 3% per rail (0.5% partition, 2.5% top) | 0.334% (fha_port), 1.31% (fha_top, worst rail, at the 75 bumps of each rail, with each partition copy at its own 46.45 mW), 1.65% together | sign-off `ir` |
+| partition starting utilization | 62% | 63.20% at the floorplan with the repaired RTL (62.91% at the outline of RTL freeze), 69.00% routed; top 69.83% routed | `make check-utilization`, sign-off `placement` |
 | router and deck DRC | none | 0 and 0 at both levels | sign-off `routing`, `drc` |
-| coverage | 90% of lines and branches | 98.0% and 97.0% (fha_port), 98.4% and 97.4% (fha_top) | sign-off `coverage` |
-| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30 and 19 of 20 (fha_port), 30 of 30 and 18 of 20 (fha_top) | sign-off `mutants` |
+| coverage | 90% of lines and branches | 98.1% and 97.1% (fha_port), 98.4% and 97.4% (fha_top) | sign-off `coverage` |
+| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30 and 20 of 20 (fha_port), 30 of 30 and 17 of 20 (fha_top) | sign-off `mutants` |
 | die area | at most 15,780 um2 (fha_port), 202,971 um2 (fha_top) | 15,779.6 um2 (187.92 x 83.97 um), 202,970.1 um2 (260.118 x 780.3 um) | sign-off `goals` |
-| cells | about 310,000 | 8 x 36,338 + 19,508 = 310,212 synthesized with HYPOTHESES = 8 | sign-off `size` |
-| CI | under 180 minutes | 29 min (1,725 s) in the CI run of commit 7dbe57e; `make ci` 28 min (1,691 s) from a clean clone of commit aa651d3 on the build machine | runs r7 and r8, CI |
+| cells | about 310,000 | 315,101 over both levels (fha_port 36,940 synthesized, fha_top 19,631) with HYPOTHESES = 8 | sign-off `size` |
+| CI | under 180 minutes | 28 min (1,660 s) in the CI run of the landing of r8 (commit 85298a8); the coverage and floorplan steps added since are estimated from their own times at about 36 min, not yet measured in CI | run c2, CI |
 
-Runs are described in `runs/runs.rst`, run r8 in `runs/r8_closure.rst`. The sizing parameter `HYPOTHESES` is 8
+Runs are described in `runs/runs.rst`, run r9 in `runs/r9_closure.rst`. The sizing parameter `HYPOTHESES` is 8
 (run s1).
 
 ## Status
@@ -55,42 +53,66 @@ Runs are described in `runs/runs.rst`, run r8 in `runs/r8_closure.rst`. The sizi
 Closed: the specification and interface (`doc/`), the reference model (`model/`), the RTL, the self-checking
 testbench with its twelve runs, constraints by mode, both levels through synthesis, scan, clock trees, routing,
 the top's timing ECO and GDS, the partition's views, equivalence of both final netlists with the RTL, gate
-simulation of both levels, the hand-off views and reports, and CI through detailed routing.
+simulation of both levels, the hand-off views, and CI through detailed routing with coverage and the
+floorplan and scan check of both levels.
+
+The RTL of run r9 repairs five defects seen at the ports of release 1.3: the clearing after a resynchronization,
+the order of the descriptor store, a change of num_rb, records of RBs that end before a cut or an error beat, and
+RB numbers past 1023 (chapter Design review, section Found at the ports of release 1.3). Each has a bench step that
+fails on release 1.3 and passes now, and the errors run reads `PORT_PEAK` on every port.
 
 Both levels pass their release runs of the sign-off command (SIGNOFF PASS, with gate simulation from every start,
 equivalence, DRC, LVS, IR and port skew among their checks, and their figures within the record). `signoff/pending`
 is empty. Every own check passes: flat timing in both modes at both corners (`make check-flat`), Gray buses, SLVT
 share, utilization, clock insertion and skew, scan shift through all twelve chains, the four-state reset
-simulation and `make check-gatesim` (24 of 24 bench runs on both final netlists, from seed 1 and from all ones).
+simulation, the floorplan and scan check of both levels and `make check-gatesim` (24 of 24 bench runs on both
+final netlists, from seed 1 and from all ones), whose two planted netlist faults are both caught.
 
 Open:
 
-* The reports' one-corner sessions (layout tool) read shift hold below zero where sign-off passes: the top's
-  window inputs -3.7 ps at the slow corner (`win_strobe` to `u_sweep.symbol_q[19]`, sign-off +7.6 ps), and
-  `scan_out[0]` of the partition -7.4 ps at the fast corner (sign-off +22.6 ps). These sessions take the
-  reference register's clock late and give an input delay no reconvergence credit (run r8); the flat sessions of
-  both timers pass.
-* Three control mutants survive every bench run (a counter's reset in `fha_port_regs`, and in the top's run
-  `u_port1.u_eb.peak_acknowledge` inverted and a stuck condition in `fha_corr_hyp`). Chapter Design review,
-  section Surviving mutants, says why no bench run shows them; a sweep of 170 clear moments did not catch the
-  second one within the register port's specified clock.
+* The hand-off reports of r9 (`make reports REPORT_RUN=r9`) had not finished at this landing, so the generated
+  tables of the chapter Integration are still those of run r8, which name their run. On the layouts of r8 the
+  reports' one-corner sessions (layout tool) read shift hold below zero where sign-off passes (the top's window
+  inputs -3.7 ps, the partition's `scan_out[0]` -7.4 ps); they were not read on r9.
+* Three control mutants of the top's mutation check survive every bench run; the check passes (17 of 20 control
+  mutants, 30 of 30 in all). Two survived in r8 (`u_port1.u_eb.peak_acknowledge` inverted and a stuck condition
+  in `fha_corr_hyp`, chapter Design review, section Surviving mutants). The third is new in r9 and has no test
+  that catches it yet: the condition `short_frame && pl_free` inverted where the parser sets `pl_count` of a
+  chunk cut by the frame's end (`u_port4.u_parser`). The partition's own run caught 20 of 20.
+* The crossing check of the sign-off command passed the partition's elastic-buffer entry also while its `gated_by`
+  named two signals that do not exist (`u_eb.read_reset_n`, `u_eb.write_reset_n`, run c2). The entry now names the
+  registers behind the clears; the command's behaviour on an unmatched name was not probed further.
+* The channel between the partition column and the spine holds spine logic (811 scan flops and about 1,500 gates
+  on the placed top of run c2), where the chapter Specification says that every channel carries only repeaters,
+  clock taps and port buffers. The floorplan and scan check holds only the channels between partitions to that
+  rule, since those are the ones the requirements name.
+* The bench times its strobes by the strobe contract of release 1.3. The terms that the chapter Interface now adds
+  (the elastic buffer's backlog, the expander's work in store order, `vd_tready` stalls) are met by the new steps,
+  which were checked against them by hand, but no step drives a strobe at exactly those limits.
+* Two rules of the chapter Interface are not in the bench's model and no step covers them: numPrbu = 0 means
+  num_rb PRBs from startPrbu (the model takes num_rb - startPrbu), and descriptors that arrive while the window is
+  empty wait for the first resynchronizing strobe.
+* CI's time with the coverage and floorplan steps is estimated (about 36 min from each step's own time, run c2),
+  not yet measured.
 
 ## Releases
 
-Release 1.3 is the commit that adds run r8, whose layouts are those built from commit 9c6ac46 (the partition's
-layout is that of r7, its GDS now without dates). Its figures come from `make route-fha_top` (which builds the
-partition and its views first), the partition's release run of r8 (`signoff run signoff/fha_port.toml --release`,
-SIGNOFF PASS, 29 checks, record 19 of 19), the top's release run of r8 (`signoff run signoff/fha_top.toml
---release`, SIGNOFF PASS, 30 checks, record 19 of 19), the top's run with `--record` before it, and the own checks
-of `make checks` and `make check-gatesim`. The items under Open stand; they are listed with their figures in the
-chapter Integration, section Open items.
+Release 1.4 is the commit that adds run r9, whose layouts are those built from commit 063480e (RTL of commit
+6bfb0fb). Its figures come from `make route-fha_top` (which builds the partition and its views first), the
+partition's run with `--record` and its release run of r9 (`signoff run signoff/fha_port.toml --release`, SIGNOFF
+PASS, 29 checks, record 19 of 19), the top's run with `--record` and its release run of r9 (`signoff run
+signoff/fha_top.toml --release`, SIGNOFF PASS, 30 checks, levels and record 19 of 19), and the own checks of `make checks`, the floorplan and scan check
+and `make check-gatesim`. The items under Open stand; they are listed with their figures in the chapter
+Integration, section Open items. No ECO or metal-change script became unneeded with the new layout: the top's
+timing ECO (`flow/fha_top/eco.tcl`) is a stage of the flow and ran on it.
 
-Release 1.2 was commit aa651d3 (run r7), whose flat timing failed in the layout tool's sessions and whose GDS
-was not repeatable. Release 1.1 was commit b817f05 (run r6), whose own clock check failed on the partition's
-skew. Release 1.0 was commit 97715b7 (runs r4 and r5), which carried the failing `PORT_PEAK` check.
+Release 1.3 was commit 85298a8 (run r8), whose RTL carried the five defects above. Release 1.2 was commit aa651d3
+(run r7), whose flat timing failed in the layout tool's sessions and whose GDS was not repeatable. Release 1.1 was
+commit b817f05 (run r6), whose own clock check failed on the partition's skew. Release 1.0 was commit 97715b7
+(runs r4 and r5), which carried the failing `PORT_PEAK` check.
 
 The hand-off views and reports are built from a clean checkout by `make views` (into `build/views/`) and
-`make reports REPORT_RUN=r8` (into `build/reports/`), after `make route-fha_port route-fha_top`; `make reports`
+`make reports REPORT_RUN=r9` (into `build/reports/`), after `make route-fha_port route-fha_top`; `make reports`
 reads the whole sign-off runs in `build/signoff/`. Chip integration is described in the chapter Integration.
 
 ## Required tools
@@ -107,10 +129,11 @@ The test command, which CI runs, is:
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off lock, design and bench checks of both levels, model tests, both levels through detailed routing and GDS, the early sign-off run on the placed layouts, the router's DRC count, the sign-off checks of constraints, macros, supplies, open nets and slack on the routed layouts, equivalence of both final netlists with the RTL, the mutants of both levels, and the full-rule check; four steps at a time (`CI_JOBS`), each step's time in `build/ci/times.txt` |
+| `make ci` | the test command: sign-off lock, design and bench checks of both levels, sign-off coverage of both levels, model tests, both levels through detailed routing and GDS, the floorplan and scan check of both placed layouts, the early sign-off run on the placed layouts, the router's DRC count, the sign-off checks of constraints, macros, supplies, open nets and slack on the routed layouts, equivalence of both final netlists with the RTL and the mutants of both levels; four steps at a time (`CI_JOBS`), each step's time in `build/ci/times.txt` |
+| `make flow-fha_port-check`, `make flow-fha_top-check` | the floorplan and scan check: the placed layout and the flow's settings against the floorplan and scan targets (utilization, keep-outs, pin sides, macro orientation, chains, routing layers) |
 | `make route-fha_port`, `make route-fha_top` | one level from synthesis to GDS (the partition with its views) |
 | `make checks` | the own checks: Gray buses, SLVT share, utilization, clock insertion and skew, flat timing (one session for each mode and corner), scan shift and four-state reset simulation |
-| `make check-full-rule` | the errors run with `PORT_PEAK` read on every port after the full rule, which must read 63 (it failed on the RTL of run r5) |
+| `make check-full-rule` | the errors run alone, whose `PORT_PEAK` reads on every port after the full rule must give 63; sign-off's bench and CI's bench checks run the same step |
 | `make trace-full-rule` | the same run with a trace bound into every elastic buffer, printing each cut by the full rule with the words held and the read pointer's move |
 | `make check-gatesim` | the twelve testbench runs on both levels' final netlists together, from a random start and from all ones |
 | `make check-gatesim-faults` | the same runs on copies of the netlists with one cell changed, each of which some run must catch |
