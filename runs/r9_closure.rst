@@ -204,15 +204,18 @@ AND3 is now ``_38945_``):
 
 ``make views`` wrote the hand-off views of both levels.
 
-``make reports REPORT_RUN=r9`` was started after the top's release run and
-had not finished when this record was written, so its sessions were not
-read on r9, and the generated tables of the chapter Integration are still
-those of r8.
+``make reports REPORT_RUN=r9`` ran after the top's release run. Its
+workload and errors bench runs pass. The first six timing summaries pass and
+two of the second six fail (func slow and shift fast, 2 items over their
+limit each), after which the step stopped, so the later reports and the
+generated tables of the chapter Integration (still those of r8) were not
+made. The failing items were not yet read.
 
 Open
 ----
 
-* ``make reports`` and ``make integration-tables`` of r9 (above). On r8 the
+* Two failing timing summaries of ``make reports`` and the tables not made
+  (above). On r8 the
   reports' one-corner sessions read shift hold below zero at the top's
   window inputs (-3.7 ps) and the partition's ``scan_out[0]`` (-7.4 ps).
 * Mutant 96 of the top's check survives and no bench step catches it yet.

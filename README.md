@@ -70,10 +70,12 @@ final netlists, from seed 1 and from all ones), whose two planted netlist faults
 
 Open:
 
-* The hand-off reports of r9 (`make reports REPORT_RUN=r9`) had not finished at this landing, so the generated
-  tables of the chapter Integration are still those of run r8, which name their run. On the layouts of r8 the
-  reports' one-corner sessions (layout tool) read shift hold below zero where sign-off passes (the top's window
-  inputs -3.7 ps, the partition's `scan_out[0]` -7.4 ps); they were not read on r9.
+* The hand-off reports of r9 (`make reports REPORT_RUN=r9`) ran after the top's release run. The first six
+  timing summaries pass; two of the second six fail (func at the slow corner and shift at the fast corner,
+  2 items over their limit each), and the step stopped there, so the later reports and the generated tables of
+  the chapter Integration (still those of run r8, which name their run) were not made. The failing items were
+  not yet read. On r8 the reports' one-corner sessions read shift hold below zero at the top's window inputs
+  (-3.7 ps) and the partition's `scan_out[0]` (-7.4 ps).
 * Three control mutants of the top's mutation check survive every bench run; the check passes (17 of 20 control
   mutants, 30 of 30 in all). Two survived in r8 (`u_port1.u_eb.peak_acknowledge` inverted and a stuck condition
   in `fha_corr_hyp`, chapter Design review, section Surviving mutants). The third is new in r9 and has no test
