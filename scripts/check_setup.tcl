@@ -46,13 +46,8 @@ proc load_timing {corner mode} {
   read_db $::results/$::stage.odb
   set ::clock_tree_built [stage_has_tree]
 
-  # The flow's variable frees scan_en for its own repair; the checks hold it as sign-off does.
-  unset -nocomplain ::env(SCAN_EN_FREE)
-  read_sdc $::root/constraints/$::level.$mode.sdc
-  if {[stage_has_tree]} {
-    set_propagated_clock [all_clocks]
-  }
-
+  # Parasitics come before the constraints: their port budgets take the layout's mean clock arrival, which without
+  # parasitics comes out about 17 ps later at the top and shifts every port path. Sign-off reads them in this order.
   set spef $::results/$::stage.spef
   if {[file exists $spef]} {
     read_spef $spef
@@ -61,6 +56,20 @@ proc load_timing {corner mode} {
     source $::env(PLATFORM_DIR)/setRC.tcl
     estimate_parasitics -placement
     set ::parasitics "placement estimate, no SPEF at $::stage"
+  }
+
+  # The flow's variable frees scan_en for its own repair; the checks hold it as sign-off does.
+  unset -nocomplain ::env(SCAN_EN_FREE)
+  read_sdc $::root/constraints/$::level.$mode.sdc
+  if {[stage_has_tree]} {
+    set_propagated_clock [all_clocks]
+  }
+
+  # again after the constraints, since a net whose arrival the constraints asked for keeps the load it had then
+  if {[file exists $spef]} {
+    read_spef $spef
+  } else {
+    estimate_parasitics -placement
   }
 }
 

@@ -36,18 +36,23 @@ proc load_flat {corners mode} {
   read_verilog [dict get $inputs fha_top v]
   link_design fha_top
 
+  # Parasitics come before the constraints, whose port budgets take the layout's mean clock arrival, and again after
+  # them, since a net whose arrival the constraints asked for keeps the load it had then. Sign-off reads them so.
+  flat_parasitics $inputs
   set ::clock_tree_built 1
   unset -nocomplain ::env(SCAN_EN_FREE)
   read_sdc $::root/constraints/fha_top.$mode.sdc
   set_propagated_clock [all_clocks]
   partition_exceptions $mode
+  flat_parasitics $inputs
+  set ::parasitics "extracted, top and [llength [get_cells u_port*]] partition copies"
+}
 
-
+proc flat_parasitics {inputs} {
   read_spef [dict get $inputs fha_top spef]
   foreach copy [get_cells u_port*] {
     read_spef -path [get_full_name $copy] [dict get $inputs fha_port spef]
   }
-  set ::parasitics "extracted, top and [llength [get_cells u_port*]] partition copies"
 }
 
 # the partition's own exceptions, copy by copy
