@@ -497,7 +497,7 @@ module fha_tb;
 
   function automatic void section_rbs(uplane_section section, output int start, output int count);
     start = section.start_prb;
-    count = section.num_prb == 0 ? num_rb - section.start_prb : section.num_prb;
+    count = section.num_prb == 0 ? num_rb : section.num_prb;
   endfunction
 
   function automatic void uplane_values(uplane_section section, int prb, output int re_i [12], output int re_q [12]);
@@ -1267,7 +1267,7 @@ module fha_tb;
                                                  int method, int pattern, int exponent);
     uplane_section section;
     int count;
-    count = field == 0 ? num_rb - start : field;
+    count = field == 0 ? num_rb : field;
     section = new(section_counter % 4096, start, field, count, width, method);
     section_counter++;
     for (int prb = 0; prb < count; prb++) begin
@@ -2286,10 +2286,12 @@ module fha_tb;
       resync(base);
       symbol = symbol_next(base, mu);
 
-      // port 0: one section of the whole carrier in each plane
+      // port 0: the whole carrier in each plane; in the U-plane numPrbu = 0 from RB 3, whose num_rb PRBs reach past
+      // the carrier, then RBs 0 to 2, whose section header follows the last of those PRBs
       sections.delete();
       frames.delete();
-      sections.push_back(make_section(0, symbol, 0, 0, 9, 1, PATTERN_PILOT, 3));
+      sections.push_back(make_section(0, symbol, 3, 0, 9, 1, PATTERN_PILOT, 3));
+      sections.push_back(make_section(0, symbol, 0, 3, 9, 1, PATTERN_PILOT, 3));
       send(0, cplane_frame(0, symbol, 0, 0, 12'hfff, 1), index, -1);
       pack_uplane(0, symbol, sections, port_rtcid[0], frames);
       foreach (frames[i]) begin
@@ -2816,7 +2818,9 @@ module fha_tb;
   endtask
 
   // RB 5 complete ahead of a cut (the first two window symbols, and ports 0 to 2 of the third) or of the errored
-  // beat (ports 3 to 7 of the third), in the same eight payload bytes as elements that are lost
+  // beat (ports 3 to 7 of the third), in the same eight payload bytes as elements that are lost. Then, on every port,
+  // RB 10 complete in the last beat of a frame cut inside RB 11 (first and third symbols), and RB 10 cut short by 1 to
+  // 7 bytes inside its last eight payload bytes, which gets no record (second symbol)
   task automatic records_before_error();
     logic [23:0] symbols [3];
     step = "records ahead of a cut or an errored beat";
@@ -2835,6 +2839,15 @@ module fha_tb;
     send(5, rb_before_error(5, symbols[2], 14, 1), 5, -1);
     send(6, rb_before_error(6, symbols[2], 8, 2), 5, -1);
     send(7, rb_before_error(7, symbols[2], 16, 2), 5, -1);
+    // with every buffer empty, the frames below reach the parser no faster than their beats, so the last beat of a
+    // cut frame comes after the parser has waited for it
+    wait_ports_idle();
+    step = "records ahead of a cut or an errored beat";
+    for (int p = 0; p < PORTS; p++) begin
+      send(p, rb_end_in_last_beat(p, symbols[0], p), 5, -1);
+      send(p, rb_cut_inside(p, symbols[1], CUT_WIDTHS[p], CUT_MISSING[p]), 5, -1);
+      send(p, rb_end_in_last_beat(p, symbols[2], p + 3), 5, -1);
+    end
     strobe_after(5, symbols[0], 0);
     strobe_spaced(symbols[1]);
     strobe_spaced(symbols[2]);
@@ -2857,6 +2870,57 @@ module fha_tb;
     pack_uplane(port, symbol, sections, port_rtcid[port], frames);
     rb_end = frames[0].byte_length() - 2 * sections[sections.size() - 1].prb_bytes();
     frames[0].cut_bytes = frames[0].byte_length() - rb_end - kept;
+    frames[0].build();
+    return frames[0];
+  endfunction
+
+  // widths and missing bytes of the cuts inside RB 10, by port, each keeping the cut and the end of RB 10 in the same
+  // eight payload bytes
+  localparam int CUT_WIDTHS [PORTS] = '{9, 5, 13, 2, 14, 6, 10, 3};
+  localparam int CUT_MISSING [PORTS] = '{7, 1, 4, 5, 3, 2, 5, 3};
+
+  // widths tried in turn for RB 10 ending in the last beat of a cut frame
+  localparam int END_WIDTHS [10] = '{9, 16, 5, 13, 2, 14, 6, 10, 3, 12};
+
+  // RBs 9 to 11 of the first width in the list from place first on for which the frame can be cut 1 to 7 bytes into
+  // RB 11 with the end of RB 10 in the frame's last beat and in the same eight payload bytes as the cut, and not in
+  // the section's first eight: RB 10 gets its record from the bytes that the last beat brings, RB 11 none
+  function automatic fh_frame rb_end_in_last_beat(int port, logic [23:0] symbol, int first);
+    uplane_section sections [$];
+    fh_frame frames [$];
+    int payload_start;
+    int rb_end;
+    for (int i = 0; i < 10; i++) begin
+      sections.delete();
+      frames.delete();
+      sections.push_back(make_section(port, symbol, 9, 3, END_WIDTHS[(first + i) % 10], 1, PATTERN_PILOT, -1));
+      pack_uplane(port, symbol, sections, port_rtcid[port], frames);
+      payload_start = frames[0].byte_length() - sections[0].byte_length() + 6;
+      rb_end = 2 * sections[0].prb_bytes() - 1;
+      for (int kept = 1; kept < 8; kept++) begin
+        if (rb_end / 8 >= 1 && (rb_end + kept) / 8 == rb_end / 8 && (payload_start + rb_end) % 8 + kept < 8) begin
+          frames[0].cut_bytes = sections[0].prb_bytes() - kept;
+          frames[0].build();
+          return frames[0];
+        end
+      end
+    end
+    fail($sformatf("port %0d: no width puts the end of RB 10 in the last beat of a cut frame", port));
+    return frames[0];
+  endfunction
+
+  // RBs 9 to 11 of the given width, cut so that RB 10 lacks its last bytes, which lie in the same eight payload bytes
+  // as the last byte kept and not in the section's first eight: RB 9 gets its record, RB 10 none
+  function automatic fh_frame rb_cut_inside(int port, logic [23:0] symbol, int width, int missing);
+    uplane_section sections [$];
+    fh_frame frames [$];
+    int rb_end;
+    sections.push_back(make_section(port, symbol, 9, 3, width, 1, PATTERN_PILOT, -1));
+    pack_uplane(port, symbol, sections, port_rtcid[port], frames);
+    rb_end = 2 * sections[0].prb_bytes() - 1;
+    expect_equal((rb_end - missing) / 8, rb_end / 8, "payload chunk of the cut inside RB 10 and of its end");
+    expect_range((rb_end - missing) / 8, 1, 255, "payload chunk of the cut inside RB 10");
+    frames[0].cut_bytes = sections[0].prb_bytes() + missing;
     frames[0].build();
     return frames[0];
   endfunction
