@@ -455,6 +455,24 @@ Found during implementation
      - minor
      - The reports' sessions write files of their own.
      - ``make reports`` after ``make checks``, run r8
+   * - The own timing sessions read the constraints before the parasitics.
+       The constraints' port budgets take the layout's mean clock arrival
+       as they are read, so the top's port paths moved by about 17 ps: on
+       the layouts of r9 the reports' summaries read -9.1 ps of setup at
+       ``win_symbol[20]`` (func, slow) and -6.8 ps of hold at ``vd_tready``
+       (shift, fast), where sign-off reads +3.6 and +2.7 ps.
+     - moderate
+     - The sessions read the parasitics first, and again after the
+       constraints, as sign-off does. The flow's own stages still read the
+       constraints first (listed in the README).
+     - ``make reports`` and ``make checks``, run c3 (+8.4 and +1.0 ps)
+   * - The bench's frame generator and model took numPrbu = 0 as
+       num_rb - startPrbu PRBs, where the chapter Interface gives num_rb
+       PRBs from startPrbu. Every section with numPrbu = 0 started at RB 0,
+       so no run told the two apart.
+     - minor
+     - The generator and the model follow the chapter.
+     - ``carriers``, port 0: numPrbu = 0 from RB 3, followed by RBs 0 to 2
 
 Found at the ports of release 1.3
 ---------------------------------
@@ -502,7 +520,10 @@ Found at the ports of release 1.3
        and every element inside them is decompressed.
      - ``errors``, step ``records ahead of a cut or an errored beat``: frames cut 1 to 3 bytes
        after an RB, behind a lead section of every width, and frames with
-       ``tuser`` on the beat after an RB of 1- or 2-bit mantissas
+       ``tuser`` on the beat after an RB of 1- or 2-bit mantissas; on every
+       port an RB complete in the last beat of a frame cut 1 to 7 bytes
+       into the next RB, in the same eight payload bytes, and an RB cut
+       short by 1 to 7 bytes inside its last eight payload bytes
    * - The decompressor's RB number wrapped from 1023 to 0, so RBs past 1023
        were written as records of RB 0 and up.
      - moderate
@@ -522,12 +543,16 @@ The control mutants below survived every bench run in the mutation check
 of run r8. Two change nothing at the ports for inputs that the chapter
 Interface allows, and the third changes ``PORT_PEAK`` only in a case that the
 register port cannot set up, so no bench run fails on them. Each was applied
-by hand to a copy of the RTL and every bench run passed on it. In run r9 the
+to a scratch copy of the RTL and every bench run passed on it. In run r9 the
 partition's check caught all 20 control mutants it drew, and the top's check
 kept the second and third survivors below and one more: the condition
 ``short_frame && pl_free`` inverted where the parser sets ``pl_count`` for a
-chunk cut by the frame's end (``u_port4.u_parser``). No bench step catches
-that one yet, and it is listed as open.
+chunk cut by the frame's end (``u_port4.u_parser``). Under it a cut chunk
+keeps the count of the cycle before, which misses the bytes of the frame's
+last beat when the parser waited for that beat. The ``errors`` run now
+sends on every port an RB that ends in the last beat of a cut frame, in the
+same eight payload bytes as the cut, and fails on that mutant (port 4,
+block 10: 0x2000 where 0xE100 is expected, run c3).
 
 .. list-table::
    :header-rows: 1

@@ -272,11 +272,11 @@ levels pass their release runs.
      - figure (run r9)
    * - Control mutants of the sign-off mutation check that survive every
        bench run (chapter Design review, section Surviving mutants). The
-       check itself passes at both levels. One survivor, the parser's
-       condition for the count of a chunk cut by a frame's end, has no
-       test that catches it yet.
+       check itself passes at both levels. The third survivor of r9, the
+       parser's condition for the count of a chunk cut by a frame's end,
+       is caught by a bench step added after the release (run c3).
      - 20 of 20 control mutants caught in the partition, 17 of 20 in the
-       top
+       top; 18 of 20 in the top with the bench of run c3
    * - The channel between the partition column and the spine holds spine
        logic, where the chapter Specification gives channels only
        repeaters, clock taps and port buffers.

@@ -347,3 +347,15 @@ means the stage did not produce the figure.
      - 0 (router and deck)
      - 4,937
      - ``r9_closure.rst``
+   * - c3
+     - both
+     - layouts of r9: hand-off reports with the own sessions' loading order
+       mended, bench steps for a cut frame's last beat and numPrbu = 0,
+       sign-off's function checks
+     - +8.4 (fha_top, own session)
+     - 0
+     - +1.0 (fha_top, shift, fast, own session)
+     - \-
+     - \-
+     - \-
+     - ``c3_reports_tests.rst``

@@ -14,9 +14,11 @@ clock and 46 SRAM macros.
 The picture is the routed top of run r9: the eight partitions in one column on the west, `u_port0` at the north,
 and the spine with the top's SRAMs at mid-height on the east.
 
-**Dado-FHA is signed off: both levels give SIGNOFF PASS in their release runs of r9** (`signoff run --release`),
-on layouts built from commit 063480e, whose RTL repairs five defects seen at the ports of release 1.3 (run r9), and
-every own check passes. The items under Open stand.
+**Dado-FHA is signed off: both levels give SIGNOFF PASS in their release runs of r9** (`signoff run --release`), on
+layouts built from commit 063480e, whose RTL repairs five defects seen at the ports of release 1.3 (run r9), and
+every own check passes. Run c3, on the same layouts, completes the hand-off reports of r9 and adds bench steps after
+the release; the sign-off command's bench, gatesim, coverage and mutants checks pass on the new bench at both levels
+(`--only`), and the top's mutation check catches 18 of its 20 control mutants. The items under Open stand.
 
 ## Targets and measured results
 
@@ -26,7 +28,7 @@ check is named.
 | target | specification | measured | source |
 |---|---|---|---|
 | core_clk period, slow corner | 678 ps | setup slack +46.6 ps (fha_port), +3.6 ps (fha_top, `win_symbol[20]` to `u_sweep.symbol_q[20]`); hold +11.2 ps and +2.7 ps at the worst mode and corner | sign-off `slack` |
-| flat timing across the hierarchy | no negative slack | met in both modes at both corners, one corner a session; worst setup +8.6 ps (func, slow), worst hold +12.6 ps (shift, slow) | `make check-flat` |
+| flat timing across the hierarchy | no negative slack | met in both modes at both corners, one corner a session; worst setup +7.9 ps (func, slow), worst hold +4.5 ps (shift, slow, `win_strobe` to `u_sweep.symbol_q[22]`) | `make check-flat`, run c3 |
 | core_clk insertion and skew | at most 650 ps; 120 ps across the hierarchy, 60 ps in a partition | 517.1 to 565.5 ps, 48.4 ps flat (slow), 58.3 ps flat (fast); 34.6 ps in a partition | `make check-clocks` |
 | rx_clk insertion and skew | at most 380 ps; 60 ps | 173.4 to 215.2 ps, 4.0 ps in each clock (slow) | `make check-clocks` |
 | verdict port skew | at most 33.9 ps from the mean arrival | 3.6 ps at the slow corner, 0 of 171 port registers over | sign-off `clocks` |
@@ -40,13 +42,13 @@ check is named.
 | partition starting utilization | 62% | 63.20% at the floorplan with the repaired RTL (62.91% at the outline of RTL freeze), 69.00% routed; top 69.83% routed | `make check-utilization`, sign-off `placement` |
 | router and deck DRC | none | 0 and 0 at both levels | sign-off `routing`, `drc` |
 | coverage | 90% of lines and branches | 98.1% and 97.1% (fha_port), 98.4% and 97.4% (fha_top) | sign-off `coverage` |
-| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30 and 20 of 20 (fha_port), 30 of 30 and 17 of 20 (fha_top) | sign-off `mutants` |
+| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30 and 20 of 20 (fha_port), 30 of 30 and 17 of 20 (fha_top); with the bench of run c3 (`--only`, commit c379978), 30 of 30 and 20 of 20 (fha_port), 30 of 30 and 18 of 20 (fha_top) | sign-off `mutants` |
 | die area | at most 15,780 um2 (fha_port), 202,971 um2 (fha_top) | 15,779.6 um2 (187.92 x 83.97 um), 202,970.1 um2 (260.118 x 780.3 um) | sign-off `goals` |
 | cells | about 310,000 | 315,101 over both levels (fha_port 36,940 synthesized, fha_top 19,631) with HYPOTHESES = 8 | sign-off `size` |
-| CI | under 180 minutes | 28 min (1,660 s) in the CI run of the landing of r8 (commit 85298a8); the coverage and floorplan steps added since are estimated from their own times at about 36 min, not yet measured in CI | run c2, CI |
+| CI | under 180 minutes | 60 min (3,606 s) in the CI run of the landing of r9 (commit fcaa21c), with coverage and the floorplan and scan check of both levels | CI |
 
-Runs are described in `runs/runs.rst`, run r9 in `runs/r9_closure.rst`. The sizing parameter `HYPOTHESES` is 8
-(run s1).
+Runs are described in `runs/runs.rst`, run r9 in `runs/r9_closure.rst`, run c3 in `runs/c3_reports_tests.rst`. The
+sizing parameter `HYPOTHESES` is 8 (run s1).
 
 ## Status
 
@@ -59,28 +61,29 @@ floorplan and scan check of both levels.
 The RTL of run r9 repairs five defects seen at the ports of release 1.3: the clearing after a resynchronization,
 the order of the descriptor store, a change of num_rb, records of RBs that end before a cut or an error beat, and
 RB numbers past 1023 (chapter Design review, section Found at the ports of release 1.3). Each has a bench step that
-fails on release 1.3 and passes now, and the errors run reads `PORT_PEAK` on every port.
+fails on release 1.3 and passes now, and the errors run reads `PORT_PEAK` on every port. Run c3 adds, in the errors
+run, an RB that ends in the last beat of a cut frame on every port, which catches the parser's control mutant that
+r9 left, and, in the carriers run, a section with numPrbu = 0 from RB 3.
 
 Both levels pass their release runs of the sign-off command (SIGNOFF PASS, with gate simulation from every start,
 equivalence, DRC, LVS, IR and port skew among their checks, and their figures within the record). `signoff/pending`
 is empty. Every own check passes: flat timing in both modes at both corners (`make check-flat`), Gray buses, SLVT
 share, utilization, clock insertion and skew, scan shift through all twelve chains, the four-state reset
 simulation, the floorplan and scan check of both levels and `make check-gatesim` (24 of 24 bench runs on both
-final netlists, from seed 1 and from all ones), whose two planted netlist faults are both caught.
+final netlists, from seed 1 and from all ones, with the bench of run c3), whose two planted netlist faults are
+both caught (by 22 and 4 of 24 runs, with the bench of run c3). `make reports REPORT_RUN=r9` passes every timing summary, at each level and flat, in
+both modes at every corner (run c3), and the chapter Integration's generated tables are those of r9.
 
 Open:
 
-* The hand-off reports of r9 (`make reports REPORT_RUN=r9`) ran after the top's release run. The first six
-  timing summaries pass; two of the second six fail (func at the slow corner and shift at the fast corner,
-  2 items over their limit each), and the step stopped there, so the later reports and the generated tables of
-  the chapter Integration (still those of run r8, which name their run) were not made. The failing items were
-  not yet read. On r8 the reports' one-corner sessions read shift hold below zero at the top's window inputs
-  (-3.7 ps) and the partition's `scan_out[0]` (-7.4 ps).
-* Three control mutants of the top's mutation check survive every bench run; the check passes (17 of 20 control
-  mutants, 30 of 30 in all). Two survived in r8 (`u_port1.u_eb.peak_acknowledge` inverted and a stuck condition
-  in `fha_corr_hyp`, chapter Design review, section Surviving mutants). The third is new in r9 and has no test
-  that catches it yet: the condition `short_frame && pl_free` inverted where the parser sets `pl_count` of a
-  chunk cut by the frame's end (`u_port4.u_parser`). The partition's own run caught 20 of 20.
+* Two control mutants of the top's mutation check survive every bench run; the check passes. Both survived in r8
+  and r9 (`u_port1.u_eb.peak_acknowledge` inverted and a stuck condition in `fha_corr_hyp`, chapter Design
+  review, section Surviving mutants). The third survivor of r9 (`short_frame && pl_free` inverted where
+  `u_port4.u_parser` sets `pl_count`) is caught by the errors run since run c3.
+* The top's setup margin is +3.6 ps in sign-off (r8: +10.3 ps), on the window input paths.
+* The flow's own stages read the constraints before their parasitics, as the own sessions did before run c3, so
+  the layout was repaired against port budgets that start about 17 ps later than sign-off's at the top. Mending
+  it lays out both levels again, which was not done.
 * The crossing check of the sign-off command passed the partition's elastic-buffer entry also while its `gated_by`
   named two signals that do not exist (`u_eb.read_reset_n`, `u_eb.write_reset_n`, run c2). The entry now names the
   registers behind the clears; the command's behaviour on an unmatched name was not probed further.
@@ -90,12 +93,9 @@ Open:
   rule, since those are the ones the requirements name.
 * The bench times its strobes by the strobe contract of release 1.3. The terms that the chapter Interface now adds
   (the elastic buffer's backlog, the expander's work in store order, `vd_tready` stalls) are met by the new steps,
-  which were checked against them by hand, but no step drives a strobe at exactly those limits.
-* Two rules of the chapter Interface are not in the bench's model and no step covers them: numPrbu = 0 means
-  num_rb PRBs from startPrbu (the model takes num_rb - startPrbu), and descriptors that arrive while the window is
-  empty wait for the first resynchronizing strobe.
-* CI's time with the coverage and floorplan steps is estimated (about 36 min from each step's own time, run c2),
-  not yet measured.
+  as their cycle counts show against those terms, but no step drives a strobe at exactly those limits.
+* One rule of the chapter Interface is not in the bench's model and no step covers it: descriptors that arrive
+  while the window is empty wait for the first resynchronizing strobe.
 
 ## Releases
 
@@ -103,10 +103,17 @@ Release 1.4 is the commit that adds run r9, whose layouts are those built from c
 6bfb0fb). Its figures come from `make route-fha_top` (which builds the partition and its views first), the
 partition's run with `--record` and its release run of r9 (`signoff run signoff/fha_port.toml --release`, SIGNOFF
 PASS, 29 checks, record 19 of 19), the top's run with `--record` and its release run of r9 (`signoff run
-signoff/fha_top.toml --release`, SIGNOFF PASS, 30 checks, levels and record 19 of 19), and the own checks of `make checks`, the floorplan and scan check
-and `make check-gatesim`. The items under Open stand; they are listed with their figures in the chapter
-Integration, section Open items. No ECO or metal-change script became unneeded with the new layout: the top's
-timing ECO (`flow/fha_top/eco.tcl`) is a stage of the flow and ran on it.
+signoff/fha_top.toml --release`, SIGNOFF PASS, 30 checks, levels and record 19 of 19), and the own checks of `make
+checks`, the floorplan and scan check and `make check-gatesim`. The items under Open stand; they are listed with
+their figures in the chapter Integration, section Open items. No ECO or metal-change script became unneeded with the
+new layout: the top's timing ECO (`flow/fha_top/eco.tcl`) is a stage of the flow and ran on it.
+
+The commits after release 1.4 (run c3) change no input of the layout. They mend the loading order of the own timing
+sessions, so that `make reports REPORT_RUN=r9` completes, regenerate the chapter Integration's tables from r9, and
+add the bench steps above. The sign-off command's bench, gatesim, coverage and mutants checks pass on them at both
+levels (`signoff run signoff/LEVEL.toml --only bench,gatesim,coverage,mutants` at commit c379978, which gives
+SIGNOFF PARTIAL by design of `--only`). No release run was made at these commits, so release 1.4 remains the
+signed-off commit.
 
 Release 1.3 was commit 85298a8 (run r8), whose RTL carried the five defects above. Release 1.2 was commit aa651d3
 (run r7), whose flat timing failed in the layout tool's sessions and whose GDS was not repeatable. Release 1.1 was
