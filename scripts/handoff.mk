@@ -13,7 +13,7 @@ flow_extra_fha_top = $(top_typical)
 handoff_levels = fha_port fha_top
 routed = $(call flow_results,$(1))/6_final.def
 
-# every view of a level
+# every view of a level; the written netlists and constraints are redone when their session scripts change
 # ASAP7 has one set of extraction rules, so the routed SPEF serves every corner.
 level_views = $(addprefix $(VIEWS_BUILD)/$(1)/$(1), .gds .lef .v .pg.v \
   $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(VIEW_MODES),.$(mode).sdc))
@@ -29,17 +29,18 @@ $(VIEWS_BUILD)/$(1)/$(1)_%.spef: $(call routed,$(1))
 	mkdir -p $$(dir $$@)
 	cp $(call flow_results,$(1))/6_final.spef $$@
 
-$(VIEWS_BUILD)/$(1)/$(1).v: $(call routed,$(1))
+$(VIEWS_BUILD)/$(1)/$(1).v: $(call routed,$(1)) scripts/check_setup.tcl scripts/write_netlist.tcl
 	@mkdir -p $$(dir $$@)
 	@$$(call check_session,$(1),write_netlist,view_netlist,CHECK_NETLIST=$$@.new)
 	@mv $$@.new $$@
 
-$(VIEWS_BUILD)/$(1)/$(1).pg.v: $(call routed,$(1))
+$(VIEWS_BUILD)/$(1)/$(1).pg.v: $(call routed,$(1)) scripts/check_setup.tcl scripts/write_netlist.tcl
 	@mkdir -p $$(dir $$@)
 	@$$(call check_session,$(1),write_netlist,view_netlist_supply,CHECK_NETLIST=$$@.new CHECK_SUPPLY_PINS=1)
 	@mv $$@.new $$@
 
-$(VIEWS_BUILD)/$(1)/$(1).%.sdc: $(call routed,$(1)) constraints/$(1).%.sdc
+$(VIEWS_BUILD)/$(1)/$(1).%.sdc: $(call routed,$(1)) constraints/$(1).%.sdc $(wildcard constraints/*.sdc) \
+  scripts/check_setup.tcl scripts/write_sdc.tcl
 	@mkdir -p $$(dir $$@)
 	@$$(call check_session,$(1),write_sdc,view_sdc_$$*,CHECK_MODE=$$* CHECK_SDC=$$@.new)
 	@mv $$@.new $$@
