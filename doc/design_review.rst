@@ -460,12 +460,19 @@ Found during implementation
        as they are read, so the top's port paths moved by about 17 ps: on
        the layouts of r9 the reports' summaries read -9.1 ps of setup at
        ``win_symbol[20]`` (func, slow) and -6.8 ps of hold at ``vd_tready``
-       (shift, fast), where sign-off reads +3.6 and +2.7 ps.
+       (shift, fast), where sign-off reads +3.6 and +2.7 ps. The hand-off
+       constraints of ``make views``, written in the same kind of session,
+       named an SRAM clock pin (``u_map.g_bank[3].u_ram.u_macro/clk``) as
+       the reference of the top's port budgets, and ``make views`` did not
+       redo them when the session scripts changed.
      - moderate
      - The sessions read the parasitics first, and again after the
-       constraints, as sign-off does. The flow's own stages still read the
-       constraints first (listed in the README).
-     - ``make reports`` and ``make checks``, run c3 (+8.4 and +1.0 ps)
+       constraints, as sign-off does, and the written views depend on
+       their session scripts. The hand-off constraints now name the
+       register ``u_vout.entry[209]`` at the top. The flow's own stages
+       still read the constraints first (listed in the README).
+     - ``make reports``, ``make checks`` and ``make views``, run c3 (+8.4
+       and +1.0 ps)
    * - The bench's frame generator and model took numPrbu = 0 as
        num_rb - startPrbu PRBs, where the chapter Interface gives num_rb
        PRBs from startPrbu. Every section with numPrbu = 0 started at RB 0,

@@ -46,6 +46,18 @@ The flow's own stages also read the constraints before their parasitics
 parasitics), so the layout's repair saw the later launch. They were not
 changed, since that would lay out both levels again.
 
+``make views`` did not redo the written netlists and constraints when their
+session scripts changed; they now depend on them. Written again with the
+new loader, the top's hand-off constraints
+(``build/views/fha_top/fha_top.func.sdc``) take every core_clk port budget
+against ``u_vout.entry[209]$_DFFE_PP_/CLK``, the register of the probe
+session above (sign-off's release run, on its own extraction, took
+``u_vout.entry[790]``); those of r9 named the clock pin of an SRAM,
+``u_map.g_bank[3].u_ram.u_macro/clk``. The cfg_clk budgets take
+``u_regif.hold_wdata[25]``, and the partition's take
+``u_desc_fifo.g_entry[4].value[25]`` (core_clk) and ``u_eb.marks[63][1]``
+(rx_clk).
+
 Reports
 -------
 
