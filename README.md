@@ -109,11 +109,12 @@ their figures in the chapter Integration, section Open items. No ECO or metal-ch
 new layout: the top's timing ECO (`flow/fha_top/eco.tcl`) is a stage of the flow and ran on it.
 
 The commits after release 1.4 (run c3) change no input of the layout. They mend the loading order of the own timing
-sessions, so that `make reports REPORT_RUN=r9` completes, regenerate the chapter Integration's tables from r9, and
-add the bench steps above. The sign-off command's bench, gatesim, coverage and mutants checks pass on them at both
-levels (`signoff run signoff/LEVEL.toml --only bench,gatesim,coverage,mutants` at commit c379978, which gives
-SIGNOFF PARTIAL by design of `--only`). No release run was made at these commits, so release 1.4 remains the
-signed-off commit.
+sessions, so that `make reports REPORT_RUN=r9` completes and `make views` writes the hand-off constraints against a
+register (those of r9 named an SRAM clock pin), regenerate the chapter Integration's tables from r9, and add the
+bench steps above. The sign-off command's bench, gatesim, coverage and mutants checks pass on them at both levels
+(`signoff run signoff/LEVEL.toml --only bench,gatesim,coverage,mutants` at commit c379978, which gives SIGNOFF
+PARTIAL by design of `--only`). No release run was made at these commits, so release 1.4 remains the signed-off
+commit.
 
 Release 1.3 was commit 85298a8 (run r8), whose RTL carried the five defects above. Release 1.2 was commit aa651d3
 (run r7), whose flat timing failed in the layout tool's sessions and whose GDS was not repeatable. Release 1.1 was
