@@ -647,7 +647,7 @@ timed reset.
      - the write side of port p's elastic buffer
      - the read side of port p's buffer; a frame in progress in the parser
        ends as errored, and a frame that ends, or is cut by a reset, before
-       its ecpriRtcid counts in ``PORT_SKIPPED``
+       the end of its ecpriSeqid counts in ``PORT_SKIPPED``
    * - ``cfg_rst_n``
      - 4 cfg_clk periods
      - the register port's cfg side; ``reg_ack`` low
