@@ -68,7 +68,6 @@ module fha_parser
     S_SEC_LEN,
     S_SEC_OUT,
     S_PAYLOAD,
-    S_PAYLOAD_ABORT,
     S_CHDR,
     S_CSEC,
     S_DRAIN,
@@ -90,15 +89,17 @@ module fha_parser
   logic        in_frame;
   logic        tail_seen;
   logic        error_seen;
-  logic        aborted;
 
   logic        push;
   logic        pop;
   logic        abort_hit;
 
-  assign eb_ready = !beat_valid[2] && !tail_seen && !aborted;
-  assign push = eb_valid && eb_ready;
-  assign abort_hit = eb_abort && in_frame && !tail_seen && !aborted;
+  // The read side's reset ends the frame after the beats already taken: the
+  // newest of them counts as its last, and the frame is parsed to that end
+  // as one that ends early, so every element in those bytes is decompressed.
+  assign eb_ready = !beat_valid[2] && !tail_seen;
+  assign abort_hit = eb_abort && in_frame && !tail_seen;
+  assign push = eb_valid && eb_ready && !abort_hit;
 
   // byte window at the head
   logic [127:0] window;
@@ -214,6 +215,7 @@ module fha_parser
   logic [3:0] valid_above;
   logic [2:0] valid_kept;
   logic [2:0] push_here;
+  logic [2:0] abort_last;
 
   assign valid_above = {1'b0, beat_valid};
 
@@ -225,6 +227,10 @@ module fha_parser
     for (int i = 1; i < 3; i++) begin
       push_here[i] = push && !valid_kept[i] && valid_kept[i-1];
     end
+    // the newest beat kept becomes the frame's last at an abort
+    abort_last[2] = abort_hit && valid_kept[2];
+    abort_last[1] = abort_hit && valid_kept[1] && !valid_kept[2];
+    abort_last[0] = abort_hit && valid_kept[0] && !valid_kept[1];
   end
 
   always_ff @(posedge clk) begin
@@ -244,10 +250,16 @@ module fha_parser
       beat_bytes[2] <= eb_bytes;
       beat_last[2] <= eb_last;
     end
+    for (int i = 0; i < 3; i++) begin
+      if (abort_last[i]) begin
+        beat_bytes[i] <= 3'd7;
+        beat_last[i] <= 1'b1;
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || abort_hit) begin
+    if (!rst_n) begin
       beat_valid <= 3'b000;
     end else begin
       beat_valid <= valid_kept | push_here;
@@ -350,7 +362,6 @@ module fha_parser
       in_frame <= 1'b0;
       tail_seen <= 1'b0;
       error_seen <= 1'b0;
-      aborted <= 1'b0;
       measured <= 1'b0;
       uplane <= 1'b0;
       vlan_seen <= 1'b0;
@@ -543,9 +554,7 @@ module fha_parser
         end
 
         S_SEC_OUT: begin
-          if (abort_hit) begin
-            state <= S_DRAIN;
-          end else if (sec_free) begin
+          if (sec_free) begin
             sec_valid <= 1'b1;
             sec_symbol <= symbol;
             sec_start <= hdr_start;
@@ -563,9 +572,7 @@ module fha_parser
         end
 
         S_PAYLOAD: begin
-          if (abort_hit) begin
-            state <= S_PAYLOAD_ABORT;
-          end else if (consume) begin
+          if (consume) begin
             pl_valid <= 1'b1;
             pl_data <= view;
             pl_count <= chunk_bad ? good_bytes[3:0] : payload_take;
@@ -587,16 +594,6 @@ module fha_parser
             pl_end <= 1'b1;
             pl_abort <= 1'b1;
             fault <= 1'b1;
-            state <= S_DRAIN;
-          end
-        end
-
-        S_PAYLOAD_ABORT: begin
-          if (pl_free) begin
-            pl_valid <= 1'b1;
-            pl_count <= 4'd0;
-            pl_end <= 1'b1;
-            pl_abort <= 1'b1;
             state <= S_DRAIN;
           end
         end
@@ -634,7 +631,7 @@ module fha_parser
         end
 
         S_DRAIN: begin
-          if (!beat_valid[0] && (tail_seen || aborted)) begin
+          if (!beat_valid[0] && tail_seen) begin
             state <= S_FINISH;
           end
         end
@@ -650,7 +647,6 @@ module fha_parser
           in_frame <= 1'b0;
           tail_seen <= 1'b0;
           error_seen <= 1'b0;
-          aborted <= 1'b0;
           measured <= 1'b0;
           vlan_seen <= 1'b0;
           fault <= 1'b0;
@@ -663,14 +659,10 @@ module fha_parser
         end
       endcase
 
-      // read side of the buffer was reset
+      // read side of the buffer was reset: the frame ends, as errored
       if (abort_hit) begin
-        aborted <= 1'b1;
+        tail_seen <= 1'b1;
         fault <= 1'b1;
-        head <= 3'd0;
-        if (state != S_PAYLOAD && state != S_PAYLOAD_ABORT) begin
-          state <= S_DRAIN;
-        end
       end
       if (state == S_DRAIN || state == S_FINISH) begin
         head <= 3'd0;

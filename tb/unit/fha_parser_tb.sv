@@ -438,12 +438,9 @@ module fha_parser_tb;
         for (int k = 0; k < count; k++) begin
           chunk.data[8*k +: 8] = frame[at + k];
         end
-        // a bad chunk counts its bytes ahead of the cut, the error beat and the message's end
+        // a bad chunk counts its bytes ahead of the cut or the abort, the error beat and the message's end
         good = count;
         if (bad) begin
-          if (ending == END_ABORT) begin
-            good = 0;
-          end
           if (at + good > available) begin
             good = available - at;
           end
