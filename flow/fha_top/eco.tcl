@@ -509,20 +509,27 @@ check_placement
 extract_routed after
 report_scene_slack after
 
-# a second pass on long wires that still miss setup and on far pins whose slew
-# nears the limit, judged on the new extraction
+# later passes on long wires that still miss setup and on far pins whose slew
+# nears the limit, each judged on the extraction of the pass before
 # The first pass sees only the wires as routed before the ECO, not the wires
 # that its repeaters and the router gave. In run r6 a bank-select input still
 # took 217 ps after one repeater, on 166 um of wire that the router had laid
 # as a staircase of short M7 and M6 pieces beside the spine SRAMs, and setup
 # ended at -7.3 ps: its wire from the repeater took 99.6 ps, just under the
 # first pass's threshold, and left a slew of 300 ps at the far pin, which
-# slowed the gate behind it by a further 80 ps. This pass takes wires from 60 ps.
-set wires [long_wires 60]
+# slowed the gate behind it by a further 80 ps. These passes take wires from
+# 60 ps.
 # A slew repeater's own input can end a long wire too: in run r6 two of them
-# read 351 and 328 ps at their input in sign-off, behind 162 and 177 um of wire.
-set slew_pins [far_pins $block $slew_threshold]
-if {[dict size $wires] > 0 || [dict size $slew_pins] > 0} {
+# read 351 and 328 ps at their input in sign-off, behind 162 and 177 um of wire,
+# and in run r10 a repeater of the second pass on an SRAM data input read 431 ps
+# at its input behind a staircase of 128 um. So a pass follows as long as one
+# finds such pins or wires, up to the fourth.
+for {set pass 2} {$pass <= 4} {incr pass} {
+  set wires [long_wires 60]
+  set slew_pins [far_pins $block $slew_threshold]
+  if {[dict size $wires] == 0 && [dict size $slew_pins] == 0} {
+    break
+  }
   set masters [dict create]
   foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -535,17 +542,21 @@ if {[dict size $wires] > 0 || [dict size $slew_pins] > 0} {
   }
   remove_fillers
   global_route -start_incremental
-  place_repeaters $block "pass 2" $wires
+  place_repeaters $block "pass $pass" $wires
   if {[dict size $wires] > 0} {
     repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -skip_last_gasp -skip_gate_cloning -verbose
   }
-  place_slew_repeaters $block "pass 2" $slew_pins
+  place_slew_repeaters $block "pass $pass" $slew_pins
   reroute_changes $block $masters $connections
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement
-  extract_routed after_pass2
-  report_scene_slack "after pass 2"
+  extract_routed after_pass$pass
+  report_scene_slack "after pass $pass"
+}
+set slew_pins [far_pins $block $slew_threshold]
+if {[dict size $slew_pins] > 0} {
+  utl::warn FLW 797 "far pins over $slew_threshold ps after the last pass: [join [dict values $slew_pins]]"
 }
 
 write_db $::env(RESULTS_DIR)/5_4_eco.odb
