@@ -543,6 +543,30 @@ Found at the ports of release 1.3
      - The ``errors`` run clears and reads ``PORT_PEAK`` of every port.
      - ``errors``, step ``full rule and peak clear on every port``
 
+Found at the ports of release 1.4
+---------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 30 20
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - A frame cut by an rx reset lost the record of a complete RB whose
+       last payload chunk was still open: the parser cleared its beat queue
+       at ``eb_abort`` and sent the open chunk with no good bytes.
+     - moderate
+     - At ``eb_abort`` the parser keeps the beats it holds, takes the
+       newest as the frame's last and parses the frame to that end as one
+       that ends early, so the open chunk carries the bytes that arrived.
+     - ``resets``, step ``records ahead of an rx reset``: on every port, a
+       frame stopped after the beat that holds the last byte of RB 5, in
+       bytes 4 to 7 of that beat behind a first RB of each width that puts
+       it there, and an rx reset of the minimum length 400 cycles later;
+       RBs 0 to 5 must have their records, and the frame counts as errored
+
 Surviving mutants
 -----------------
 

@@ -147,9 +147,10 @@ gate_sim = $(PYTHON) scripts/gate_sim.py --top-netlist $(GATESIM_TOP_NETLIST) --
 check-gatesim:
 	@$(gate_sim) --fault '$(GATESIM_FAULT)'
 
-# netlist faults that the bench must catch, named as in the routed netlists of run r9: the output buffer of
+# netlist faults that the bench must catch, named as in the routed netlists of run r10: the output buffer of
 # vd_tdata[9] made an inverter, and the AND3 that drives the clock-gate enable of descriptor entry 5 in the
-# partition made an OR (that AND3 was _38414_ in r6 to r8; synthesis numbers its cells anew when the RTL changes)
-GATESIM_FAULTS = output869=INVx2_ASAP7_75t_R _38945_=OR3x1_ASAP7_75t_R
+# partition made an OR (that AND3 was _38414_ in r6 to r8 and _38945_ in r9; synthesis numbers its cells anew
+# when the RTL changes)
+GATESIM_FAULTS = output869=INVx2_ASAP7_75t_R _38193_=OR3x1_ASAP7_75t_R
 check-gatesim-faults:
 	@for fault in $(GATESIM_FAULTS); do $(gate_sim) --fault $$fault || failed=1; done; exit $${failed:-0}

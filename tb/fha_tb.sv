@@ -533,11 +533,12 @@ module fha_tb;
       return;
     end
 
+    // a frame cut by an abort is counted and errored, surely so when its beats reached the parser long before
     if (complete) begin
       count_port(port, PORT_FRAMES, 1, 1);
     end else begin
-      count_port(port, PORT_FRAMES, 0, 1);
-      count_port(port, PORT_ERRORED, 0, 1);
+      count_port(port, PORT_FRAMES, frame.settled ? 1 : 0, 1);
+      count_port(port, PORT_ERRORED, frame.settled ? 1 : 0, 1);
     end
 
     if (frame.message_type == 2) begin
@@ -576,7 +577,7 @@ module fha_tb;
         uplane_values(frame.usections[i], prb, re_i, re_q);
         record = record_of(port_hyps[port], frame.symbol, mu, num_rb, start + prb, re_i, re_q);
         state.record[port][start + prb] = record;
-        state.maybe_missing[port][start + prb] = !complete || frame.uncertain;
+        state.maybe_missing[port][start + prb] = (!complete && !frame.settled) || frame.uncertain;
       end
       if (offset <= usable_bytes) begin
         sections_whole++;
@@ -1751,7 +1752,80 @@ module fha_tb;
     strobe_after(4, symbols[3], 0);
     wait_sweeps();
     check_counters("end", COUNT_FRAMES | COUNT_REC_DROPPED | COUNT_SECTIONS, 8'h03);
+    records_before_rx_reset();
   endtask
+
+  // an rx reset of the minimum length, eight rx_clk periods
+  task automatic rx_reset_pulse(int port);
+    @(negedge rx_clk[port]);
+    rx_rst_n[port] = 0;
+    repeat (8) @(negedge rx_clk[port]);
+    rx_rst_n[port] = 1;
+  endtask
+
+  // udIqWidth of RB 0 by port, each putting the last byte of RB 5 in bytes 4 to 7 of its beat
+  localparam int RESET_CUT_WIDTHS [PORTS] = '{2, 4, 5, 7, 10, 12, 13, 15};
+
+  // On every port, a frame for the oldest window symbol sent up to and including the beat that holds the last byte of
+  // RB 5, whose payload chunk ends four bytes later in the next beat; 400 cycles later an rx reset of the minimum
+  // length, then a frame that the write side drops up to its tlast, and the strobe long after. RBs 0 to 5 get their
+  // records, RBs 6 and 7 none, and the frame counts as errored.
+  task automatic records_before_rx_reset();
+    logic [23:0] base;
+    logic [23:0] symbol;
+    fh_frame dropped [PORTS];
+    step = "records ahead of an rx reset";
+    configure(40, 1, 2);
+    prime_ports();
+    base = symbol_of(7, 4, 1, 5);
+    resync(base);
+    symbol = window[0];
+    step = "records ahead of an rx reset";
+    for (int p = 0; p < PORTS; p++) begin
+      send(p, rb_before_rx_reset(p, symbol, RESET_CUT_WIDTHS[p]), 6, -1);
+    end
+    wait_ports_idle();
+    step = "records ahead of an rx reset";
+    wait_core(400);
+    fork
+      rx_reset_pulse(0);
+      rx_reset_pulse(1);
+      rx_reset_pulse(2);
+      rx_reset_pulse(3);
+      rx_reset_pulse(4);
+      rx_reset_pulse(5);
+      rx_reset_pulse(6);
+      rx_reset_pulse(7);
+    join
+    wait_core(40);
+    for (int p = 0; p < PORTS; p++) begin
+      dropped[p] = uplane_frame(p, window[1], 0, 3, 9, PATTERN_PILOT);
+      drop_next_frame[p] = 1;
+      send(p, dropped[p], 6, -1);
+      port_low[p][PORT_RESET_DROPPED - PORT_FRAMES] += dropped[p].beats();
+    end
+    strobe_after(6, symbol, 2000);
+    wait_sweeps();
+    check_counters("after the records ahead of an rx reset", COUNT_FRAMES | COUNT_ERRORED | COUNT_RESET_DROPPED,
+                   8'hff);
+  endtask
+
+  // RB 0 of the given width, RBs 1 to 4 uncompressed and RBs 5 to 7 of 9 bits, to stop after the beat that holds the
+  // last byte of RB 5; its bytes reach the parser long before the reset, so none of its records may be missing
+  function automatic fh_frame rb_before_rx_reset(int port, logic [23:0] symbol, int width);
+    uplane_section sections [$];
+    fh_frame frames [$];
+    int rb_end;
+    sections.push_back(make_section(port, symbol, 0, 1, width % 16, 1, PATTERN_PILOT, -1));
+    sections.push_back(make_section(port, symbol, 1, 4, 0, 0, PATTERN_PILOT, -1));
+    sections.push_back(make_section(port, symbol, 5, 3, 9, 1, PATTERN_PILOT, -1));
+    pack_uplane(port, symbol, sections, port_rtcid[port], frames);
+    rb_end = frames[0].byte_length() - 2 * sections[2].prb_bytes() - 1;
+    expect_range(rb_end % 8, 4, 7, $sformatf("port %0d: byte of the last byte of RB 5 in its beat", port));
+    frames[0].stop_after_beats = rb_end / 8 + 1;
+    frames[0].settled = 1;
+    return frames[0];
+  endfunction
 
   // random start state, resets alone and together, in each cycle of a crossing
   task automatic core_reset_now();
