@@ -583,7 +583,9 @@ keeps the count of the cycle before, which misses the bytes of the frame's
 last beat when the parser waited for that beat. The ``errors`` run now
 sends on every port an RB that ends in the last beat of a cut frame, in the
 same eight payload bytes as the cut, and fails on that mutant (port 4,
-block 10: 0x2000 where 0xE100 is expected, run c3).
+block 10: 0x2000 where 0xE100 is expected, run c3). In run r10 the
+partition's check again caught all 20 control mutants it drew, and the
+top's check caught 18 of 20, keeping the second and third survivors below.
 
 .. list-table::
    :header-rows: 1

@@ -11,7 +11,7 @@ what the chip needs to place, connect, time and test the block.
 Every figure here names the run that produced it. The tables marked as
 generated are written by ``make integration-tables`` from the final layout
 and from the sessions of ``make reports``, so they are refreshed with each
-new run. The figures below are from run r9 and from its release runs of
+new run. The figures below are from run r10 and from its release runs of
 both levels.
 
 Hand-off views
@@ -182,13 +182,13 @@ The static IR-drop limit of 3% per rail is shared as 0.5% inside a partition,
 from its M5 supply pins, and 2.5% in the top, from the M9 feed points. The
 drop of the chip grid up to the feed points is outside it. The sign-off
 command takes the power at the typical corner and gives the drop as a share
-of its 0.7 V supply. The release runs of r9 read:
+of its 0.7 V supply. The release runs of r10 read:
 
 .. include:: integration_ir.inc
 
-The top's run gives each partition copy the 46.45 mW of the partition's own
-run, so its drop includes the partitions' current. The block drew 428.5 mW
-in the sign-off command's power analysis of the top in run r9, of which the
+The top's run gives each partition copy the 46.34 mW of the partition's own
+run, so its drop includes the partitions' current. The block drew 427.4 mW
+in the sign-off command's power analysis of the top in run r10, of which the
 SRAM share rests on typical-only views.
 
 Scan
@@ -200,7 +200,7 @@ Specification, section Test, and the ports in the chapter Interface, section
 Top-level ports. For shift, ``scan_mode`` and ``scan_en`` are 1 and
 ``scan_clk`` runs at up to 100 MHz. In functional mode both must be 0. The
 chains run through the partitions' segments as the top's RTL wires them, and
-their lengths in run r9, from the own scan shift check, are:
+their lengths in run r10, from the own scan shift check, are:
 
 .. include:: integration_scan.inc
 
@@ -261,7 +261,7 @@ These figures are estimates and remain so after sign-off:
 Open items
 ----------
 
-The items below are open in run r9, each with its figure. The sign-off
+The items below are open in run r10, each with its figure. The sign-off
 command's own list of open items, ``signoff/pending``, is empty, and both
 levels pass their release runs.
 
@@ -269,14 +269,12 @@ levels pass their release runs.
    :header-rows: 1
 
    * - item
-     - figure (run r9)
+     - figure
    * - Control mutants of the sign-off mutation check that survive every
        bench run (chapter Design review, section Surviving mutants). The
-       check itself passes at both levels. The third survivor of r9, the
-       parser's condition for the count of a chunk cut by a frame's end,
-       is caught by a bench step added after the release (run c3).
-     - 20 of 20 control mutants caught in the partition, 17 of 20 in the
-       top; 18 of 20 in the top with the bench of run c3
+       check itself passes at both levels.
+     - 20 of 20 control mutants caught in the partition, 18 of 20 in the
+       top (run r10)
    * - The channel between the partition column and the spine holds spine
        logic, where the chapter Specification gives channels only
        repeaters, clock taps and port buffers.

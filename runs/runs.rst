@@ -359,3 +359,24 @@ means the stage did not produce the figure.
      - \-
      - \-
      - ``c3_reports_tests.rst``
+   * - r10
+     - fha_port
+     - GDS from the repaired parser of 89d8118, release run (SIGNOFF PASS)
+     - +21.5
+     - 0
+     - +13.1 (func, fast)
+     - \-
+     - 0 (router and deck)
+     - 7,043
+     - ``r10_abort_records.rst``
+   * - r10
+     - fha_top
+     - GDS after ECO with its passes repeated (4209883), release run
+       (SIGNOFF PASS)
+     - +11.8
+     - 0
+     - +5.0 (shift, fast)
+     - \-
+     - 0 (router and deck)
+     - 4,742
+     - ``r10_abort_records.rst``

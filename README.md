@@ -9,120 +9,115 @@ expected-allocation map and, at each window-close strobe, sweeps one resource bl
 and streams eight 16-bit verdicts on a 128-bit AXI4-Stream. It is built on the ASAP7 PDK with a 1.47456 GHz core
 clock and 46 SRAM macros.
 
-<img src="runs/pictures/fha_top_routed_r9.png" alt="fha_top routed, run r9" height="360">
+<img src="runs/pictures/fha_top_routed_r10.png" alt="fha_top routed, run r10" height="360">
 
-The picture is the routed top of run r9: the eight partitions in one column on the west, `u_port0` at the north,
+The picture is the routed top of run r10: the eight partitions in one column on the west, `u_port0` at the north,
 and the spine with the top's SRAMs at mid-height on the east.
 
-**Dado-FHA is signed off: both levels give SIGNOFF PASS in their release runs of r9** (`signoff run --release`), on
-layouts built from commit 063480e, whose RTL repairs five defects seen at the ports of release 1.3 (run r9), and
-every own check passes. Run c3, on the same layouts, completes the hand-off reports of r9 and adds bench steps after
-the release; the sign-off command's bench, gatesim, coverage and mutants checks pass on the new bench at both levels
-(`--only`), and the top's mutation check catches 18 of its 20 control mutants. The items under Open stand.
+**Dado-FHA is signed off: both levels give SIGNOFF PASS in their release runs of r10** (`signoff run --release`,
+commit db20dbf), on layouts built from commit 4209883, whose parser keeps the records of complete RBs in a frame
+cut by an rx reset, and every own check passes. The items under Open stand.
 
 ## Targets and measured results
 
-Every figure is from run r9, on layouts built from commit 063480e, and from the release runs of r9 unless an own
-check is named.
+Every figure is from run r10, on layouts built from commit 4209883, and from the release runs of r10 (commit
+db20dbf) unless an own check is named; the own checks ran on the same layouts.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core_clk period, slow corner | 678 ps | setup slack +46.6 ps (fha_port), +3.6 ps (fha_top, `win_symbol[20]` to `u_sweep.symbol_q[20]`); hold +11.2 ps and +2.7 ps at the worst mode and corner | sign-off `slack` |
-| flat timing across the hierarchy | no negative slack | met in both modes at both corners, one corner a session; worst setup +7.9 ps (func, slow), worst hold +4.5 ps (shift, slow, `win_strobe` to `u_sweep.symbol_q[22]`) | `make check-flat`, run c3 |
-| core_clk insertion and skew | at most 650 ps; 120 ps across the hierarchy, 60 ps in a partition | 517.1 to 565.5 ps, 48.4 ps flat (slow), 58.3 ps flat (fast); 34.6 ps in a partition | `make check-clocks` |
-| rx_clk insertion and skew | at most 380 ps; 60 ps | 173.4 to 215.2 ps, 4.0 ps in each clock (slow) | `make check-clocks` |
-| verdict port skew | at most 33.9 ps from the mean arrival | 3.6 ps at the slow corner, 0 of 171 port registers over | sign-off `clocks` |
-| Gray pointer buses (16) | at most 600 ps delay, 100 ps bit-to-bit skew | at most 64.5 ps, 30.5 ps skew (slow) | `make check-gray` |
+| core_clk period, slow corner | 678 ps | setup slack +21.5 ps (fha_port, `u_corr.u_cinit.read_word[21]` to `partial_low[11]`), +11.8 ps (fha_top, `win_symbol[20]` to `u_sweep.symbol_q[20]`); hold +13.1 ps (fha_port) and +5.0 ps (fha_top, shift, fast, `vd_tready` to `u_vout.count[1]`) at the worst mode and corner | sign-off `slack` |
+| flat timing across the hierarchy | no negative slack | met in both modes at both corners, one corner a session; worst setup +3.4 ps (func, slow, `win_symbol[20]` to `u_sweep.symbol_q[20]`), worst hold +10.7 ps (shift, slow, `win_strobe` to `u_sweep.symbol_q[0]`) | `make check-flat` |
+| core_clk insertion and skew | at most 650 ps; 120 ps across the hierarchy, 60 ps in a partition | 491.1 to 550.7 ps, 59.7 ps flat (slow), 61.1 ps flat (fast); 35.3 ps in a partition | `make check-clocks` |
+| rx_clk insertion and skew | at most 380 ps; 60 ps | 177.8 to 228.9 ps, 4.5 ps in each clock (slow) | `make check-clocks` |
+| verdict port skew | at most 33.9 ps from the mean arrival | 15.3 ps at the slow corner, 0 of 171 port registers over | sign-off `clocks` |
+| Gray pointer buses (16) | at most 600 ps delay, 100 ps bit-to-bit skew | at most 60.1 ps, 25.6 ps skew (slow) | `make check-gray` |
 | elastic-buffer peak occupancy, sustained run | at most 48 of 64 words, as the write side sees it | 4 words | bench `workload` |
 | words dropped, sustained run | 0 | 0 | bench `workload` |
 | `PORT_PEAK` after the full rule | exactly 63 | 63 on every port | bench `errors` |
 | verdict latency of block k | at most 13 + k cycles | 11 + k, the same for every block | bench |
-| SLVT share | at most 35% of cells | 9.50% (fha_port), 8.61% (fha_top), 9.42% chip | `make check-slvt` |
-| static IR drop | 3% per rail (0.5% partition, 2.5% top) | 0.334% (fha_port), 1.31% (fha_top, worst rail, at the 75 bumps of each rail, with each partition copy at its own 46.45 mW), 1.65% together | sign-off `ir` |
-| partition starting utilization | 62% | 63.20% at the floorplan with the repaired RTL (62.91% at the outline of RTL freeze), 69.00% routed; top 69.83% routed | `make check-utilization`, sign-off `placement` |
+| SLVT share | at most 35% of cells | 6.93% (fha_port), 8.49% (fha_top), 7.06% chip | `make check-slvt` |
+| static IR drop | 3% per rail (0.5% partition, 2.5% top) | 0.334% (fha_port), 1.31% (fha_top, worst rail, at the 75 bumps of each rail, with each partition copy at its own 46.34 mW), 1.64% together | sign-off `ir` |
+| partition starting utilization | 62% | 62.97% at the floorplan, 68.47% routed; top 69.73% routed | `make check-utilization`, sign-off `placement` |
 | router and deck DRC | none | 0 and 0 at both levels | sign-off `routing`, `drc` |
-| coverage | 90% of lines and branches | 98.1% and 97.1% (fha_port), 98.4% and 97.4% (fha_top) | sign-off `coverage` |
-| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30 and 20 of 20 (fha_port), 30 of 30 and 17 of 20 (fha_top); with the bench of run c3 (`--only`, commit c379978), 30 of 30 and 20 of 20 (fha_port), 30 of 30 and 18 of 20 (fha_top) | sign-off `mutants` |
+| coverage | 90% of lines and branches | 98.3% and 97.7% (fha_port), 98.6% and 97.7% (fha_top) | sign-off `coverage` |
+| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30 and 20 of 20 (fha_port), 30 of 30 and 18 of 20 (fha_top) | sign-off `mutants` |
 | die area | at most 15,780 um2 (fha_port), 202,971 um2 (fha_top) | 15,779.6 um2 (187.92 x 83.97 um), 202,970.1 um2 (260.118 x 780.3 um) | sign-off `goals` |
-| cells | about 310,000 | 315,101 over both levels (fha_port 36,940 synthesized, fha_top 19,631) with HYPOTHESES = 8 | sign-off `size` |
-| CI | under 180 minutes | 60 min (3,606 s) in the CI run of the landing of r9 (commit fcaa21c), with coverage and the floorplan and scan check of both levels | CI |
+| cells | about 310,000 | 311,559 over both levels (fha_port 36,491 synthesized, fha_top 19,631) with HYPOTHESES = 8 | sign-off `size` |
+| CI | under 180 minutes | 58 min (3,466 s) in the CI run of the landing of run c3 (commit ad8569c), with coverage and the floorplan and scan check of both levels | CI |
 
-Runs are described in `runs/runs.rst`, run r9 in `runs/r9_closure.rst`, run c3 in `runs/c3_reports_tests.rst`. The
-sizing parameter `HYPOTHESES` is 8 (run s1).
+Runs are described in `runs/runs.rst`, run r10 in `runs/r10_abort_records.rst`. The sizing parameter `HYPOTHESES`
+is 8 (run s1).
 
 ## Status
 
 Closed: the specification and interface (`doc/`), the reference model (`model/`), the RTL, the self-checking
 testbench with its twelve runs, constraints by mode, both levels through synthesis, scan, clock trees, routing,
 the top's timing ECO and GDS, the partition's views, equivalence of both final netlists with the RTL, gate
-simulation of both levels, the hand-off views, and CI through detailed routing with coverage and the
+simulation of both levels, the hand-off views and reports, and CI through detailed routing with coverage and the
 floorplan and scan check of both levels.
 
-The RTL of run r9 repairs five defects seen at the ports of release 1.3: the clearing after a resynchronization,
-the order of the descriptor store, a change of num_rb, records of RBs that end before a cut or an error beat, and
-RB numbers past 1023 (chapter Design review, section Found at the ports of release 1.3). Each has a bench step that
-fails on release 1.3 and passes now, and the errors run reads `PORT_PEAK` on every port. Run c3 adds, in the errors
-run, an RB that ends in the last beat of a cut frame on every port, which catches the parser's control mutant that
-r9 left, and, in the carriers run, a section with numPrbu = 0 from RB 3.
+At an rx reset the parser parses the beats that it holds as a frame that ends there, so every complete RB in them
+keeps its record; the resets run's step `records ahead of an rx reset` covers it. The chapter Design review lists
+each defect found at the ports of releases 1.3 and 1.4 with the bench step that covers it.
 
 Both levels pass their release runs of the sign-off command (SIGNOFF PASS, with gate simulation from every start,
 equivalence, DRC, LVS, IR and port skew among their checks, and their figures within the record). `signoff/pending`
-is empty. Every own check passes: flat timing in both modes at both corners (`make check-flat`), Gray buses, SLVT
-share, utilization, clock insertion and skew, scan shift through all twelve chains, the four-state reset
-simulation, the floorplan and scan check of both levels and `make check-gatesim` (24 of 24 bench runs on both
-final netlists, from seed 1 and from all ones, with the bench of run c3), whose two planted netlist faults are
-both caught (by 22 and 4 of 24 runs, with the bench of run c3). `make reports REPORT_RUN=r9` passes every timing summary, at each level and flat, in
-both modes at every corner (run c3), and the chapter Integration's generated tables are those of r9.
+is empty. Every own check passes on the layouts of r10: flat timing in both modes at both corners (`make
+check-flat`), Gray buses, SLVT share, utilization, clock insertion and skew, scan shift through all twelve chains,
+the four-state reset simulation, the floorplan and scan check of both levels, `make equiv` and `make
+check-gatesim` (24 of 24 bench runs on both final netlists, from seed 1 and from all ones), whose two planted
+netlist faults are both caught (by 22 and 4 of 24 runs). `make reports REPORT_RUN=r10` passes every timing
+summary, at each level and flat, in both modes at every corner, and the chapter Integration's generated tables are
+those of r10.
 
 Open:
 
-* Two control mutants of the top's mutation check survive every bench run; the check passes. Both survived in r8
-  and r9 (`u_port1.u_eb.peak_acknowledge` inverted and a stuck condition in `fha_corr_hyp`, chapter Design
-  review, section Surviving mutants). The third survivor of r9 (`short_frame && pl_free` inverted where
-  `u_port4.u_parser` sets `pl_count`) is caught by the errors run since run c3.
-* The top's setup margin is +3.6 ps in sign-off (r8: +10.3 ps), on the window input paths.
+* Two control mutants of the top's mutation check survive every bench run; the check passes (18 of 20). Both
+  survived in r8 to r10 (`u_port1.u_eb.peak_acknowledge` inverted and `new_msg_2` stuck at 1 in `fha_corr_hyp`,
+  chapter Design review, section Surviving mutants).
+* The top's flat setup margin is +3.4 ps (`make check-flat`, func, slow), on the window input paths; sign-off
+  times the top on the partition's Liberty views and reads +11.8 ps on the same paths.
 * The flow's own stages read the constraints before their parasitics, as the own sessions did before run c3, so
-  the layout was repaired against port budgets that start about 17 ps later than sign-off's at the top. Mending
-  it lays out both levels again, which was not done.
+  the layout is repaired against port budgets that start about 17 ps later than sign-off's at the top. Run r10
+  laid out both levels again for the parser's repair alone, without this change.
 * The crossing check of the sign-off command passed the partition's elastic-buffer entry also while its `gated_by`
   named two signals that do not exist (`u_eb.read_reset_n`, `u_eb.write_reset_n`, run c2). The entry now names the
   registers behind the clears; the command's behaviour on an unmatched name was not probed further.
 * The channel between the partition column and the spine holds spine logic (811 scan flops and about 1,500 gates
   on the placed top of run c2), where the chapter Specification says that every channel carries only repeaters,
   clock taps and port buffers. The floorplan and scan check holds only the channels between partitions to that
-  rule, since those are the ones the requirements name.
+  rule, since those are the ones the requirements name. It was not counted again on r10.
 * The bench times its strobes by the strobe contract of release 1.3. The terms that the chapter Interface now adds
   (the elastic buffer's backlog, the expander's work in store order, `vd_tready` stalls) are met by the new steps,
   as their cycle counts show against those terms, but no step drives a strobe at exactly those limits.
 * One rule of the chapter Interface is not in the bench's model and no step covers it: descriptors that arrive
   while the window is empty wait for the first resynchronizing strobe.
+* In the rtl check of the partition, 14 of 28,493 compare points (`u_corr.u_cinit.partial_low[10]` and up) rest on
+  20,000 random cycles rather than a proof; the check passes, and `make equiv` proves both final netlists
+  equal to the RTL with `scan_en` held at 0.
 
 ## Releases
 
-Release 1.4 is the commit that adds run r9, whose layouts are those built from commit 063480e (RTL of commit
-6bfb0fb). Its figures come from `make route-fha_top` (which builds the partition and its views first), the
-partition's run with `--record` and its release run of r9 (`signoff run signoff/fha_port.toml --release`, SIGNOFF
-PASS, 29 checks, record 19 of 19), the top's run with `--record` and its release run of r9 (`signoff run
-signoff/fha_top.toml --release`, SIGNOFF PASS, 30 checks, levels and record 19 of 19), and the own checks of `make
-checks`, the floorplan and scan check and `make check-gatesim`. The items under Open stand; they are listed with
-their figures in the chapter Integration, section Open items. No ECO or metal-change script became unneeded with the
-new layout: the top's timing ECO (`flow/fha_top/eco.tcl`) is a stage of the flow and ran on it.
+Release 1.5 is the commit that adds the record of run r10, on layouts built from commit 4209883 (RTL of commit
+89d8118). Both release runs ran at commit db20dbf, and the commits after it change only documents and run records.
+Its figures come from `make route-fha_top` (which builds the partition and its views first), each level's runs with
+`--record` and its release run of r10 (`signoff run signoff/fha_port.toml --release`, SIGNOFF PASS, 29 checks,
+record 19 of 19; `signoff run signoff/fha_top.toml --release`, SIGNOFF PASS, 30 checks, levels and record 19 of
+19), and the own checks of `make checks`, `make equiv`, the floorplan and scan check, `make check-gatesim` and its
+planted faults, `make views` and `make reports REPORT_RUN=r10`. The items under Open stand; they are listed with their figures in the chapter
+Integration, section Open items. No ECO or metal-change script became unneeded with the new layout: the top's
+timing ECO (`flow/fha_top/eco.tcl`) is a stage of the flow and ran on it, with the passes that commit 4209883
+repeats.
 
-The commits after release 1.4 (run c3) change no input of the layout. They mend the loading order of the own timing
-sessions, so that `make reports REPORT_RUN=r9` completes and `make views` writes the hand-off constraints against a
-register (those of r9 named an SRAM clock pin), regenerate the chapter Integration's tables from r9, and add the
-bench steps above. The sign-off command's bench, gatesim, coverage and mutants checks pass on them at both levels
-(`signoff run signoff/LEVEL.toml --only bench,gatesim,coverage,mutants` at commit c379978, which gives SIGNOFF
-PARTIAL by design of `--only`). No release run was made at these commits, so release 1.4 remains the signed-off
-commit.
-
-Release 1.3 was commit 85298a8 (run r8), whose RTL carried the five defects above. Release 1.2 was commit aa651d3
-(run r7), whose flat timing failed in the layout tool's sessions and whose GDS was not repeatable. Release 1.1 was
-commit b817f05 (run r6), whose own clock check failed on the partition's skew. Release 1.0 was commit 97715b7
-(runs r4 and r5), which carried the failing `PORT_PEAK` check.
+Release 1.4 was commit c55b99c (run r9), whose parser lost the records of complete RBs in a frame cut by an rx
+reset; the commits after it up to run c3 changed no input of the layout. Release 1.3 was commit 85298a8 (run r8),
+whose RTL carried five defects seen at its ports. Release 1.2 was commit aa651d3 (run r7), whose flat timing failed
+in the layout tool's sessions and whose GDS was not repeatable. Release 1.1 was commit b817f05 (run r6), whose own
+clock check failed on the partition's skew. Release 1.0 was commit 97715b7 (runs r4 and r5), which carried the
+failing `PORT_PEAK` check.
 
 The hand-off views and reports are built from a clean checkout by `make views` (into `build/views/`) and
-`make reports REPORT_RUN=r9` (into `build/reports/`), after `make route-fha_port route-fha_top`; `make reports`
+`make reports REPORT_RUN=r10` (into `build/reports/`), after `make route-fha_port route-fha_top`; `make reports`
 reads the whole sign-off runs in `build/signoff/`. Chip integration is described in the chapter Integration.
 
 ## Required tools
