@@ -171,7 +171,7 @@ Own checks
    scan shift     12 chains pass
    reset-x        no control output unknown after reset; the run without reset fails
 
-``make equiv`` proves both final netlists equal to the RTL (eqcheck, exit 0,
+``make equiv`` proves both final netlists equal to the RTL (exit 0,
 with ``scan_en`` held at 0). ``make flow-fha_port-check`` and ``make
 flow-fha_top-check`` pass on the placed layouts of r10 (every item, 12
 chains traced: partition 452, 2,947 and 2 x 2,948 flops, top 2,034, 2,035,
