@@ -68,8 +68,8 @@ The parser's unit bench counted an aborted chunk as having no good bytes. It
 now counts the bytes ahead of the abort, as for a cut; with that model it
 fails on the parser of release 1.4 (chunk 3498: count 0 where 4 is
 expected) and passes on the repaired one, with its phase of aborts at any
-beat while the correlator side is ready in 60% of cycles, which keeps the
-parser's payload output busy at times. Built with
+beat while the correlator side is ready in 60% of cycles (whether an abort
+met a busy payload output was not counted). Built with
 Verilator's ``--assert``, so that the decompressor's count assertions run,
 it passes too (100 sections aborted, 0 errors).
 
