@@ -68,10 +68,12 @@ The parser's unit bench counted an aborted chunk as having no good bytes. It
 now counts the bytes ahead of the abort, as for a cut; with that model it
 fails on the parser of release 1.4 (chunk 3498: count 0 where 4 is
 expected) and passes on the repaired one, with its phase of aborts at any
-beat while the correlator side is ready in 60% of cycles (whether an abort
-met a busy payload output was not counted). Built with
-Verilator's ``--assert``, so that the decompressor's count assertions run,
-it passes too (100 sections aborted, 0 errors).
+beat while the correlator side is ready in 60% of cycles. That phase now
+counts the aborts that meet a payload output still waiting for the
+decompressor, and fails when there are none (seen with the count switched
+off). Built with Verilator's ``--assert``, so that the decompressor's count
+assertions run, it passes: 100 sections aborted, 58 aborts with the payload
+output busy, 0 errors.
 
 Layout
 ------

@@ -837,6 +837,14 @@ module fha_parser_tb;
     end
   end
 
+  // aborts that meet a payload output still waiting for the decompressor
+  int aborts_busy = 0;
+  always @(posedge clk) begin
+    if (rst_n && loose && u_parser.abort_hit && pl_valid && !pl_ready) begin
+      aborts_busy++;
+    end
+  end
+
   task automatic check_loose();
     int complete = 0;
     int aborted = 0;
@@ -864,8 +872,12 @@ module fha_parser_tb;
              frames_seen, skipped_seen, frames_sent);
       errors++;
     end
-    $display("aborts anywhere: frames %0d, sections %0d complete and %0d aborted, errors %0d", frames_sent, complete,
-             aborted, errors);
+    if (aborts_busy == 0) begin
+      $error("no abort met a busy payload output");
+      errors++;
+    end
+    $display("aborts anywhere: frames %0d, sections %0d complete and %0d aborted, %0d aborts with the payload output busy, errors %0d",
+             frames_sent, complete, aborted, aborts_busy, errors);
   endtask
 
   task automatic wait_drained(input string name);
