@@ -99,7 +99,8 @@ Open:
 ## Releases
 
 Release 1.5 is the commit that adds the record of run r10, on layouts built from commit 4209883 (RTL of commit
-89d8118). Both release runs ran at commit db20dbf, and the commits after it change only documents and run records.
+89d8118). Both release runs ran at commit db20dbf, and the commits after it change only documents, run records and the
+parser's unit bench, which no sign-off check reads.
 Its figures come from `make route-fha_top` (which builds the partition and its views first), each level's runs with
 `--record` and its release run of r10 (`signoff run signoff/fha_port.toml --release`, SIGNOFF PASS, 29 checks,
 record 19 of 19; `signoff run signoff/fha_top.toml --release`, SIGNOFF PASS, 30 checks, levels and record 19 of
